@@ -84,12 +84,19 @@ module turret_route
   logic may_divert;
   logic [3:0] minimal_level;
   logic [3:0] candidate_level;
-  logic [3:0] remote_level;
-  logic [6:0] divert_threshold;
+  logic [15:0] diverts_via;
   logic diverts;
-  logic global_link;
-  logic [2:0] hops_sum;
-  logic [1:0] hops;
+  logic divert_global;
+  logic minimal_global;
+  logic [1:0] divert_hops;
+  logic [1:0] minimal_hops;
+
+  // global hops so far, saturating at 3
+  function automatic logic [1:0] add_hop(input logic [1:0] hops, input logic crossing);
+    logic [2:0] sum;
+    sum = {1'b0, hops} + {2'b00, crossing};
+    return sum[2] ? 2'd3 : sum[1:0];
+  endfunction
 
   // target group
   assign head_dst_group = head_header[DST_GROUP_HI:DST_GROUP_LO];
@@ -186,17 +193,26 @@ module turret_route
 
   assign minimal_level = cg_level[4 * minimal_port[5:3] +: 4];
   assign candidate_level = cg_level[4 * candidate_port_q[5:3] +: 4];
-  assign remote_level = cg_remote[4 * candidate_router_q +: 4];
-  assign divert_threshold = {1'b0, ({1'b0, candidate_level} + {1'b0, remote_level}), 1'b0} + {3'b000, bias};
-  assign diverts = may_divert && {3'b000, minimal_level} > divert_threshold;
+
+  // The test is made for each of the 16 remote routers and the candidate's
+  // result is picked last, because cg_remote arrives late in the cycle from
+  // the top's register.
+  for (genvar router = 0; router < 16; router++) begin : g_remote
+    logic [6:0] threshold;
+    assign threshold = {1'b0, ({1'b0, candidate_level} + {1'b0, cg_remote[4 * router +: 4]}), 1'b0} + {3'b000, bias};
+    assign diverts_via[router] = {3'b000, minimal_level} > threshold;
+  end
+  assign diverts = may_divert && diverts_via[candidate_router_q];
 
   // output, output VC and header patch
+  // Both outcomes are formed ahead of the late divert decision.
+  assign divert_global = candidate_router_q == my_router;
+  assign minimal_global = !target_local_q && target_router_q == my_router;
+  assign divert_hops = add_hop(in_hops_q, divert_global);
+  assign minimal_hops = add_hop(in_hops_q, minimal_global);
   assign route_port = diverts ? candidate_port_q : minimal_port;
-  assign global_link = diverts ? candidate_router_q == my_router : !target_local_q && target_router_q == my_router;
-  assign hops_sum = {1'b0, in_hops_q} + {2'b00, global_link};
-  assign hops = hops_sum[2] ? 2'd3 : hops_sum[1:0];
   assign route_divert = divert_q || diverts;
-  assign route_ovc = {route_divert, hops};
+  assign route_ovc = diverts ? {1'b1, divert_hops} : {divert_q, minimal_hops};
 
   always_comb begin
     if (diverts) begin

@@ -28,10 +28,11 @@ close $file
 # repair
 # As at placement, the test controls are freed while repair_design runs, so
 # that the scan enable's buffer tree is repaired too (it drives every clock
-# gate's SE pin), and held again for timing repair.
+# gate's SE pin), and held again for timing repair. The routed scan enable
+# tree came out over the limit (324 ps against 320 at SS), hence the margin.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 15
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -max_utilization 72

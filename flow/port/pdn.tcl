@@ -31,7 +31,9 @@ set m6_offset [expr {double([lindex $tracks $k] - $core_bottom) / $dbu}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um: at 5.4 um the VSS drop was 0.34% of the supply at
+# the workload power, over the specification's 0.3%.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {5.376 - $m6_width}] -pitch 10.752 -offset $m6_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

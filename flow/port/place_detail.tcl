@@ -11,7 +11,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
