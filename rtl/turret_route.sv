@@ -84,7 +84,8 @@ module turret_route
   logic may_divert;
   logic [3:0] minimal_level;
   logic [3:0] candidate_level;
-  logic [15:0] diverts_via;
+  logic [3:0] remote_level;
+  logic [6:0] divert_threshold;
   logic diverts;
   logic divert_global;
   logic minimal_global;
@@ -193,19 +194,13 @@ module turret_route
 
   assign minimal_level = cg_level[4 * minimal_port[5:3] +: 4];
   assign candidate_level = cg_level[4 * candidate_port_q[5:3] +: 4];
-
-  // The test is made for each of the 16 remote routers and the candidate's
-  // result is picked last, because cg_remote arrives late in the cycle from
-  // the top's register.
-  for (genvar router = 0; router < 16; router++) begin : g_remote
-    logic [6:0] threshold;
-    assign threshold = {1'b0, ({1'b0, candidate_level} + {1'b0, cg_remote[4 * router +: 4]}), 1'b0} + {3'b000, bias};
-    assign diverts_via[router] = {3'b000, minimal_level} > threshold;
-  end
-  assign diverts = may_divert && diverts_via[candidate_router_q];
+  assign remote_level = cg_remote[4 * candidate_router_q +: 4];
+  assign divert_threshold = {1'b0, ({1'b0, candidate_level} + {1'b0, remote_level}), 1'b0} + {3'b000, bias};
+  assign diverts = may_divert && {3'b000, minimal_level} > divert_threshold;
 
   // output, output VC and header patch
-  // Both outcomes are formed ahead of the late divert decision.
+  // Both hop counts are formed ahead of the divert decision, which comes late
+  // in the cycle from the congestion inputs.
   assign divert_global = candidate_router_q == my_router;
   assign minimal_global = !target_local_q && target_router_q == my_router;
   assign divert_hops = add_hop(in_hops_q, divert_global);
