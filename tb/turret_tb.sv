@@ -1479,24 +1479,27 @@ module turret_tb;
   // granted there less recently. Candidate 1 (w) is taken. Its next packet is then bid as candidate
   // 0 in the cycle that the grant arrives, and x afresh two cycles later, so with S1 leaving at T the
   // head of q leaves at T, S2 at T + 2 and the head of p at T + 4. Sweeping x over the VCs puts every
-  // VC first once, after a lone packet on VC x - 1 has moved the round-robin pointer to x.
-  task automatic second_candidate_case();
+  // VC first once, after a lone packet on VC x - 1 has moved the round-robin pointer to x. With w at
+  // x - 1 the second choice lies below the pointer and is found only by wrapping past VC 7.
+  task automatic second_candidate_case(int offset);
     turret_packet head_q[4];
     turret_packet head_p[4];
     turret_packet first_s[4];
     turret_packet second_s[4];
     int w;
-    int o;
+    int ovc_x;
+    int ovc_w;
     int p;
     int q;
     int t;
     for (int x = 0; x < VCS; x++) begin
-      w = (x + 4) % VCS;
-      o = x % 4;
+      w = (x + offset) % VCS;
+      ovc_x = x % 4;
+      ovc_w = w % 4;
       for (int i = 0; i < 4; i++) begin
         q = 2 * i + 1;
-        rx_hold[(2 * i) * VCS + o] = 1;
-        rx_hold[(2 * i + 1) * VCS + o] = 1;
+        rx_hold[(2 * i) * VCS + ovc_x] = 1;
+        rx_hold[(2 * i + 1) * VCS + ovc_w] = 1;
         for (int k = 0; k < DEPTH; k++) begin
           send(q, x, dest_local({3'(2 * i), 3'd0}), 1);
           send(q, w, dest_local({3'(2 * i + 1), 3'd0}), 1);
@@ -1515,8 +1518,8 @@ module turret_tb;
       end
       wait_cycles(30);
       for (int i = 0; i < 4; i++) begin
-        rx_hold[(2 * i) * VCS + o] = 0;
-        rx_hold[(2 * i + 1) * VCS + o] = 0;
+        rx_hold[(2 * i) * VCS + ovc_x] = 0;
+        rx_hold[(2 * i + 1) * VCS + ovc_w] = 0;
       end
       wait_delivered();
       for (int i = 0; i < 4; i++) begin
@@ -1679,7 +1682,8 @@ module turret_tb;
       if (model.port_flits[p][5] == 0) model.fail($sformatf("port %0d sent nothing to output 5", p));
 
     other_entry_case();
-    second_candidate_case();
+    second_candidate_case(4);
+    second_candidate_case(7);
     check_counters();
   endtask
 
