@@ -331,7 +331,10 @@ first cycle is found from the two reset registers, so a core reset that starts
 at power-up, with both registers unknown, may leave the phase at its power-up
 value. The divider then still alternates and ``s_axi_aclken`` shows its
 phase, but a four-state simulation sees the AXI domain as unknown until a core
-reset that starts from a running core.
+reset that starts from a running core. The phase flop has no reset by design,
+since it powers up as 0 or 1 and either value gives a working ``axi_clk``.
+After a power-up the AXI domain needs an AXI reset that starts no earlier than
+the first core reset (both resets may start together).
 
 Resets
 ------

@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--watch", nargs="*", default=[], help="control outputs that must stay known")
     parser.add_argument("--watch-pins", nargs="*", default=[],
                         help="INSTANCE.PIN patterns of partition pins that must stay known")
+    parser.add_argument("--power-up", help="name pattern of the one flop that the reset check gives a power-up value")
     parser.add_argument("--netlist", required=True)
     arguments = parser.parse_args()
 
@@ -64,6 +65,42 @@ def main():
         if not matches:
             sys.exit(f"no instance pin of {arguments.top} matches {pattern}")
         watched += matches
+
+    # The flop is found by its RTL name, since synthesis adds a suffix to it.
+    # Anything but exactly one flop stops here.
+    power_up = []
+    if arguments.power_up:
+        if not arguments.checks:
+            sys.exit("--power-up needs --checks")
+        matches = [i for i in module.instances
+                   if fnmatch.fnmatchcase(i.name.lstrip("\\"), arguments.power_up) and "CLK" in i.pins]
+        if len(matches) != 1:
+            found = " ".join(i.name for i in matches) or "none"
+            sys.exit(f"{len(matches)} flops of {arguments.top} match {arguments.power_up}, one expected: {found}")
+        flop = matches[0]
+        for pin in ("D", "QN"):
+            if pin not in flop.pins:
+                sys.exit(f"{flop.name} ({flop.cell}) has no pin {pin}")
+        name = flop.name.lstrip("\\")
+        path = f"dut.{flop.name} "
+        next_value = f"{path}.D"
+        if "SE" in flop.pins:
+            next_value = f"{path}.SE ? {path}.SI : {path}.D"
+        power_up = ["",
+                    "`define POWER_UP_FLOP",
+                    f'localparam POWER_UP_FLOP_NAME = "{name}";',
+                    f"wire power_up_flop_clk = {path}.CLK;",
+                    f"wire power_up_flop_next = {next_value};",
+                    f"wire power_up_flop_qn = {path}.QN;",
+                    "reg power_up_flop_held_qn;",
+                    "",
+                    "task hold_power_up_flop;",
+                    f"  force {path}.QN = power_up_flop_held_qn;",
+                    "endtask",
+                    "",
+                    "task release_power_up_flop;",
+                    f"  release {path}.QN;",
+                    "endtask"]
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     if arguments.checks:
@@ -101,9 +138,12 @@ def main():
             checks.append(f"               unknown_cycles[{index}], unknown_first[{index}], unknown_first_phase[{index}],")
             checks.append(f"               unknown_last[{index}], unknown_last_phase[{index}]);")
         checks += ["  end", "endtask"]
+        checks += power_up
         with open(arguments.checks, "w") as handle:
             handle.write("\n".join(checks) + "\n")
     print(f"{arguments.top}: {len(watched)} control outputs watched: {' '.join(watched)}")
+    if power_up:
+        print(f"{arguments.top}: power-up value given to {name}")
 
 
 if __name__ == "__main__":

@@ -30,6 +30,9 @@ SIM_RIP_WATCH := --watch 'lk*_cr_valid' 'lk*_cr_vc' 'xo*_valid' 'xo*_vc' 'xo*_po
   s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid s_axi_aclken \
   --watch-pins 'u_port*.bid_valid' 'u_port*.gnt_valid' 'u_port*.cfg_valid' 'u_port*.cfg_rvalid'
 
+# the divider's phase flop, which has no reset; the top's reset check runs with each power-up value
+SIM_RIP_POWER_UP := --power-up 'u_clkdiv.axi_phase*'
+
 SIM_SCAN_ARGUMENTS = +seed=$(SIM_SEED) +longest_run=$(SIM_LONGEST_RUN)
 
 .PHONY: sim-port-netlist sim-rip-netlist scan-sim scan-sim-port scan-sim-rip
@@ -58,7 +61,7 @@ sim-port-netlist: $(SIM_CELLS)
 	$(call sim_netlist,port,$(SIM_PORT_DB),turret_port,$(SIM_PORT_DRIVE),$(SIM_PORT_WATCH))
 
 sim-rip-netlist: sim-port-netlist
-	$(call sim_netlist,rip,$(SIM_RIP_DB),turret_rip,$(SIM_RIP_DRIVE),$(SIM_RIP_WATCH))
+	$(call sim_netlist,rip,$(SIM_RIP_DB),turret_rip,$(SIM_RIP_DRIVE),$(SIM_RIP_WATCH) $(SIM_RIP_POWER_UP))
 
 # scan shift through every chain
 scan-sim: scan-sim-port scan-sim-rip
@@ -82,7 +85,11 @@ reset-sim-port: sim-port-netlist
 
 reset-sim-rip: sim-rip-netlist
 	$(SIM_IVERILOG) -I $(SIM_RIP) -o $(SIM_RIP)/reset.vvp sim/reset_tb.sv $(SIM_RIP_NETLISTS) $(SIM_CELLS)
-	@sim/run_vvp.sh $(SIM_RIP)/reset.vvp $(SIM_RIP)/reset.log RESET
+	@status=0; \
+	for value in 0 1; do \
+	  sim/run_vvp.sh $(SIM_RIP)/reset.vvp $(SIM_RIP)/reset_$$value.log RESET +power_up=$$value || status=1; \
+	done; \
+	exit $$status
 
 # Bad inputs, made from the partition's netlist. Each must be rejected, and
 # the target fails if one is accepted.
@@ -140,4 +147,14 @@ reset-sim-bad: sim-port-netlist
 	@if sim/run_vvp.sh $(SIM_BAD)/reset_removed.vvp $(SIM_BAD)/reset_removed.log RESET; then \
 	  echo "FAIL: the four-state check passed a flop without reset"; exit 1; fi
 	@grep -q "^lk_cr_valid: unknown" $(SIM_BAD)/reset_removed.log
-	@echo "reset-sim-bad: the bad input was rejected"
+
+	@echo "power-up flop not in the netlist: the testbench include must not be written"
+	@if python3 sim/bench_ports.py --top turret_port --netlist $(SIM_PORT)/netlist.v --output $(SIM_BAD)/dut.svh \
+	  --checks $(SIM_BAD)/controls.svh --power-up 'u_clkdiv.axi_phase*' > $(SIM_BAD)/power_up.log 2>&1; then \
+	  echo "FAIL: a missing power-up flop was accepted"; exit 1; fi
+	@grep "one expected" $(SIM_BAD)/power_up.log
+	@echo "power-up value for a netlist without the flop: the four-state check must fail"
+	$(SIM_IVERILOG) -I $(SIM_PORT) -o $(SIM_BAD)/power_up.vvp sim/reset_tb.sv $(SIM_PORT_NETLISTS) $(SIM_CELLS)
+	@if sim/run_vvp.sh $(SIM_BAD)/power_up.vvp $(SIM_BAD)/power_up_run.log RESET +power_up=0; then \
+	  echo "FAIL: the four-state check took a power-up value without its flop"; exit 1; fi
+	@echo "reset-sim-bad: every bad input was rejected"
