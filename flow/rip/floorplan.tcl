@@ -171,8 +171,14 @@ for {set port 0} {$port < 8} {incr port} {
   # can't use them: the origin sits on a multiple of 0.192 um, which keeps
   # both the M6 tracks (0.064) and the side pins' M4 tracks (0.048) in step.
   set y [expr {0.192 * round(([lindex $row_top $row] - $port_height) / 0.192)}]
+  # The west column stands 0.192 um further west. At the edge strip's
+  # width its spine edge fell on a global-route gcell boundary (116.28 um,
+  # gcells of 0.57 um), so the gcells holding its spine pins lay wholly
+  # under the partition's obstructions and kept 2 tracks for 3 pins: 527
+  # overflow, nearly all in that column of gcells. The east column's edge
+  # lies inside a gcell and had none.
   if {$port < 4} {
-    place_macro -macro_name u_port$port -location [list $edge $y] -orientation R0
+    place_macro -macro_name u_port$port -location [list [expr {$edge - 0.192}] $y] -orientation R0
   } else {
     place_macro -macro_name u_port$port -location [list [expr {$die_width - $edge - $port_width}] $y] -orientation MY
   }
