@@ -254,3 +254,88 @@ The setup figure in ``runs/signoff.csv`` is from this rebuild (``--only slack
 --record``); the other figures are from the first build and lie within the
 record check's 2%. The build in the working tree used for the views and the
 top is still the first one.
+
+Rebuild with the route change, paired M5 straps and slew margin
+================================================================
+
+The partition was rebuilt from synthesis on commit 90c8fff (``make
+port-views``, 4 threads, the detailed route at 8), with three changes since
+the rebuild above: the route unit forms both hop counts ahead of the divert
+decision (commit 1b7ff1b), the M5 supply straps come in pairs every 2.7 um
+instead of 5.4 um, and ``repair_design`` runs with a 15% slew margin at
+placement and global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (SS)
+     - hold (FF)
+     - cells
+   * - placed
+     - not timed
+     - not timed
+     - 23,125 (57.9%)
+   * - clock tree and setup repair
+     - -3.4 ps
+     - -66.2 ps
+     - 24,077
+   * - hold repair
+     - -1.2 ps
+     - +10.0 ps
+     - 25,195
+   * - global route and repair
+     - -0.4 ps
+     - +10.7 ps
+     - 26,074 (64.7%)
+   * - detailed route, extracted
+     - -16.9 ps (TNS -44.6 ps)
+     - +8.2 ps
+     - 26,074
+
+The detailed route reached no violations after eight iterations (9,170 after
+the first, then 2,162, 1,937, 60, 10, 10, 0, 0) in 66 minutes at 8 threads,
+with a peak of 17 GB. The mean clock arrival at the registers is 362.2 ps at
+SS and 201.3 ps at FF on estimated parasitics.
+
+Sign-off of this build (``signoff run signoff/turret_port.toml -j 8
+--record``) passed IR and the scan enable's slew for the first time, so the
+two open items for them were removed. The IR map at 1.25 times full load
+(``make ir-port``) now passes too::
+
+  rail  sources     power_w   drop_mv  drop_pct limit_pct  result
+  VDD        55  5.0055e-03     2.073    0.2961     0.375  pass
+  VSS        50  5.0055e-03     2.132    0.3046     0.375  pass
+
+Setup misses by 18.1 ps at SS on 8 of 8,072 endpoints (TNS -49.3 ps), the
+worst from the ``cfg_addr`` input into ``u_port_regs.cfg_rdata``, and hold
+is +8.2 ps at FF.
+
+With those two items removed from the open list, a second whole run on the
+same database (``-j 6 --record``, the figures in ``runs/signoff.csv``) gave
+SIGNOFF OPEN: 25 checks passed, and slack is open. Mutants caught all of
+the draw, with four control survivors (two clock gate enables fed by
+``cfg_write``, the arbiter's wake term and ``in_valid_q`` in the busy term),
+which change only when a clock gate opens. Coverage is 100% of lines and
+branches.
+
+.. image:: port_ir_vss.png
+
+Repair on the routed database
+=============================
+
+A repair stage on the routed database was tried, sizing only, against the
+extracted parasitics, with the changed cells legalized and their nets
+rerouted. It is not in the flow, because no variant gave a clean route:
+
+- Without a global route in the session, ``repair_timing`` stopped at its
+  first resize with signal 11 in ``GlobalRouter::addDirtyNet``: the global
+  router's database callbacks are live on a routed database while it holds
+  no routes.
+- With a global route first, repair met setup (+5.2 ps after 19 resized
+  cells, one removed buffer and 5 pin swaps, and one hold buffer), but the
+  detailed router stopped with DRT-1231, no access point on a resized
+  flop's SE pin.
+- With pin access left to the detailed router, its first iteration showed
+  430,945 violations. With pin access run again after legalization, it left
+  9,544 after the first iteration and was stopped.

@@ -113,3 +113,70 @@ Two starts stopped at once (decap alone could not fill every gap, then the
 fill list lacked two threshold flavours; the same two faults as the
 partition's), and a third at a deprecated router option. The fourth start
 (7 threads) was still running when this record was written.
+
+Rebuild on the rebuilt partition
+================================
+
+The top was rebuilt from synthesis twice more, first on the views of the
+placed partition (``make PORT_VIEWS=build/port/early_views``, so that it
+could start before the partition was routed) and then on the routed
+partition's views, at 7 threads.
+
+On the placed partition's views the clock tree repair ended at -78.0 ps
+with 39,049 cells, 2,200 more than run 4, and the global route ended with
+an overflow of 527 after 18 minutes::
+
+  M2 22, M3 10, M4 332, M5 4, M6 149, M7 10, total 527
+
+All but about 20 of the overflowing gcells lay in one column, x = 115.71
+to 116.28 um, along the spine edge of the west partitions, with their
+``u_xbar.xd_flit`` nets at "capacity:2 usage:3". The west column's edge
+(116.28 um) sat on a boundary of the 0.57 um gcells, so the gcells that hold
+its spine pins lay wholly under the partition's obstructions. The east
+column's edge lies inside a gcell, and had no overflow. The router's
+``-grid_origin`` option did not move the gcells (the same 527, in the same
+boxes). On the same placement with the four west partitions moved 0.192 um
+west (a scratch script, global route only), the route converged with no
+overflow in 6 minutes. The floorplan now places the west column there
+(commit 9d9376d).
+
+The placed partition's timing model proved unfit for the top: its clock
+tree path reads 0 to 2,523 ps, since its clock is ideal, and the run with
+the moved column but still on those views came out of the clock tree repair
+at -132.0 ps setup and -19.2 ps hold at SS with 41,036 cells, and was still
+in its overflow iterations after 35 minutes, when it was stopped. The top
+was then rebuilt from synthesis on the routed partition's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - partition views
+     - west column
+     - cells after tree repair
+     - setup after tree repair (SS)
+     - overflow
+   * - 4
+     - routed (first partition build)
+     - 5.04 um
+     - 36,828
+     - -73.3 ps
+     - 0
+   * - 5
+     - placed
+     - 5.04 um
+     - 39,049
+     - -78.0 ps
+     - 527
+   * - 6
+     - placed
+     - 4.848 um
+     - 41,036
+     - -132.0 ps
+     - stopped in overflow iterations
+   * - 7
+     - routed (rebuilt partition)
+     - 4.848 um
+     - 35,942
+     - -54.7 ps
+     - 0 (12.6 minutes)
