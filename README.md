@@ -13,77 +13,67 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ## Status
 
-Nothing is signed off. The partition is routed and its whole `signoff run`
-gives SIGNOFF OPEN, with every failed check listed (below); the top is
-globally routed with no overflow, but has no detailed route yet. Partition figures come from the sign-off run of
-commit 5a609de's flow (record "Port partition clock tree and routing",
-`runs/signoff.csv`), with the two fixes made after that run not yet rebuilt.
-Top figures come from its run 4 (record "Top level clock tree and routing"). Testbench, coverage
-and mutant figures are from the latest commit.
+Nothing is signed off. RTL freeze is declared at commit 1b7ff1b (the last
+RTL change, in the route unit); a later RTL change needs a reason from a
+report, a review or a failing test.
+
+The partition was rebuilt from synthesis on commit 90c8fff and its whole
+`signoff run` gives SIGNOFF OPEN, with setup the only open check (record
+"Port partition clock tree and routing", section on the rebuild, and
+`runs/signoff.csv`). The top was rebuilt on those views with the floorplan
+of commit 9d9376d and is detail-routed with no router violations; its fill,
+GDS, whole sign-off run, IR map and flat timing have not run yet (record
+"Top level clock tree and routing", section on the rebuild). Testbench,
+coverage and mutant figures of the partition are from its sign-off run;
+those of the top are from the earlier top runs.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
 | conflict-free throughput | 100% of every output | 100% (`test=perm`) | testbench, RTL and netlists |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench |
-| testbench runs | all pass | 12 of 12 at both levels, and on the partition's netlists (gatesim 24 of 24) | `signoff` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, in CI |
-| mutants, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | `signoff --only mutants`, in CI |
-| mutants, partition's draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 (25 of 30 in the whole run, before the tests for the five survivors) | `signoff --only mutants` on the partition |
-| cells per partition | about 23,000 | 22,590 synthesized, 25,920 placed and routed | partition sign-off run |
-| cells at the top | about 17,000 | 27,369 synthesized, 33,350 placed | "Top level placed at 1.0 ns" |
-| partition setup and hold, routed | at least 0 | first build +5.2 ps at SS, +10.5 ps hold at FF; rebuild with the fixes -20.1 ps at SS, +10.2 ps hold | partition sign-off runs |
-| partition insertion delay | about 200 ps (plan) | 351 ps at SS, 197 ps at FF; skew 29.7 ps | partition sign-off run |
-| top setup and hold | at least 0 | -122.7 ps at SS, hold +16.8 ps SS and +9.9 ps FF, on global-route parasitics | top run 4, not detail-routed |
-| flops behind clock gates | at least 95% | 99.3% partition, 99.9% top (placed, `scripts/gated_flops.tcl`) | placed runs |
-| SLVT share | at most 35% of cells | 11.1% partition, 10.6% top (placed) | placement records |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top | partition 0.43% VDD, 0.52% VSS (estimate, see record); sign-off at workload power VSS 0.340% against 0.3%; top not measured | `make ir-port`, partition sign-off |
-| idle and two-port power | at most 15% and 40% of full load | not measured | |
-| scan shift through every chain | passes | passes on the routed partition and on the placed top | `make scan-sim` |
-| four-state reset | no control output unknown | passes on the routed partition; fails on the placed top | `make reset-sim` |
-| flat timing | met | not run (no routed top) | `make flat-timing` |
-| sign-off | SIGNOFF PASS at both levels | partition: first build SIGNOFF OPEN (6 checks listed); the rebuild from commit d133fcf fails slack (-20.1 ps), IR (VSS 0.340% against 0.3%) and SE slew, now listed in `signoff/pending`; top not run | partition sign-off runs |
+| testbench runs | all pass | 12 of 12 at both levels, partition netlists 24 of 24 (gatesim) | `signoff` |
+| coverage | 90% of lines and branches | partition 100% (315 lines, 143 branches); top 100% and 100% | `signoff`, in CI |
+| mutants, partition's draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | partition sign-off run |
+| mutants, top's draw | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (the survivor in `all` is equivalent, see below) | `signoff --only mutants` |
+| cells per partition | about 23,000 | 22,393 synthesized, 26,074 placed and routed | partition sign-off run |
+| cells at the top | about 17,000 | 38,340 after global route repair | top rebuild, run 7 |
+| partition setup and hold, routed | at least 0 | -18.1 ps at SS (8 endpoints), +8.2 ps hold at FF | partition sign-off run |
+| partition insertion delay | about 200 ps (plan) | 362.2 ps at SS, 201.3 ps at FF (estimated parasitics) | partition clock tree stage |
+| top setup and hold | at least 0 | -114.9 ps at SS, hold +28.9 ps SS and +5.2 ps FF, on global-route parasitics | top run 7, detail-routed, not yet timed on extracted parasitics |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top | partition 0.296% VDD, 0.305% VSS; top not measured | `make ir-port` |
+| scan shift through every chain | passes | passes on the routed partition | `make scan-sim-port` |
+| four-state reset | no control output unknown | passes on the routed partition and on the placed top, with each power-up value of the divider's phase flop | `make reset-sim` |
+| flat timing | met | not run (no final top netlist and SPEF yet) | `make flat-timing` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack); top not run | partition sign-off run |
 
 What is closed:
 - The specification, interface, integration notes and review table (`doc/`),
   and the Murphi models (`make model`, outside CI).
-- The RTL, with the changes that the runs called for (counter events
-  registered, allocator valid bits reset). RTL freeze is not declared yet,
-  since the top has not been routed.
-- The testbench at both levels, coverage in CI.
-- The partition's flow to GDS and views (`make port-views`): clock tree with
-  the padded root branches trimmed, hold repair with chains kept by clock
-  gate, global and detailed routing with no router violations, fill,
-  extraction, GDS, and Liberty for each corner from a session of its own.
+- The RTL, frozen at commit 1b7ff1b.
+- The testbench at both levels, coverage and mutants in CI.
+- The partition's flow to GDS and views (`make port-views`), its IR drop and
+  the scan enable's slew.
 - The project's own scripts: scan shift and four-state reset simulations
   (`make scan-sim reset-sim`) and IR maps (`make ir-port ir-rip`), each seen
-  to fail on a bad input, and flat timing (`make flat-timing`), written but
-  not yet run on real inputs (it needs the routed top; it has only been seen
-  to fail on the missing top netlist).
+  to fail on a bad input. Flat timing (`make flat-timing`) is written but has
+  only been seen to fail on a missing top netlist.
 
 What is open (each with its figure in `signoff/pending`):
-- The partition's failed checks after the rebuild with the fixes: setup
-  -20.1 ps at SS on 15 endpoints, the scan enable's slew (324 ps at SS,
-  339 ps at FF against 320 ps) and the VSS drop. The link clock gate's
-  placement (grid, routing, LVS) is fixed, the unread configuration bits are
-  allowed, and the five surviving mutants of the partition's draw now have
-  tests that catch them (30 of 30).
-- The partition's IR drop (0.43% and 0.52% against 0.375% at 1.25 times
-  full load, 0.340% on VSS at the workload power in sign-off): its grid needs
-  more metal.
-- The top: detailed routing, GDS, its sign-off run, its IR map and flat
-  timing. Its tree reaches the partitions about 320 ps ahead of its own
-  registers (balanced within 10 ps), and its global route converged with no
-  overflow once the partitions sat on the top's M6 tracks; on global-route
-  parasitics it misses setup by 123 ps on the crossbar output buses over the
-  partitions (record "Top level clock tree and routing").
-- The top's four-state reset simulation: the AXI phase has no reset by
-  design, so the AXI domain stays unknown after a power-up reset.
-- The top is larger than planned (27,369 synthesized cells against about
-  17,000). The locked planned sizes are twice the requirements' estimates;
-  this stands in `signoff/pending`.
-- One mutant in the top's control draw survives for each of output 5's free
-  flag (it rewrites the value already held) and two ports' wake terms (they
-  change no cycle that the specification fixes).
+- The partition's setup at SS (-18.1 ps on 8 endpoints). A repair stage on
+  the routed database was tried and is not in the flow (see its record).
+- The top's fill, GDS, extraction and whole sign-off run, its IR map, flat
+  timing and the scan and reset simulations on its final netlist. On
+  global-route parasitics it misses setup by 114.9 ps at SS, on the crossbar
+  output buses over the partitions and the allocator's grant registers.
+- The top is larger than planned (38,340 cells against about 17,000). The
+  locked planned sizes are twice the requirements' estimates; this stands in
+  `signoff/pending`.
+- Mutant 25 of the top's draw (`rtl/turret_vc_arb.sv` line 81, bit 0 of
+  `~masked + 1` stuck at 0 in port 1's second choice) survives. It is
+  equivalent: with `upper[0]` and `request[0]` set the first pick is VC 0, so
+  the stuck bit never reaches the second choice; a SAT miter in Yosys found no
+  difference, and sign-off's own proof timed out. The control survivors of
+  both draws change only when a clock gate opens.
 - Power ratios (idle, two ports) are not measured.
 
 ## Layout of the repository
