@@ -180,3 +180,11 @@ was then rebuilt from synthesis on the routed partition's views.
      - 35,942
      - -54.7 ps
      - 0 (12.6 minutes)
+
+Run 7 went on to a detailed route at 14 threads, which ended with no
+violations after 25 iterations (14,681 after the first, then 4,204, 3,797,
+204 and 25) in 61 minutes with a peak of 27 GB, then to fill and GDS
+(``make rip-gds``). On extracted parasitics (``flow/rip/final.tcl``) the
+routed top misses setup by 120.3 ps at SS (TNS -10.3 ns), and holds by
++29.3 ps at SS and +3.9 ps at FF. Besides the crossbar output buses, the
+AXI read data registers miss by up to 57.5 ps in ``axi_clk``.
