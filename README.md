@@ -11,6 +11,8 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ![turret_port routed](runs/port_routed.png)
 
+![turret_rip routed](runs/rip_routed.png)
+
 ## Status
 
 Nothing is signed off. RTL freeze is declared at commit 1b7ff1b (the last
