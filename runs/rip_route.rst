@@ -188,3 +188,24 @@ violations after 25 iterations (14,681 after the first, then 4,204, 3,797,
 routed top misses setup by 120.3 ps at SS (TNS -10.3 ns), and holds by
 +29.3 ps at SS and +3.9 ps at FF. Besides the crossbar output buses, the
 AXI read data registers miss by up to 57.5 ps in ``axi_clk``.
+
+Sign-off of the routed top
+==========================
+
+``signoff run signoff/turret_rip.toml -j 12 --record`` on the routed top gave
+SIGNOFF FAIL: 22 checks passed, levels is open (the partition's run says
+OPEN), and structure, IR, DRC, slack, clocks and electrical failed. Each
+failure stands in ``signoff/pending`` with its figure: setup -83.7 ps at SS
+(213 endpoints, bids into the allocator), output setup -109.3 ps (crossbar
+output 5), hold in shift -30.2 ps (``s_axi_bready``), IR 2.951% VDD and
+2.624% VSS against 2.1%, 32,067 V6 spacing markers in the top grid's via
+arrays, clock slew 135.5 ps on four crossbar valid registers, 64 pins over
+the slew limit, and four constant or unread AXI bits not yet allowed.
+
+On the final databases the scan shift passes through all 36 chains (34,750
+flops, 2,002 cycles) and the four-state reset simulation passes with either
+power-up value of the divider's phase flop. Flat timing (``make
+flat-timing``, after a fix to its pin query) gives -144.9 ps setup and
++24.5 ps hold in func at SS, and shows the partitions' registers 86.6 ps
+behind the top's at SS, where the tree stage had balanced them to within
+10 ps on the partition's view. That gap is not explained yet.

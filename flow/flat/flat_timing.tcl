@@ -73,7 +73,7 @@ close $file
 # boundary paths
 if {$mode eq "func"} {
   set boundaries [list \
-    "link inputs into in_q" [get_pins u_port*/lk_flit* u_port*/lk_valid u_port*/lk_vc*] \
+    "link inputs into in_q" [get_pins {u_port*/lk_flit* u_port*/lk_valid u_port*/lk_vc*}] \
     "bids" [get_pins u_port*/bid_*] \
     "grants" [get_pins u_port*/gnt_*] \
     "crossbar data" [get_pins u_port*/xd_flit*]]
