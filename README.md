@@ -23,9 +23,10 @@ The partition was rebuilt from synthesis on commit 90c8fff and its whole
 `signoff run` gives SIGNOFF OPEN, with setup the only open check (record
 "Port partition clock tree and routing", section on the rebuild, and
 `runs/signoff.csv`). The top was rebuilt on those views with the floorplan
-of commit 9d9376d and is detail-routed with no router violations; its fill,
-GDS, whole sign-off run, IR map and flat timing have not run yet (record
-"Top level clock tree and routing", section on the rebuild). Testbench,
+of commit 9d9376d, detail-routed with no router violations, filled and
+streamed to GDS; its first whole `signoff run` gives SIGNOFF FAIL, with
+every failed check listed in `signoff/pending` (record "Top level clock
+tree and routing", sections on the rebuild and its sign-off). Testbench,
 coverage and mutant figures of the partition are from its sign-off run;
 those of the top are from the earlier top runs.
 
@@ -41,12 +42,12 @@ those of the top are from the earlier top runs.
 | cells at the top | about 17,000 | 38,340 after global route repair | top rebuild, run 7 |
 | partition setup and hold, routed | at least 0 | -18.1 ps at SS (8 endpoints), +8.2 ps hold at FF | partition sign-off run |
 | partition insertion delay | about 200 ps (plan) | 362.2 ps at SS, 201.3 ps at FF (estimated parasitics) | partition clock tree stage |
-| top setup and hold | at least 0 | -114.9 ps at SS, hold +28.9 ps SS and +5.2 ps FF, on global-route parasitics | top run 7, detail-routed, not yet timed on extracted parasitics |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top | partition 0.296% VDD, 0.305% VSS; top not measured | `make ir-port` |
-| scan shift through every chain | passes | passes on the routed partition | `make scan-sim-port` |
+| top setup and hold | at least 0 | -83.7 ps at SS, outputs -109.3 ps, hold -30.2 ps in shift | top sign-off run |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top | partition 0.296% VDD, 0.305% VSS; top at workload power 2.951% VDD, 2.624% VSS against 2.1% (sign-off), own map not run | `make ir-port`, top sign-off run |
+| scan shift through every chain | passes | passes on the routed partition and the routed top (36 chains) | `make scan-sim` |
 | four-state reset | no control output unknown | passes on the routed partition and on the placed top, with each power-up value of the divider's phase flop | `make reset-sim` |
-| flat timing | met | not run (no final top netlist and SPEF yet) | `make flat-timing` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack); top not run | partition sign-off run |
+| flat timing | met | func SS setup -144.9 ps, hold +24.5 ps; partitions 86.6 ps behind the top (func FF not finished) | `make flat-timing` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack); top SIGNOFF FAIL (structure, IR, DRC, slack, clocks, electrical) | sign-off runs |
 
 What is closed:
 - The specification, interface, integration notes and review table (`doc/`),
@@ -63,10 +64,12 @@ What is closed:
 What is open (each with its figure in `signoff/pending`):
 - The partition's setup at SS (-18.1 ps on 8 endpoints). A repair stage on
   the routed database was tried and is not in the flow (see its record).
-- The top's fill, GDS, extraction and whole sign-off run, its IR map, flat
-  timing and the scan and reset simulations on its final netlist. On
-  global-route parasitics it misses setup by 114.9 ps at SS, on the crossbar
-  output buses over the partitions and the allocator's grant registers.
+- The top's sign-off failures: setup on the crossbar output buses over
+  the partitions and the allocator's grant registers, hold in shift at the
+  AXI inputs, IR, the V6 spacing of its grid's via arrays, clock and data
+  slew, and four AXI bits to allow. The top's own IR map has not run, and
+  flat timing shows an unexplained 86.6 ps between the partitions' and the
+  top's registers.
 - The top is larger than planned (38,340 cells against about 17,000). The
   locked planned sizes are twice the requirements' estimates; this stands in
   `signoff/pending`.
