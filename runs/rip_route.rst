@@ -209,3 +209,9 @@ flat-timing``, after a fix to its pin query) gives -144.9 ps setup and
 +24.5 ps hold in func at SS, and shows the partitions' registers 86.6 ps
 behind the top's at SS, where the tree stage had balanced them to within
 10 ps on the partition's view. That gap is not explained yet.
+
+The top's IR map at 1.25 times full load (``make ir-rip``, from the sign-off
+run's instance power, 59.0 mW) misses on both rails::
+
+  VDD        18  5.9021e-02    25.100    3.5857     2.625  FAIL
+  VSS        14  5.9021e-02    21.600    3.0857     2.625  FAIL

@@ -43,7 +43,7 @@ those of the top are from the earlier top runs.
 | partition setup and hold, routed | at least 0 | -18.1 ps at SS (8 endpoints), +8.2 ps hold at FF | partition sign-off run |
 | partition insertion delay | about 200 ps (plan) | 362.2 ps at SS, 201.3 ps at FF (estimated parasitics) | partition clock tree stage |
 | top setup and hold | at least 0 | -83.7 ps at SS, outputs -109.3 ps, hold -30.2 ps in shift | top sign-off run |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top | partition 0.296% VDD, 0.305% VSS; top at workload power 2.951% VDD, 2.624% VSS against 2.1% (sign-off), own map not run | `make ir-port`, top sign-off run |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top | partition 0.296% VDD, 0.305% VSS; top 3.586% VDD, 3.086% VSS against 2.625% (with the partition's, 3.882% and 3.390% against 3.0%) | `make ir-port`, `make ir-rip` |
 | scan shift through every chain | passes | passes on the routed partition and the routed top (36 chains) | `make scan-sim` |
 | four-state reset | no control output unknown | passes on the routed partition and on the placed top, with each power-up value of the divider's phase flop | `make reset-sim` |
 | flat timing | met | func SS setup -144.9 ps, hold +24.5 ps; partitions 86.6 ps behind the top (func FF not finished) | `make flat-timing` |
@@ -67,8 +67,8 @@ What is open (each with its figure in `signoff/pending`):
 - The top's sign-off failures: setup on the crossbar output buses over
   the partitions and the allocator's grant registers, hold in shift at the
   AXI inputs, IR, the V6 spacing of its grid's via arrays, clock and data
-  slew, and four AXI bits to allow. The top's own IR map has not run, and
-  flat timing shows an unexplained 86.6 ps between the partitions' and the
+  slew, and four AXI bits to allow. The top's IR map misses too (3.586% VDD at 1.25 times
+  full load), and flat timing shows an unexplained 86.6 ps between the partitions' and the
   top's registers.
 - The top is larger than planned (38,340 cells against about 17,000). The
   locked planned sizes are twice the requirements' estimates; this stands in
