@@ -206,7 +206,7 @@ On the final databases the scan shift passes through all 36 chains (34,750
 flops, 2,002 cycles) and the four-state reset simulation passes with either
 power-up value of the divider's phase flop. Flat timing (``make
 flat-timing``, after a fix to its pin query) gives -144.9 ps setup and
-+24.5 ps hold in func at SS, and shows the partitions' registers 86.6 ps
++24.5 ps hold in func at SS (+111.6 ps and -9.3 ps at FF), and shows the partitions' registers 86.6 ps
 behind the top's at SS, where the tree stage had balanced them to within
 10 ps on the partition's view. That gap is not explained yet.
 

@@ -46,7 +46,7 @@ those of the top are from the earlier top runs.
 | static IR drop at 1.25 times full load | 0.375% partition, 2.625% top | partition 0.296% VDD, 0.305% VSS; top 3.586% VDD, 3.086% VSS against 2.625% (with the partition's, 3.882% and 3.390% against 3.0%) | `make ir-port`, `make ir-rip` |
 | scan shift through every chain | passes | passes on the routed partition and the routed top (36 chains) | `make scan-sim` |
 | four-state reset | no control output unknown | passes on the routed partition and on the placed top, with each power-up value of the divider's phase flop | `make reset-sim` |
-| flat timing | met | func SS setup -144.9 ps, hold +24.5 ps; partitions 86.6 ps behind the top (func FF not finished) | `make flat-timing` |
+| flat timing | met | func SS setup -144.9 ps, hold +24.5 ps; func FF setup +111.6 ps, hold -9.3 ps; partitions 86.6 ps (SS) and 48.6 ps (FF) behind the top | `make flat-timing` |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack); top SIGNOFF FAIL (structure, IR, DRC, slack, clocks, electrical) | sign-off runs |
 
 What is closed:
