@@ -156,6 +156,17 @@ else
   echo "ok   flat_cut: the summary rejected the cut reports"
 fi
 
+# top final stage: fill that adds a router DRC marker
+expect_failure fill_adds_marker "fill added 1 router DRC markers" '
+source flow/common/drc_markers.tcl
+check_no_new_markers tests/cases/drc_before_fill.rpt tests/cases/drc_after_fill.rpt fill'
+
+# top final stage: a checker report with a line that is not a marker
+printf 'violation type: Short\n\tsrcs: net:n2\n\tlayer M1 only\n' > "$work/drc_unparsed.rpt"
+expect_failure drc_unparsed "unparsed line" "
+source flow/common/drc_markers.tcl
+check_no_new_markers tests/cases/drc_before_fill.rpt $work/drc_unparsed.rpt fill"
+
 # hand-off package: a partition view that is not there
 mkdir -p "$work/handoff_views"
 for file in build/port/views/*; do

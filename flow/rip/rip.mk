@@ -28,7 +28,7 @@ RIP_TREE_COMMON := flow/rip/load.tcl flow/rip/func.sdc $(RIP_VIEWS)/turret_port_
 
 .PHONY: rip-synth rip-floorplan rip-pins rip-pdn rip-scan rip-global-place rip-stitch \
   rip-repair rip-place rip-timing rip-check rip-early rip-picture rip-views rip-tree rip-cts \
-  rip-groute rip-droute rip-final rip-gds rip-bumps rip-routed-picture
+  rip-groute rip-droute rip-eco rip-final rip-gds rip-bumps rip-routed-picture
 
 rip-synth: $(RIP_BUILD)/1_synth.odb
 rip-floorplan: $(RIP_BUILD)/2_1_floorplan.odb
@@ -119,7 +119,19 @@ $(RIP_BUILD)/5_1_groute.odb: $(RIP_BUILD)/4_3_shift_hold.odb flow/rip/groute.tcl
 $(RIP_BUILD)/5_2_route.odb: $(RIP_BUILD)/5_1_groute.odb flow/rip/droute.tcl $(RIP_TREE_COMMON)
 	$(call rip_stage,5_2_route,droute,$(RIP_VIEWS))
 
-$(RIP_BUILD)/6_final.odb: $(RIP_BUILD)/5_2_route.odb flow/rip/final.tcl $(RIP_TREE_COMMON)
+# repair on the routed database: extraction, repair and the changed nets'
+# detailed route, each in a session of its own. A route session that exits
+# with 3 has unrouted a net for DRT-1231 and is run again, five times at most.
+rip_eco_step = export RIP_ECO_STEP=$(2); $(call rip_stage,$(1),eco,$(RIP_VIEWS))
+$(RIP_BUILD)/5_4_eco_route.odb: $(RIP_BUILD)/5_2_route.odb flow/rip/eco.tcl $(RIP_TREE_COMMON)
+	$(call rip_eco_step,5_3_eco_extract,extract)
+	$(call rip_eco_step,5_3_eco_repair,repair)
+	for round in 1 2 3 4 5; do \
+	  $(call rip_eco_step,5_4_eco_route,route); status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	done; [ $$status -eq 0 ]
+
+$(RIP_BUILD)/6_final.odb: $(RIP_BUILD)/5_4_eco_route.odb flow/rip/final.tcl $(RIP_TREE_COMMON)
 	$(call rip_stage,6_final,final,$(RIP_VIEWS))
 
 # The partitions' layout comes from their own GDS, written with their final views.
@@ -130,6 +142,7 @@ $(RIP_BUILD)/6_final.gds: $(RIP_BUILD)/6_final.odb flow/common/stream.sh \
 
 rip-groute: $(RIP_BUILD)/5_1_groute.odb
 rip-droute: $(RIP_BUILD)/5_2_route.odb
+rip-eco: $(RIP_BUILD)/5_4_eco_route.odb
 rip-final: $(RIP_BUILD)/6_final.odb
 rip-gds: $(RIP_BUILD)/6_final.gds
 

@@ -1,0 +1,247 @@
+# Repair on the routed top, in three sessions (RIP_ECO_STEP):
+#   extract  parasitics of the routed database 5_2_route.odb
+#   repair   clock nets, slew, setup and hold at SS and FF on those
+#            parasitics, the changed cells legalized and their nets given
+#            global routes again; writes 5_3_eco.odb
+#   route    detailed route of the changed nets; writes 5_4_eco_route.odb
+#
+# Why: on the rebuilt top the global router took some nets around the
+# crowded south register strip and the channels of the east column (up to
+# 430 um of wire on a net whose pins lie 100 um apart, clock nets of the
+# gated output registers among them). The routed top read -360.6 ps setup
+# at SS and -82.6 ps hold at FF where the global-route stage's repair had
+# left -32.9 ps; the worst endpoints sit on those nets.
+
+set step $::env(RIP_ECO_STEP)
+set rip_build $::env(RIP_BUILD)
+set report $rip_build/reports/eco.rpt
+
+proc append_report {text} {
+  set file [open $::report a]
+  puts $file $text
+  close $file
+}
+
+if {$step eq "extract"} {
+  # A session of its own: extraction drops the router's patches from the
+  # wires that it reads, so no database is written from here.
+  set input_db $rip_build/5_2_route.odb
+  set corners SS
+  source flow/rip/load.tcl
+  file delete $rip_build/5_3_eco.odb $rip_build/5_4_eco_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $rip_build/5_3_eco_routed.spef
+  exit 0
+}
+
+if {$step eq "repair"} {
+  set input_db $rip_build/5_2_route.odb
+  set corners {SS FF}
+  set ::clock_tree_built 1
+  source flow/rip/load.tcl
+  set block [ord::get_db_block]
+  set partition [[ord::get_db] findMaster turret_port]
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  foreach corner $corners {
+    read_spef -corner $corner $rip_build/5_3_eco_routed.spef
+  }
+  # The port delays count from the registers' mean clock arrival, which
+  # the SDC measures when it is read: read again on the extracted wires.
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+
+  set file [open $report w]
+  puts $file "turret_rip repair on the routed database"
+  puts $file [timing_summary "before repair, extracted parasitics of 5_2_route.odb"]
+  close $file
+
+  # global routes
+  # The global router skips nets that are already routed, so the guides of
+  # the detailed route are loaded as its routes; without routes, a repair
+  # on global-route parasitics stops at its first change.
+  $partition setType CORE
+  write_guides $rip_build/5_3_eco.guide
+  read_guides $rip_build/5_3_eco.guide
+  global_route -start_incremental
+  $partition setType BLOCK
+
+  # cells and connections before repair
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+  }
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # clock nets
+  # A clock net whose sinks see a slew over 90 ps at SS ran around the
+  # crowd. Its wires are removed, so that it is routed again from its
+  # pins; the tree's cells stay as they are. The trunk's nets (from the
+  # clk_partition buffers) are long by design and stay.
+  set reroute {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clk_partition_* [$net getName]]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max_rise]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst > 90.0} {
+      lappend reroute [$net getName]
+      append_report [format "clock net %s: worst sink slew %.1f ps at SS, routed again" [$net getName] $worst]
+    }
+  }
+
+  # repair
+  # The test controls are constant in func; their nets are buffered with
+  # the case analysis lifted, as in the global-route stage.
+  unset_dont_use [get_lib_cells SDFH*]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  append_report [timing_summary "after electrical repair (changed nets on global routes)"]
+  repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_last_gasp
+  repair_timing -hold -hold_margin 5
+  append_report [timing_summary "after setup and hold repair (changed nets on global routes)"]
+
+  # legalization of the changed cells: every other cell is locked for it
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_fences
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # changed cells and nets
+  set changes {}
+  set touched [dict create]
+  foreach name $reroute {
+    dict set touched $name [$block findNet $name]
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cells_before $name]} {
+      lappend changes "  added $name $master"
+    } else {
+      lassign [dict get $cells_before $name] old_master old_location old_orient
+      if {$old_master ne $master} {
+        lappend changes "  resized $name $old_master -> $master"
+      } elseif {$old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
+        lappend changes "  moved $name $master"
+      } else {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name pins} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend changes "  removed $name [lindex $pins 0]"
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND}
+        && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  $partition setType CORE
+  global_route -end_incremental -congestion_report_file $rip_build/reports/eco_congestion.rpt
+  $partition setType BLOCK
+
+  global_connect
+  check_supplies
+  check_constrained
+  append_report "changes: [llength $changes] cells, [dict size $touched] nets routed again ([llength $reroute] clock nets)"
+  append_report [cell_figures]
+  append_report [join [lsort $changes] \n]
+  write_db $rip_build/5_3_eco.odb
+  exit 0
+}
+
+if {$step eq "route"} {
+  # Detailed route of the nets without wires, in a session of its own.
+  # A net that the router stops on for a pin without access point
+  # (DRT-1231) is unrouted too, and the make rule starts this session
+  # again (exit code 3).
+  set input_db $rip_build/5_3_eco.odb
+  set corners SS
+  source flow/rip/load.tcl
+  set block [ord::get_db_block]
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $rip_build/reports/eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error "detailed route stopped: $message"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] eq "NULL"} {
+      error "DRT-1231 at $pin, whose net [$net getName] is already unrouted"
+    }
+    odb::dbWire_destroy [$net getWire]
+    write_db $rip_build/5_3_eco.odb
+    append_report "detailed route stopped with DRT-1231 at $pin, net [$net getName] unrouted for the next round"
+    exit 3
+  }
+  set file [open $rip_build/reports/eco_drc.rpt]
+  set markers [regexp -all {violation type:} [read $file]]
+  close $file
+  append_report "detailed route of the changed nets: $markers violations left by the router"
+  if {$markers > 0} {
+    write_db $rip_build/5_4_eco_route_unchecked.odb
+    error "$markers detailed-route violations (see $rip_build/reports/eco_drc.rpt)"
+  }
+  if {![design_is_routed]} {
+    error "unrouted nets after detailed routing"
+  }
+  write_db $rip_build/5_4_eco_route.odb
+  exit 0
+}
+
+error "RIP_ECO_STEP is $step, not extract, repair or route"
