@@ -553,6 +553,16 @@ The clock divider's gate stays at the port, because a generated clock takes
 the slow corner's latency up to its source gate at the fast corner too when
 both are loaded in one session, and the repair stages load both.
 
+A clock gate's clock pin is reached ahead of its registers (about 80 ps at SS
+on the top), so an enable that comes late from an input has that much less of
+the cycle than a register would. Where such an enable still misses setup on
+the routed top, a delay buffer at the gate's clock pin moves the gate and its
+registers later together, one buffer at a time, only while the gate's latest
+register stays within 40 ps of the top registers' mean arrival, inside the
+50 ps that a port register's clock may stand from the port registers' mean.
+The credit error gate, fed by the credit-return inputs, is the case it
+serves.
+
 Scan chains keep the flops of one clock gate together. A shift path between
 two branches of the tree loses the 5% derate on the whole uncommon part of the
 tree (some 30 ps), and stitched by location alone nearly every shift path

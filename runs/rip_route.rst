@@ -306,3 +306,62 @@ beside the decap cells. Whether fill caused them, or the check reads the
 routed database differently from the router's own last count, was not found
 before the session ended. The rebuilt top therefore has no final database,
 GDS or sign-off run.
+
+Sign-off of the rebuild, and the global route's view of the partitions
+======================================================================
+
+The final stage now runs the router's DRC check on the routed database
+before fill and again after it, and fails only where fill adds a marker
+(``flow/common/drc_markers.tcl``). On the rebuild both checks gave the same
+932 markers; in a 80 x 40 um window of the spine the same 268 stood with and
+without fill. The whole sign-off run of the rebuild (commit 0a1ccda files,
+figures in ``runs/signoff.csv``) passed ``drc`` on the GDS (172 of the die's
+858 windows, sign-off's draw) and ``ir``, so those markers are the checker's
+reading of the reloaded database, and the pending rows of both checks were
+removed. The run failed on timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rebuild, detailed route of run 8
+   * - setup at SS
+     - -85.2 ps, 216 of 8,698 endpoints, worst ``u_cong.cg_level[29]`` to
+       ``u_port7/cg_level[29]``
+   * - output setup at SS
+     - -325.2 ps at ``xo6_flit[125]``, 16 of 1,188 outputs
+   * - hold at FF (func and shift)
+     - -82.6 ps from ``u_xbar.xo_valid[7]`` into output 7's flit registers,
+       140 endpoints
+   * - clock port skew at SS
+     - 159.2 ps: output 7's registers at 602 ps against a mean of 443 ps
+   * - clock slew at TT
+     - 139.5 ps at ``u_xbar.xo_valid[0]``, 16 of 2,990 pins
+   * - slew and load at SS
+     - 186 pins over 320 ps (worst 955 ps at ``wire23852/A``), 2 flop
+       outputs over their load limit
+
+All of these sit on nets that the global router took the long way. A count
+over the routed DEF found 192 nets whose wire exceeds the box of their pins
+by over 100 um (66 on the first routed top), nearly all between the spine
+and the south register strip under the east column. ``net13141`` joins a
+buffer at (188, 43) um to output 7's register at (293, 5) um: its global
+route ran up the spine to the channel at y = 126 to 132 um, east along that
+channel to the die's east edge, down the edge to the strip and back west,
+430 um of wire. The clock net ``clknet_3_5_0_clk`` took 477 um for a box of
+182 um, which left 514 ps of slew at the delay buffer ahead of output 7's
+data gate and put those registers 200 ps late: the hold, port-skew and
+output misses above.
+
+The global route used almost no M6 over the partitions: 1,290 um of routed
+M6 there against 16,733 um on the first routed top. The router takes the
+partition as an ordinary cell so as to read its obstructions one by one, and
+it reads the abstract's half-wire M6 blockages as no blockage (M6 resources
+equal to the layer's own with no adjustment), while the flat 0.25
+adjustment on M3 to M7 also cut M7, the only vertical layer over the
+partitions. An experiment on the same placement (``4_3_shift_hold.odb``) with
+no adjustment on M6 and M7 gave 1,134,661 um of global wire (1,248,062
+before) and -83.5 ps setup at SS before repair (-148.1 before), the long
+nets routed within their boxes. The stage now sets M6 and M7 to no
+adjustment and adds 0.67 on M6 over each partition, the two tracks in three
+that the abstract closes (run 9 below).

@@ -111,6 +111,12 @@ if {$step eq "repair"} {
     }
   }
 
+  # clock gates whose enable misses setup
+  source flow/rip/gate_delay.tcl
+  foreach line [delay_early_gates BUFx4_ASAP7_75t_L 30 40] {
+    append_report $line
+  }
+
   # repair
   # The test controls are constant in func; their nets are buffered with
   # the case analysis lifted, as in the global-route stage.

@@ -123,7 +123,7 @@ $(RIP_BUILD)/5_2_route.odb: $(RIP_BUILD)/5_1_groute.odb flow/rip/droute.tcl $(RI
 # detailed route, each in a session of its own. A route session that exits
 # with 3 has unrouted a net for DRT-1231 and is run again, five times at most.
 rip_eco_step = export RIP_ECO_STEP=$(2); $(call rip_stage,$(1),eco,$(RIP_VIEWS))
-$(RIP_BUILD)/5_4_eco_route.odb: $(RIP_BUILD)/5_2_route.odb flow/rip/eco.tcl $(RIP_TREE_COMMON)
+$(RIP_BUILD)/5_4_eco_route.odb: $(RIP_BUILD)/5_2_route.odb flow/rip/eco.tcl flow/rip/gate_delay.tcl $(RIP_TREE_COMMON)
 	$(call rip_eco_step,5_3_eco_extract,extract)
 	$(call rip_eco_step,5_3_eco_repair,repair)
 	for round in 1 2 3 4 5; do \
