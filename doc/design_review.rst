@@ -255,16 +255,17 @@ fix.
      - Output registers in a south register strip under their pins, the long
        run a register-to-register path repeated in the spine, channels and
        strip.
-     - top placement and global route of the rebuild (0 overflow), top
-       sign-off run
+     - top placement and global route of the rebuild (0 overflow); the
+       rebuild's sign-off run (run 8) still missed outputs by 325.2 ps, on
+       nets that the global route took around the partitions (P7); open
    * - P4
      - The top grid drew 3.586% at 1.25 times full load, with 32,067 V6
        spacing markers from pdngen's default cut pitch.
      - serious
      - M1 and M2 rails, M7 straps at every column edge, 2 um M8 and M9,
        checkerboard bumps, a cut pitch on every via array.
-     - ``make ir-rip`` on the placed top (0.946% VDD, 1.010% VSS), sign-off
-       ``drc`` on the grid alone, top sign-off run
+     - ``make ir-rip`` on the placed top (0.946% VDD, 1.010% VSS); the
+       rebuild's whole sign-off run (run 8) passes ``ir`` and ``drc``
    * - P5
      - No stage repaired hold in shift (-30.2 ps at ``s_axi_bready``).
      - serious
@@ -283,3 +284,14 @@ fix.
      - top sign-off run; ``make ir-port`` (the mirrored copies read 0.379% on
        the first routed top, and the bad input of a feed on the other rail
        fails)
+   * - P7
+     - The rebuilt top's global route read the partitions' M6 as free and
+       derated M7, the only vertical layer over them, so it took 192 nets
+       over 100 um around the partitions: the routed top missed setup by
+       85.2 ps, outputs by 325.2 ps and hold by 82.6 ps, all on those nets.
+     - serious
+     - No adjustment on M6 and M7, and 0.67 on M6 over each partition, the
+       tracks that the abstract closes.
+     - global route of run 9 on the same placement (-42.3 ps setup and
+       -0.1 ps hold after repair, 8% less wire); its detailed route and
+       sign-off run are open

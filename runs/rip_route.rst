@@ -365,3 +365,49 @@ before) and -83.5 ps setup at SS before repair (-148.1 before), the long
 nets routed within their boxes. The stage now sets M6 and M7 to no
 adjustment and adds 0.67 on M6 over each partition, the two tracks in three
 that the abstract closes (run 9 below).
+
+Run 9: global route with the partitions' M6 modelled
+----------------------------------------------------
+
+Run 9 took the rebuild's database after the shift hold stage
+(``4_3_shift_hold.odb``, the same placement and tree) through the global-route
+stage with the new adjustments, at 8 threads, and then into detailed routing
+at 14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage
+     - run 8
+     - run 9
+   * - global wire
+     - 1,248,062 um
+     - 1,143,256 um
+   * - overflow
+     - 0
+     - 0
+   * - before repair, setup at SS / hold at SS / hold at FF
+     - -148.1 / +18.2 / -15.3 ps
+     - -72.4 / +28.0 / -7.8 ps
+   * - after repair and the incremental route
+     - -328.0 / -119.2 / -133.7 ps
+     - -42.3 / +33.5 / -0.1 ps
+   * - cells after repair
+     - 38,392
+     - 37,528
+   * - stage time
+     - 81 min
+     - 23 min
+
+After repair only two endpoints miss setup, both clock-gate enables fed by
+inputs: ``u_credit.u_error_gate`` at -42.3 ps (from ``xo6_cr_valid`` through
+nine gates) and ``u_cong.u_remote_gate`` at -31.8 ps (from ``rc_cong[27]``).
+Each gate's clock pin is reached about 80 ps ahead of its registers. The
+repair stage on the routed database (``flow/rip/eco.tcl``) now delays such a
+gate (``flow/rip/gate_delay.tcl``); on run 9's global-routed database with
+placement estimates that took the error gate from -47.2 to -24.5 ps, and
+left the remote gate, whose 64 registers already stand 13 ps after the mean.
+
+Detailed routing went from 24,536 violations after iteration 0 to 7,430,
+then more slowly than run 8's: 649, 487, 388, 269, 178, 97, 74, and 54 after
+the 17th iteration, about 2.5 hours in.

@@ -186,6 +186,28 @@ each run.
      - 0 judged on 172 windows (grid only)
      - not read
      - Top level power grid
+   * - ``turret_rip``
+     - 8 (closure rebuild)
+     - commit 1b7ff1b, flow of commit 0a1ccda
+     - whole sign-off run (SIGNOFF FAIL: slack, clocks, electrical)
+     - -85.2 (outputs -325.2)
+     - -4,247
+     - -82.6 at FF
+     - 0
+     - sign-off ``drc`` passes (172 windows)
+     - 4,806
+     - Top level clock tree and routing
+   * - ``turret_rip``
+     - 9 (partitions' M6 modelled at global route)
+     - commit 1b7ff1b, flow of commit 0a1ccda
+     - global route and repair; detailed route not converged at this writing
+     - -42.3 (global route)
+     - -74.1
+     - -0.1 at FF
+     - 0
+     - 54 after 17 iterations
+     - 4,626
+     - Top level clock tree and routing
 
 A trial global route of top run 4 was stopped after about 50 minutes in its
 overflow iterations, so the top's routability is not known.

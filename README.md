@@ -19,19 +19,21 @@ The partition `turret_port` is signed off: its whole `signoff run` gives
 SIGNOFF PASS (27 checks) on the build of commit bfe866f, with the shorter
 clock tree (record "Port partition clock tree and routing", section
 "Rebuild with the shorter clock tree (sign-off pass)", and
-`runs/signoff.csv`). The top `turret_rip` is not signed off. Its figures
-below come from the first routed top (commit 87e3d94 databases) unless a row
-says otherwise; the top is being rebuilt on the signed-off partition with
-the closure changes of commits 2404271 to 582bb4d (south register strip,
-one clock trunk, tree kept out of repair, shift hold repair, new power grid
-and bumps). That build reached global route with 0 overflow (record "Top
-level clock tree and routing", section "Closure rebuild on the signed-off
-partition") and detailed routing with 0 violations. Its final stage then
-stopped on its own check: the router's DRC check after fill reported 932
-markers on M2 and M5, cause not found. The rows of the top are therefore
-still the first routed top's. RTL
-freeze is declared at commit 1b7ff1b; a later RTL change needs a reason from
-a report, a review or a failing test.
+`runs/signoff.csv`). The top `turret_rip` is not signed off. It was rebuilt
+on the signed-off partition with the closure changes of commits 2404271 to
+582bb4d (south register strip, one clock trunk, tree kept out of repair,
+shift hold repair, new power grid and bumps), routed with 0 violations, and
+its whole sign-off run (run 8, commit 0a1ccda files) gave SIGNOFF FAIL on
+slack, clocks and electrical, with `drc` and `ir` passing (record "Top level
+clock tree and routing", section "Sign-off of the rebuild, and the global
+route's view of the partitions"). Its misses sit on nets that the global
+router took around the partitions, because it read the partitions' M6 as
+free and derated M7. Run 9, on the same placement with that corrected,
+reached -42.3 ps setup and -0.1 ps hold at global route (two clock-gate
+enables); its detailed route and sign-off are open. The top's rows below
+are run 8's unless a row says otherwise. RTL freeze is declared at commit
+1b7ff1b; a later RTL change needs a reason from a report, a review or a
+failing test.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
@@ -45,15 +47,15 @@ a report, a review or a failing test.
 | cells at the top | about 27,400 synthesized (specification, sizes) | 27,391 synthesized: allocator 10,043, crossbar muxes 6,147, credits 4,112, register file 2,742, crossbar output registers and buffers 2,160, congestion 1,365, clocks and resets 10, other 812 | `make rip-synth` (synthesis report) |
 | partition setup and hold, routed | at least 0 | +9.4 ps at SS, +11.6 ps hold at FF | partition sign-off run, commit bfe866f build |
 | partition insertion delay | at most 250 ps at SS | 235.8 ps at SS (sign-off), 215.7 ps at SS and 131.4 ps at FF from `clk` at 70 ps slew (extracted) | partition sign-off run and views |
-| top setup and hold | at least 0 | first routed top: -83.7 ps at SS, outputs -109.3 ps, hold -30.2 ps in shift | top sign-off run (87e3d94) |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | new grid on the placed top: 0.946% VDD, 1.010% VSS; partition 0.305% VDD, 0.264% VSS | runs record "Top level power grid" |
+| top setup and hold | at least 0 | run 8: -85.2 ps at SS, outputs -325.2 ps, hold -82.6 ps at FF; run 9 at global route: -42.3 ps at SS, hold -0.1 ps at FF | top sign-off run (run 8, commit 0a1ccda files); run 9 global-route report |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | sign-off `ir` passes on the routed top (run 8); own map on the placed top 0.946% VDD, 1.010% VSS; partition 0.305% VDD, 0.264% VSS | top sign-off run (run 8), runs record "Top level power grid" |
 | power ratios | idle at most 15%, two ports at most 40% of full load | first routed databases: idle 6.58%, two ports 41.36% (full load 69.3 mW at TT) | `make power`, runs record "Power" |
 | gated flops | at least 95% | 99.32% partition, 99.90% top, 99.37% whole block (first routed databases) | `make power` |
 | SLVT share | at most 35% | 15.26% partition, 12.86% top, 14.89% whole block (first routed databases) | `make power` |
 | scan shift through every chain | passes | passes on the first routed partition and top (36 chains) | `make scan-sim` |
 | four-state reset | no control output unknown | passes on the first routed partition and top, with each power-up value of the divider's phase flop | `make reset-sim` |
 | flat timing | met | first routed top with the top's own reference: func SS setup -109.3 ps, hold +21.8 ps; func FF setup +70.8 ps, hold -13.6 ps | `make flat-timing`, runs record "Flat timing across the hierarchy" |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL on the first routed top | sign-off runs |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL (run 8: slack, clocks, electrical; `drc` and `ir` pass) | sign-off runs |
 
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
@@ -69,11 +71,15 @@ What is closed:
   (`make handoff`).
 
 What is open (each with its figure in `signoff/pending`):
-- The top's detailed routing, sign-off, flat timing, IR, scan, reset and
-  power on the rebuilt top, then the release run and the v1.0 tag.
-- The credit error gate's enable (-32.9 ps with the 20 ps margin at global
-  route): a credit-return input into a clock gate that sits at the spine's
-  centre, whose clock comes early.
+- The top: run 9's detailed route, its repair stage on the routed database
+  (`make rip-eco`, with the clock-gate delay), final stage and sign-off;
+  then flat timing, IR maps, scan, reset and power on it, the release run
+  and the v1.0 tag. Run 8's figures stand in `signoff/pending`.
+- The clock-gate enables of `u_credit.u_error_gate` and `u_cong.u_remote_gate`
+  (-42.3 and -31.8 ps at run 9's global route): inputs into gates whose clock
+  comes about 80 ps ahead of their registers. The repair stage delays a gate
+  while its registers stay within 40 ps of the mean; not yet run on a routed
+  top.
 - The two-port power ratio (41.36% against 40% on the first routed
   databases; the full-load test moves 4.36 flits a cycle, the two-port test
   1.72, and power above the idle floor follows the flits).
