@@ -11,7 +11,10 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ![turret_port routed](runs/port_routed.png)
 
-![turret_rip routed](runs/rip_routed.png)
+![turret_rip routed, run 8](runs/rip_routed.png)
+
+The top above is run 8, the rebuild whose sign-off run failed on timing (see
+Status); the partition is the signed-off build of commit bfe866f.
 
 ## Status
 
