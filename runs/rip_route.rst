@@ -409,5 +409,8 @@ placement estimates that took the error gate from -47.2 to -24.5 ps, and
 left the remote gate, whose 64 registers already stand 13 ps after the mean.
 
 Detailed routing went from 24,536 violations after iteration 0 to 7,430,
-then more slowly than run 8's: 649, 487, 388, 269, 178, 97, 74, and 54 after
-the 17th iteration, about 2.5 hours in.
+then more slowly than run 8's: 649, 487, 388, 269, 178, 97, 74, 54 for some
+iterations, then 5, 2, and 1 from about the 30th iteration on, over 3 hours
+in at 14 threads. The router's limit is 64 iterations; at this writing it had
+not ended, so run 9 has no routed database, extracted timing or sign-off run
+yet, and its repair stage has not run.

@@ -200,12 +200,12 @@ each run.
    * - ``turret_rip``
      - 9 (partitions' M6 modelled at global route)
      - commit 1b7ff1b, flow of commit 0a1ccda
-     - global route and repair; detailed route not converged at this writing
+     - global route and repair; detailed route at 1 violation, not ended at this writing
      - -42.3 (global route)
      - -74.1
      - -0.1 at FF
      - 0
-     - 54 after 17 iterations
+     - 1 from about iteration 30
      - 4,626
      - Top level clock tree and routing
 
