@@ -135,6 +135,7 @@ Other targets, from the repository root:
 | `make port-place`, `make port-early-views` | partition through placement, and views of the placed partition |
 | `make port-views` | partition to GDS, with its Liberty, LEF, netlist, SPEF and SDC in `build/port/views` |
 | `make rip-place`, `make rip-timing` | top through placement |
+| `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database (extraction, clock-gate delay, electrical, setup and hold repair, route of the changed nets), fill and final views, GDS |
 | `make flat-timing` | flat timing of both levels' final netlists in OpenSTA, both modes, SS and FF |
 | `make scan-sim`, `make reset-sim`, `make sim-bad` | scan shift and four-state reset simulations, and their bad inputs |
 | `make ir-rip`, `make ir-port` | IR maps of both rails at 1.25 times full load (the partition's reads the top's grid, so it runs second) |
