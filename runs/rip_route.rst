@@ -414,3 +414,34 @@ iterations, then 5, 2, and 1 from about the 30th iteration on, over 3 hours
 in at 14 threads. The router's limit is 64 iterations; at this writing it had
 not ended, so run 9 has no routed database, extracted timing or sign-off run
 yet, and its repair stage has not run.
+
+The repair stage on the routed database (``make rip-eco``) was first run on
+run 8, before the clock-gate delay was added. Its repair session, on run 8's
+extracted parasitics, found six clock nets over 90 ps of sink slew (among
+them ``clknet_3_5_0_clk`` at 514.6 ps, and two trunk nets, which the stage
+now leaves alone) and read, with the changed nets on global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 8, repair stage
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - before repair (extracted)
+     - -327.6 ps
+     - -65.0 ps
+     - -82.6 ps
+   * - after electrical repair
+     - -149.7 ps
+     - -65.0 ps
+     - -82.6 ps
+   * - after setup and hold repair
+     - -60.2 ps
+     - +23.8 ps
+     - +5.1 ps
+
+It changed 1,059 cells and sent 2,207 nets to be routed again. Its route
+session stood at 13,810 violations in its second iteration after 26 minutes
+when it was stopped, to give run 9's detailed route the memory; those
+figures are therefore not a routed result.
