@@ -442,6 +442,6 @@ now leaves alone) and read, with the changed nets on global routes:
      - +5.1 ps
 
 It changed 1,059 cells and sent 2,207 nets to be routed again. Its route
-session stood at 13,810 violations in its second iteration after 26 minutes
+session stood at 13,810 violations in its second iteration after about 30 minutes
 when it was stopped, to give run 9's detailed route the memory; those
 figures are therefore not a routed result.
