@@ -410,10 +410,13 @@ left the remote gate, whose 64 registers already stand 13 ps after the mean.
 
 Detailed routing went from 24,536 violations after iteration 0 to 7,430,
 then more slowly than run 8's: 649, 487, 388, 269, 178, 97, 74, 54 for some
-iterations, then 5, 2, and 1 from about the 30th iteration on, over 3 hours
-in at 14 threads. The router's limit is 64 iterations; at this writing it had
-not ended, so run 9 has no routed database, extracted timing or sign-off run
-yet, and its repair stage has not run.
+iterations, then 5, 2, and 1 from about the 30th iteration on. The iterations after the
+50th took much longer: one ran 88 minutes with that single violation left.
+The run was stopped 5 h 18 min in, at 14 threads. The router writes its
+database only at the end (the stage's limit is 64 iterations), so run 9 has
+no routed database, extracted timing or sign-off run, and its repair stage
+has not run. A next run needs a lower iteration limit, with the repair
+stage's route session taking the last marker.
 
 The repair stage on the routed database (``make rip-eco``) was first run on
 run 8, before the clock-gate delay was added. Its repair session, on run 8's

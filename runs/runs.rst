@@ -200,7 +200,7 @@ each run.
    * - ``turret_rip``
      - 9 (partitions' M6 modelled at global route)
      - commit 1b7ff1b, flow of commit 0a1ccda
-     - global route and repair; detailed route at 1 violation, not ended at this writing
+     - global route and repair; detailed route stopped at 1 violation after about 50 iterations (5 h 18 min)
      - -42.3 (global route)
      - -74.1
      - -0.1 at FF

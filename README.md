@@ -33,7 +33,8 @@ route's view of the partitions"). Its misses sit on nets that the global
 router took around the partitions, because it read the partitions' M6 as
 free and derated M7. Run 9, on the same placement with that corrected,
 reached -42.3 ps setup and -0.1 ps hold at global route (two clock-gate
-enables); its detailed route and sign-off are open. The top's rows below
+enables); its detailed route stalled at 1 violation and was stopped after
+5 h 18 min, so its routed database and sign-off are open. The top's rows below
 are run 8's unless a row says otherwise. RTL freeze is declared at commit
 1b7ff1b; a later RTL change needs a reason from a report, a review or a
 failing test.
@@ -74,7 +75,8 @@ What is closed:
   (`make handoff`).
 
 What is open (each with its figure in `signoff/pending`):
-- The top: run 9's detailed route, its repair stage on the routed database
+- The top: run 9's detailed route (stopped at 1 violation; a lower iteration
+  limit with the repair stage taking the last marker is next), its repair stage on the routed database
   (`make rip-eco`, with the clock-gate delay), final stage and sign-off;
   then flat timing, IR maps, scan, reset and power on it, the release run
   and the v1.0 tag. Run 8's figures stand in `signoff/pending`.
