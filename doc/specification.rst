@@ -556,12 +556,15 @@ both are loaded in one session, and the repair stages load both.
 A clock gate's clock pin is reached ahead of its registers (about 80 ps at SS
 on the top), so an enable that comes late from an input has that much less of
 the cycle than a register would. Where such an enable still misses setup on
-the routed top, a delay buffer at the gate's clock pin moves the gate and its
-registers later together, one buffer at a time, only while the gate's latest
-register stays within 40 ps of the top registers' mean arrival, inside the
-50 ps that a port register's clock may stand from the port registers' mean.
-The credit error gate, fed by the credit-return inputs, is the case it
-serves.
+the routed top, the gate is first swapped to the SLVT twin of the RTL's RVT
+cell, on the same footprint, whose enable needs about 30 ps of setup at SS
+against about 50 ps. If it still misses, a delay buffer at the gate's clock
+pin moves the gate and its registers later together, one buffer at a time,
+only while the gate's latest register stays within 40 ps of the top
+registers' mean arrival, inside the 50 ps that a port register's clock may
+stand from the port registers' mean. The credit error gate, fed by the
+credit-return inputs, and the remote congestion gate, fed by the congestion
+inputs through a 64-bit compare, are the cases it serves.
 
 Scan chains keep the flops of one clock gate together. A shift path between
 two branches of the tree loses the 5% derate on the whole uncommon part of the

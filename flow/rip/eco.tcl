@@ -113,7 +113,7 @@ if {$step eq "repair"} {
 
   # clock gates whose enable misses setup
   source flow/rip/gate_delay.tcl
-  foreach line [delay_early_gates BUFx4_ASAP7_75t_L 30 40] {
+  foreach line [delay_early_gates {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} 40] {
     append_report $line
   }
 

@@ -1,4 +1,9 @@
-# Useful skew at clock gates whose enable misses setup
+# Clock gates whose enable misses setup: a faster gate, then useful skew
+#
+# The RTL's clock gate is the kit's ICGx1 in RVT, whose enable needs about
+# 50 ps of setup at SS; its SLVT twin, on the same footprint, needs about
+# 30 ps. A gate whose enable misses is first swapped to that twin (the
+# SLVT share moves by a cell per gate).
 #
 # A clock gate's clock pin is reached ahead of its registers (about 80 ps at
 # SS on the top), so an enable that comes late from an input, such as the
@@ -7,8 +12,10 @@
 # and its registers later together. Buffers are added one at a time while
 # the enable misses, and only while the gate's latest register stays within
 # 40 ps of the mean clock arrival of the top's registers, inside the
-# specification's 50 ps port skew. Hold repair follows in the stage that
-# sources this file.
+# specification's 50 ps port skew. Each step tries the buffer cells in the
+# order given (most delay first) and keeps the first whose measured arrival
+# stays within the limit; one that goes over is taken out again. Hold repair
+# follows in the stage that sources this file.
 
 proc mean_register_arrival {} {
   set sum 0.0
@@ -53,9 +60,25 @@ proc latest_arrival {pins} {
   return $latest
 }
 
-# Returns the report lines. step_ps is the delay that one buffer adds,
-# taken at SS; the check of the limit uses it before each insertion.
-proc delay_early_gates {buffer step_ps limit_ps} {
+# Takes out a delay buffer again: the gate's clock pin goes back to the
+# buffer's input net.
+proc remove_gate_buffer {buffer gate_pin} {
+  set block [ord::get_db_block]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  set name [$buffer getName]
+  $gate_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  $gate_pin connect $input_net
+  if {[$block findInst $name] ne "NULL"} {
+    error "gate delay: buffer $name is still in the design"
+  }
+}
+
+# Returns the report lines. buffers: the cells that a step may use, most
+# delay first.
+proc delay_early_gates {buffers limit_ps} {
   set block [ord::get_db_block]
   set mean [mean_register_arrival]
   set lines [list [format "gate delay: top registers' mean clock arrival %.1f ps at SS" $mean]]
@@ -64,21 +87,46 @@ proc delay_early_gates {buffer step_ps limit_ps} {
     set enable [get_pins $name/ENA]
     set slack [get_property $enable slack_max]
     if {$slack eq "" || $slack >= 0} continue
-    set sinks [gated_sinks $gate]
     set before $slack
-    set added 0
-    while {$slack < 0 && $added < 3} {
-      set latest [latest_arrival $sinks]
-      if {$latest + $step_ps - $mean > $limit_ps} break
-      set buffer_name [insert_buffer -load_pins [list $name/CLK] -buffer_cell $buffer \
-        -buffer_name eco_gate_delay -net_name eco_gate_delay]
-      incr added
+    set master [get_property $gate ref_name]
+    if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast]} {
+      replace_cell $gate [lindex [get_lib_cells $fast] 0]
+      if {[get_property $gate ref_name] ne $fast} {
+        error "gate delay: $name is still [get_property $gate ref_name], not $fast"
+      }
+      set slack [get_property $enable slack_max]
+      lappend lines [format "gate delay: %s %s -> %s, enable %.1f -> %.1f ps" \
+        $name $master $fast $before $slack]
+    }
+    set sinks [gated_sinks $gate]
+    set gate_pin [[$block findInst $name] findITerm CLK]
+    set used {}
+    while {$slack < 0 && [llength $used] < 3} {
+      set placed ""
+      foreach cell $buffers {
+        set buffer [insert_buffer -load_pins [list $name/CLK] -buffer_cell $cell \
+          -buffer_name eco_gate_delay -net_name eco_gate_delay]
+        set buffer [$block findInst [get_full_name $buffer]]
+        if {$buffer eq "NULL"} {
+          error "gate delay: the buffer inserted at $name/CLK is not in the database"
+        }
+        if {[latest_arrival $sinks] - $mean <= $limit_ps} {
+          set placed $cell
+          break
+        }
+        remove_gate_buffer $buffer $gate_pin
+      }
+      if {$placed eq ""} break
+      lappend used $placed
       set slack [get_property $enable slack_max]
     }
-    lappend lines [format "gate delay: %s enable %.1f -> %.1f ps with %d buffers, %d registers, latest at %.1f ps" \
-      $name $before $slack $added [llength $sinks] [latest_arrival $sinks]]
+    lappend lines [format "gate delay: %s enable %.1f -> %.1f ps with %d buffers (%s), %d registers, latest at %.1f ps" \
+      $name $before $slack [llength $used] [join $used {, }] [llength $sinks] [latest_arrival $sinks]]
   }
-  # The delay buffers are clock tree cells: repair leaves them as they are.
+  # The delay buffers get their supplies here, since global_connect skips
+  # cells marked do-not-touch, and are then clock tree cells that repair
+  # leaves as they are.
+  global_connect
   foreach inst [$block getInsts] {
     if {[string match eco_gate_delay* [$inst getName]]} {
       $inst setDoNotTouch 1
