@@ -560,9 +560,10 @@ the routed top, the gate is first swapped to the SLVT twin of the RTL's RVT
 cell, on the same footprint, whose enable needs about 30 ps of setup at SS
 against about 50 ps. If it still misses, a delay buffer at the gate's clock
 pin moves the gate and its registers later together, one buffer at a time,
-only while the gate's latest register stays within 40 ps of the top
-registers' mean arrival, inside the 50 ps that a port register's clock may
-stand from the port registers' mean. The credit error gate, fed by the
+only while the gate's latest register stays within 20 ps of the top
+registers' mean arrival. A port register's clock may stand 50 ps from the
+port registers' mean, and that mean, the partitions' port registers among
+them, lies about 30 ps below the top registers' mean on the routed top. The credit error gate, fed by the
 credit-return inputs, and the remote congestion gate, fed by the congestion
 inputs through a 64-bit compare, are the cases it serves.
 

@@ -410,13 +410,13 @@ left the remote gate, whose 64 registers already stand 13 ps after the mean.
 
 Detailed routing went from 24,536 violations after iteration 0 to 7,430,
 then more slowly than run 8's: 649, 487, 388, 269, 178, 97, 74, 54 for some
-iterations, then 5, 2, and 1 from about the 30th iteration on. The iterations after the
-50th took much longer: one ran 88 minutes with that single violation left.
-The run was stopped 5 h 18 min in, at 14 threads. The router writes its
-database only at the end (the stage's limit is 64 iterations), so run 9 has
-no routed database, extracted timing or sign-off run, and its repair stage
-has not run. A next run needs a lower iteration limit, with the repair
-stage's route session taking the last marker.
+iterations, then 10, 6, 5, 2, and 1 from the 32nd iteration on. The
+iterations after the 45th took much longer, one of them 88 minutes with that
+single violation left, and the 53rd (stubborn tiles) cleared it after
+1 h 47 min. The stage ended with 0 violations after 19,084 s (5 h 18 min) at
+14 threads, 31.2 GB at its peak (``5_2_route.time``); an earlier version of
+this record had it stopped, because it ended minutes before the session's
+end. Its routed database went on to the repair stage, below.
 
 The repair stage on the routed database (``make rip-eco``) was first run on
 run 8, before the clock-gate delay was added. Its repair session, on run 8's
@@ -448,3 +448,60 @@ It changed 1,059 cells and sent 2,207 nets to be routed again. Its route
 session stood at 13,810 violations in its second iteration after about 30 minutes
 when it was stopped, to give run 9's detailed route the memory; those
 figures are therefore not a routed result.
+
+Run 9: the repair stage on the routed top
+-----------------------------------------
+
+``make rip-eco`` on run 9's routed database (commit 55bff83 files, 14
+threads). The first two repair sessions stopped on faults of the stage and
+were fixed before the run below: the delay buffer's supply pins were left
+unconnected (``global_connect`` skips a cell once it is marked
+do-not-touch, so the buffers now get their supplies before that), and with
+the delay buffer alone the repair ended at -20.4 ps on the two gate
+enables. The paths then read, at SS on the extracted routes: the remote
+congestion gate's enable from ``rc_cong[50]`` through a hold buffer, an
+XNOR and four levels of OR4/OR5 (-26.8 ps), and the credit error gate's from
+``xo6_cr_valid`` through nine gates (-19.5 ps), each against about 50 ps of
+the RVT gate's setup and a clock 117 and 100 ps ahead of the top registers'
+mean. The stage now swaps such a gate to its SLVT twin first (about 30 ps of
+setup), and measures each delay buffer's effect, taking out one that puts
+the gate's latest register over the 40 ps limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 9, repair stage (``reports/eco.rpt``)
+     - setup at SS
+     - TNS at SS
+     - hold at SS
+     - hold at FF
+   * - before repair (extracted)
+     - -58.1 ps
+     - -2,333.9 ps
+     - +26.8 ps
+     - +5.0 ps
+   * - after electrical repair
+     - -49.4 ps
+     - -2,254.3 ps
+     - +16.6 ps
+     - +1.1 ps
+   * - after setup and hold repair (changed nets on global routes)
+     - +10.0 ps
+     - 0
+     - +26.8 ps
+     - +5.1 ps
+
+The gates: the remote congestion gate -58.1 ps, -38.6 ps as SLVT, -15.3 ps
+with one BUFx2 (RVT) at its clock pin, its latest register at 465.3 ps
+against the mean of 426.9 ps; the credit error gate -55.0, -34.9 and
++17.8 ps with a BUFx4 and a BUFx2 (RVT), latest register 465.1 ps. The
+setup repair took the rest. The stage changed 291 cells and routed 735
+nets again, two of them the clock nets ``clknet_3_4_0_clk`` and
+``clknet_3_5_0_clk`` (111.3 and 131.2 ps of sink slew at SS).
+
+The route session ran three times: the first two stopped on DRT-1231 (no
+access point) at the scan-enable pins of ``u_credit.hold_slot[95]`` and
+``[311]``, whose nets the session unrouted for the next round. The third
+went from 10,766 violations after iteration 0 to 76 after the 8th, 2 after
+the 13th, and 0 after the 30th, in 5,404 s (90 min) and 31.7 GB at its
+peak.

@@ -200,12 +200,12 @@ each run.
    * - ``turret_rip``
      - 9 (partitions' M6 modelled at global route)
      - commit 1b7ff1b, flow of commit 0a1ccda
-     - global route and repair; detailed route stopped at 1 violation after about 50 iterations (5 h 18 min)
-     - -42.3 (global route)
-     - -74.1
-     - -0.1 at FF
+     - detailed route, 0 violations after 53 iterations (5 h 18 min); extracted timing read by the repair stage
+     - -42.3 (global route); -58.1 routed and extracted
+     - -74.1 (global route); -2,333.9 routed
+     - -0.1 at FF (global route); +5.0 at FF routed
      - 0
-     - 1 from about iteration 30
+     - 0 left by the router
      - 4,626
      - Top level clock tree and routing
 

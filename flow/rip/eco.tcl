@@ -43,6 +43,7 @@ if {$step eq "repair"} {
   set block [ord::get_db_block]
   set partition [[ord::get_db] findMaster turret_port]
   set_routing_layers -signal M2-M7 -clock M4-M7
+
   foreach corner $corners {
     read_spef -corner $corner $rip_build/5_3_eco_routed.spef
   }
@@ -88,6 +89,19 @@ if {$step eq "repair"} {
     }
   }
 
+  # The worst slew at SS over a net's input pins (clock pins only if
+  # clock_only); the net is looked up by the timer, so a name it can't find
+  # stops the stage.
+  proc worst_sink_slew {name clock_only} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+      if {$clock_only && [get_property $pin lib_pin_name] ni {CLK clk}} continue
+      set slew [get_property $pin slew_max_rise]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+  }
+
   # clock nets
   # A clock net whose sinks see a slew over 90 ps at SS ran around the
   # crowd. Its wires are removed, so that it is routed again from its
@@ -96,37 +110,87 @@ if {$step eq "repair"} {
   set reroute {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [string match clk_partition_* [$net getName]]} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
-      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-      if {$pin eq ""} continue
-      set slew [get_property $pin slew_max_rise]
-      if {$slew ne "" && $slew > $worst} { set worst $slew }
-    }
+    set worst [worst_sink_slew [$net getName] 0]
     if {$worst > 90.0} {
       lappend reroute [$net getName]
       append_report [format "clock net %s: worst sink slew %.1f ps at SS, routed again" [$net getName] $worst]
     }
   }
 
+  # clock buffers away from their sinks
+  # The specification's clock slew limit is 60 ps at TT, and on the routed
+  # top a clock pin's slew is mostly its wire's, about the same at SS and
+  # TT: a repeater that the global-route repair put on the gated clock of
+  # u_xbar's valid registers, 30 um north of four sinks spread over 90 um
+  # of the south strip, gave them 125 ps at SS and 122 ps at TT. A buffer
+  # that drives only clock pins, one of them with over 55 ps of slew at SS,
+  # and stands more than 15 um from the centre of its sinks is moved to
+  # that centre; the legalization and the route below follow. The trunk's
+  # buffers and the tree's inner buffers stay.
+  set microns [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_partition_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set sinks 0
+    set clock_sinks 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr sinks
+      if {[[$iterm getMTerm] getName] in {CLK clk}} { incr clock_sinks }
+    }
+    if {$clock_sinks == 0 || $clock_sinks < $sinks} continue
+    set worst [worst_sink_slew [$net getName] 1]
+    if {$worst <= 55.0 || $sinks == 0} continue
+    lassign [$output getAvgXY] ok x y
+    set centre_x [expr {$sum_x / $sinks}]
+    set centre_y [expr {$sum_y / $sinks}]
+    set distance [expr {hypot($centre_x - $x, $centre_y - $y) / $microns}]
+    if {$distance <= 15.0} continue
+    # It leaves its fence, and join_fences below gives it the one at its
+    # new place, if any.
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $inst
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($centre_x - [$box getDX] / 2.0)}] [expr {round($centre_y - [$box getDY] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    append_report [format "clock buffer %s: worst sink slew %.1f ps at SS, moved %.1f um to the centre of its %d sinks" \
+      [$inst getName] $worst $distance $sinks]
+  }
+
   # clock gates whose enable misses setup
   source flow/rip/gate_delay.tcl
-  foreach line [delay_early_gates {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} 40] {
+  foreach line [delay_early_gates {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} 20] {
     append_report $line
   }
+
+  # Known weakness: repair times a net that it changes on wire-load models
+  # (no estimate is set), so the stage's first version left buffers driving
+  # 200 um of wire (555 ps of slew at SS) and hold 10 ps worse once routed.
+  # A placement estimate set here, with the extracted parasitics read over
+  # it, stopped the global route's incremental end with GRT-0265 on a net
+  # between two abutting hold buffers; one set before the gate and buffer
+  # changes stopped with EST-0104; the global route's estimate is refused
+  # once guides are read.
 
   # repair
   # The test controls are constant in func; their nets are buffered with
   # the case analysis lifted, as in the global-route stage.
   unset_dont_use [get_lib_cells SDFH*]
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 10
+  repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   append_report [timing_summary "after electrical repair (changed nets on global routes)"]
   repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_last_gasp
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 10
   append_report [timing_summary "after setup and hold repair (changed nets on global routes)"]
 
   # legalization of the changed cells: every other cell is locked for it

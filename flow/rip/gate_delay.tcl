@@ -11,8 +11,12 @@
 # time than a register would. A buffer at the gate's clock pin moves the gate
 # and its registers later together. Buffers are added one at a time while
 # the enable misses, and only while the gate's latest register stays within
-# 40 ps of the mean clock arrival of the top's registers, inside the
-# specification's 50 ps port skew. Each step tries the buffer cells in the
+# the limit given (20 ps in the repair stage) of the mean clock arrival of
+# the top's registers. The specification allows a port register 50 ps from
+# the mean of the port registers, the partitions' among them, which stood
+# 31 ps below the top registers' mean on the routed top (sign-off run of the
+# repair stage's first version, which used 40 ps here and put the remote
+# congestion registers 50.5 ps from it). Each step tries the buffer cells in the
 # order given (most delay first) and keeps the first whose measured arrival
 # stays within the limit; one that goes over is taken out again. Hold repair
 # follows in the stage that sources this file.
