@@ -251,3 +251,73 @@ identified. The class tables give each class's worst path, not its count of
 failing endpoints. The "before" figures are those of the earlier run of the
 target, whose reports this run replaced, and its shift session at SS left no
 report.
+
+Run 10: the routed top after the repair stage
+=============================================
+
+``make flat-timing`` on the run 10 top (final netlist and SPEF of run 9 through
+the repair stage of commit 55bff83) with the signed-off partition of commit
+bfe866f, both modes at SS and FF. Every figure is in ps, from
+``build/flat/summary.txt`` of that run.
+
+Functional mode at SS (partitions behind the top: 15.9 ps on average, -0.6 to 43.0 ps):
+
+==================== ======= ====== ======= ======= ====== =======
+class                setup   launch capture hold    launch capture
+==================== ======= ====== ======= ======= ====== =======
+bids                   -14.5  434.0   350.0   +60.6  363.2   411.1
+grants                 +29.9  409.2   366.9  +158.0  348.9   467.0
+crossbar data          +17.1  471.9   352.5  +150.3  366.8   419.0
+link                  +133.5  426.6   363.1   +48.9  364.7   468.3
+configuration          +32.4  429.2   357.5  +189.2  364.1   426.3
+congestion             -64.9  477.2   357.8  +179.4  365.5   445.5
+scan                   +45.6  426.6   377.9   +66.4  364.7   475.0
+reset                 +464.6  390.8   360.6  +270.5  340.6   424.6
+register to register   -64.9  477.2   357.8   +18.4  367.5   478.6
+clock gate enables     +13.0  426.6   343.8  +113.1  364.7   396.3
+inputs                 +10.6  426.6   357.0   +35.0  364.7   467.1
+outputs                +45.0  390.9   426.6   +93.1  352.5   364.7
+==================== ======= ====== ======= ======= ====== =======
+
+Functional mode at FF (partitions behind the top: 22.5 ps on average, 8.4 to 45.4 ps):
+
+==================== ======= ====== ======= ======= ====== =======
+class                setup   launch capture hold    launch capture
+==================== ======= ====== ======= ======= ====== =======
+bids                  +352.1  297.4   211.7   +47.1  234.5   246.1
+grants                +462.5  244.2   237.0   +45.8  210.6   305.9
+crossbar data         +362.0  308.6   217.2   +89.7  230.7   255.7
+link                  +321.3  258.8   233.6   -11.5  224.6   315.0
+configuration         +408.9  256.0   224.1   +81.7  216.7   282.9
+congestion            +336.1  283.9   224.8   +62.0  212.7   309.3
+scan                  +248.7  258.8   236.7    +1.2  224.6   309.2
+reset                 +677.3  235.6   230.5  +132.7  206.6   272.3
+register to register  +336.1  283.9   224.8    -1.0  221.9   284.8
+clock gate enables    +185.2  258.8   206.9   +28.4  224.6   259.3
+inputs                +185.2  258.8   206.9   -11.5  224.6   315.0
+outputs               +106.0  235.7   258.8   +42.5  216.3   224.6
+==================== ======= ====== ======= ======= ====== =======
+
+In shift setup holds by 3.6 ns or more; hold is +12.8 ps at SS
+(``s_axi_bready`` into ``u_axi_slave.state[3]``) and -11.5 ps at FF, the
+same link path as in func.
+
+Against the first routed top, setup at SS went from -109.3 to -64.9 ps and
+the output and clock-gate classes now hold. The misses:
+
+- congestion at SS, -64.9 ps: ``u_cong.cg_remote[25]`` into ``u_port3``,
+  launched at 477.2 ps behind the remote congestion gate's delay buffer,
+  which the repair stage's next version no longer adds (its limit counts
+  20 ps, not 40 ps, from the top registers' mean);
+- bids at SS, -14.5 ps: ``u_port5/u_vc_arb.bid_ovc[3]`` into
+  ``u_alloc.grant_valid[3]``, as at the top's sign-off;
+- link at FF, -11.5 ps: ``lk6_flit[114]`` into
+  ``u_port6/u_link_in`` (hold TNS -1,035.0 ps at FF), captured 90 ps after the reference, and
+  register to register at FF, -1.0 ps, the top's own hold miss.
+
+The partitions' registers stand 15.9 ps (SS) and 22.5 ps (FF) behind the
+top's on average, within the 30 ps target for six partitions, but
+``u_port6`` and ``u_port7`` stand 43.0 and 34.3 ps behind at SS (45.4 and
+37.7 ps at FF): their ``clk`` pins see 154.3 and 135.4 ps of slew at SS
+against 84 to 107 ps at the other six, on the trunk's taps of the east
+column, which the repair stage leaves alone.

@@ -449,11 +449,11 @@ session stood at 13,810 violations in its second iteration after about 30 minute
 when it was stopped, to give run 9's detailed route the memory; those
 figures are therefore not a routed result.
 
-Run 9: the repair stage on the routed top
------------------------------------------
+Run 10: the repair stage on run 9's routed top
+----------------------------------------------
 
-``make rip-eco`` on run 9's routed database (commit 55bff83 files, 14
-threads). The first two repair sessions stopped on faults of the stage and
+Run 10 is ``make rip-eco rip-gds`` on run 9's routed database (commit 55bff83
+files, 14 threads). The first two repair sessions stopped on faults of the stage and
 were fixed before the run below: the delay buffer's supply pins were left
 unconnected (``global_connect`` skips a cell once it is marked
 do-not-touch, so the buffers now get their supplies before that), and with
@@ -505,3 +505,97 @@ access point) at the scan-enable pins of ``u_credit.hold_slot[95]`` and
 went from 10,766 violations after iteration 0 to 76 after the 8th, 2 after
 the 13th, and 0 after the 30th, in 5,404 s (90 min) and 31.7 GB at its
 peak.
+
+The final stage (``reports/final.rpt``, 842 s, 47.0 GB at its peak) read
+on the extracted top: -12.5 ps setup at SS (TNS -101.2 ps), +18.4 ps hold at
+SS, -5.4 ps hold at FF; 1,016 router DRC markers on the routed database,
+none added by fill. Sign-off's timing group (``signoff run --only timing``
+on the run 10 GDS and views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 8
+     - run 10
+   * - setup at SS
+     - -85.2 ps, 216 endpoints
+     - -12.5 ps, 21 endpoints (``u_port5/bid_ovc[3]`` into ``u_alloc.grant_valid[3]``)
+   * - output setup
+     - -325.2 ps
+     - passes
+   * - hold at FF
+     - -82.6 ps, 140 endpoints
+     - -1.0 ps, 1 endpoint (``u_core_regs.cfg_wdata[29]`` into ``u_cong.cg_remote[19]`` SI)
+   * - port skew at SS
+     - 159.2 ps
+     - 50.5 ps against 50 ps (``u_cong.cg_remote[48]``, 8 of 1,414 port registers over)
+   * - clock slew at TT
+     - 139.5 ps, 16 pins
+     - 121.6 ps, 16 pins (``u_xbar.xo_valid[0]``)
+   * - slew at SS
+     - 186 pins (worst 955 ps)
+     - 73 pins (worst 554.9 ps at ``place17219/A``)
+   * - capacitance
+     - 2 flop outputs
+     - passes
+
+What the paths show:
+
+- The slew misses sit on buffers that the repair put in (``wire24252``,
+  ``load_slew24291`` and others, BUFx2 driving 40 to 50 fF, about 200 um of
+  wire). The repair session sets no parasitic estimate, so a net that it
+  changes is timed on wire-load models, blind to its wire. The same
+  blindness gave the hold paths into ``u_port6/lk_flit`` +5.1 ps in the
+  repair and -5.4 ps routed at FF (the stage's own timing).
+- The port-skew miss and the ``u_cong.cg_remote`` into ``u_port3`` setup
+  paths come from the remote congestion gate's delay buffer: the stage's
+  40 ps limit counts from the top registers' mean (426.9 ps at SS), while
+  the port registers' mean that sign-off uses, partitions included, lies
+  31 ps lower.
+- The clock slew at ``u_xbar.xo_valid[0]`` to ``[3]``: their gated clock
+  goes through ``wire20751``, a repeater that the global-route repair put on
+  the clock net 30 um north of the four registers, which stand 90 um apart
+  on the south strip (123.4 ps at SS, 121.6 ps at TT: the wire's RC, nearly
+  the same at both corners). The stage's clock reroute never saw it: it
+  looked pins up by name, and a name with a bus index was not found and
+  skipped.
+
+The stage's next version (this commit) moves a leaf clock buffer that
+drives a clock pin with over 55 ps of slew at SS and stands over 15 um from
+its sinks to their centre, limits the gate delay to 20 ps over the top
+registers' mean, finds clock pins through the timer, repairs hold with a
+10 ps margin, and gives repair_design 20 ps of slew and 10% of capacitance
+margin. Its repair session, from run 9's routed database, moved
+``wire20751`` and ``wire20752`` (57.0 and 55.3 um), rerouted five clock
+nets, swapped both gates to SLVT, gave the error gate one BUFx4 (-6.0 ps)
+and the remote gate none (-38.6 ps, its registers already 8.7 ps past the
+mean), and ended at -0.1 ps setup at SS and +10.0 ps hold at FF, changing
+585 cells (311 added: 74 hold buffers, 236 repeaters and load splitters, one gate delay buffer) and 1,335 nets. It has not been
+routed: that is next. The wire-load blindness remains in it, and is listed
+as a known weakness in the stage. Three ways to give repair real estimates
+failed on this tool version: a placement estimate set before the clock
+changes stopped the session with EST-0104 (inconsistent parasitics state);
+set after them, with the extracted parasitics read over it, the global
+route's incremental end stopped with GRT-0265 on a net between two abutting
+hold buffers whose guides hold M1 boxes; the global route's own estimate is
+refused once guides are read (GRT-0008). A moved buffer first stopped the
+legalization (DPL-0017) while it still belonged to its old fence; it now
+leaves it.
+
+The whole sign-off run on run 10 (files of commit b6ad4e6 beside the run 10
+build, ``--record``, 6 cores, about 50 minutes beside the flat timing and the
+route of the next run) gave SIGNOFF FAIL: 19 checks pass, among them
+``drc`` (172 windows, 2,765 s), ``lvs``, ``routing``, ``bench``, ``mutants``
+and ``goals``; slack, clocks and electrical are open under the pending rows
+with the figures above; and ``gatesim``, ``equiv``, ``rtl``, ``structure``,
+``crossings``, ``power`` and ``ir`` fail, each because Yosys refuses the
+final netlist (below). The layout picture in ``runs/rip_routed.png`` is run
+10's: the runs from the spine to the south register strip now go straight
+down over the partitions on M7, where run 8's went round the east column.
+
+The scan, reset and power simulations did not run on the run 10 netlist:
+the gate delay buffer and its net were both named ``eco_gate_delay24198``
+(``insert_buffer`` got one base name for both), which Icarus Verilog and
+Verilator refuse as a name declared twice. The stage now names the net
+``eco_gate_delay_clk``; the next run's netlist takes the simulations.

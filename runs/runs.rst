@@ -208,6 +208,17 @@ each run.
      - 0 left by the router
      - 4,626
      - Top level clock tree and routing
+   * - ``turret_rip``
+     - 10 (run 9 through the repair stage on the routed database)
+     - commit 1b7ff1b, flow of commit 55bff83
+     - repair, route of the changed nets, final, GDS; whole sign-off run (see record)
+     - -12.5 (sign-off, SS); flat -64.9
+     - -101.2
+     - -1.0 at FF (sign-off)
+     - 0
+     - 0 left by the router; 1,016 checker markers, none added by fill
+     - 4,637
+     - Top level clock tree and routing
 
 A trial global route of top run 4 was stopped after about 50 minutes in its
 overflow iterations, so the top's routability is not known.

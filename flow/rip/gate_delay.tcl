@@ -108,8 +108,10 @@ proc delay_early_gates {buffers limit_ps} {
     while {$slack < 0 && [llength $used] < 3} {
       set placed ""
       foreach cell $buffers {
+        # The net's name differs from the buffer's: with one base name both
+        # got the same suffix, which the netlist simulators refuse.
         set buffer [insert_buffer -load_pins [list $name/CLK] -buffer_cell $cell \
-          -buffer_name eco_gate_delay -net_name eco_gate_delay]
+          -buffer_name eco_gate_delay -net_name eco_gate_delay_clk]
         set buffer [$block findInst [get_full_name $buffer]]
         if {$buffer eq "NULL"} {
           error "gate delay: the buffer inserted at $name/CLK is not in the database"

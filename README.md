@@ -11,10 +11,10 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ![turret_port routed](runs/port_routed.png)
 
-![turret_rip routed, run 8](runs/rip_routed.png)
+![turret_rip routed, run 10](runs/rip_routed.png)
 
-The top above is run 8, the rebuild whose sign-off run failed on timing (see
-Status); the partition is the signed-off build of commit bfe866f.
+The top above is run 10, whose sign-off run failed (see Status); the
+partition is the signed-off build of commit bfe866f.
 
 ## Status
 
@@ -22,22 +22,20 @@ The partition `turret_port` is signed off: its whole `signoff run` gives
 SIGNOFF PASS (27 checks) on the build of commit bfe866f, with the shorter
 clock tree (record "Port partition clock tree and routing", section
 "Rebuild with the shorter clock tree (sign-off pass)", and
-`runs/signoff.csv`). The top `turret_rip` is not signed off. It was rebuilt
-on the signed-off partition with the closure changes of commits 2404271 to
-582bb4d (south register strip, one clock trunk, tree kept out of repair,
-shift hold repair, new power grid and bumps), routed with 0 violations, and
-its whole sign-off run (run 8, commit 0a1ccda files) gave SIGNOFF FAIL on
-slack, clocks and electrical, with `drc` and `ir` passing (record "Top level
-clock tree and routing", section "Sign-off of the rebuild, and the global
-route's view of the partitions"). Its misses sit on nets that the global
-router took around the partitions, because it read the partitions' M6 as
-free and derated M7. Run 9, on the same placement with that corrected,
-reached -42.3 ps setup and -0.1 ps hold at global route (two clock-gate
-enables); its detailed route stalled at 1 violation and was stopped after
-5 h 18 min, so its routed database and sign-off are open. The top's rows below
-are run 8's unless a row says otherwise. RTL freeze is declared at commit
-1b7ff1b; a later RTL change needs a reason from a report, a review or a
-failing test.
+`runs/signoff.csv`). The top `turret_rip` is not signed off. Run 9 (the
+rebuild's placement, global route with the partitions' M6 modelled) routed
+with 0 violations in 5 h 18 min; run 10 took it through the repair stage on
+the routed database (flow of commit 55bff83) to GDS. Its whole sign-off run
+(files of commit b6ad4e6 beside the run 10 build, `runs/signoff.csv`) gave
+SIGNOFF FAIL: 19 checks pass (among them `drc`, `lvs`, `routing`, `bench`, `mutants`), slack, clocks and electrical stay open under their pending rows, and seven checks that read the final netlist (`gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `power`, `ir`) fail because Yosys refuses it: the repair stage gave the gate delay buffer and its net one name, now fixed. Setup is -12.5 ps at SS (21 endpoints) against run 8's
+-85.2 ps, hold -1.0 ps at FF against -82.6 ps, and output setup and
+capacitance now pass; the rest is in `signoff/pending` and the record "Top
+level clock tree and routing", section "Run 10". The repair stage's next
+version (commit b6ad4e6 and later) fixes three causes that the run showed;
+its run 11 has passed repair and its route had not ended when these records
+were written. The top's rows below are run 10's unless a row says
+otherwise. RTL freeze is declared at commit 1b7ff1b; a later RTL change
+needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
@@ -51,15 +49,15 @@ failing test.
 | cells at the top | about 27,400 synthesized (specification, sizes) | 27,391 synthesized: allocator 10,043, crossbar muxes 6,147, credits 4,112, register file 2,742, crossbar output registers and buffers 2,160, congestion 1,365, clocks and resets 10, other 812 | `make rip-synth` (synthesis report) |
 | partition setup and hold, routed | at least 0 | +9.4 ps at SS, +11.6 ps hold at FF | partition sign-off run, commit bfe866f build |
 | partition insertion delay | at most 250 ps at SS | 235.8 ps at SS (sign-off), 215.7 ps at SS and 131.4 ps at FF from `clk` at 70 ps slew (extracted) | partition sign-off run and views |
-| top setup and hold | at least 0 | run 8: -85.2 ps at SS, outputs -325.2 ps, hold -82.6 ps at FF; run 9 at global route: -42.3 ps at SS, hold -0.1 ps at FF | top sign-off run (run 8, commit 0a1ccda files); run 9 global-route report |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | sign-off `ir` passes on the routed top (run 8); own map on the placed top 0.946% VDD, 1.010% VSS; partition 0.305% VDD, 0.264% VSS | top sign-off run (run 8), runs record "Top level power grid" |
-| power ratios | idle at most 15%, two ports at most 40% of full load | first routed databases: idle 6.58%, two ports 41.36% (full load 69.3 mW at TT) | `make power`, runs record "Power" |
+| top setup and hold | at least 0 | run 10: -12.5 ps at SS (21 endpoints), hold -1.0 ps at FF, outputs pass (run 8: -85.2 ps, outputs -325.2 ps, hold -82.6 ps) | top sign-off run (run 10, files of commit b6ad4e6) |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | sign-off `ir` passed on run 8 and could not run on run 10 (netlist refused); own map on the placed top 0.946% VDD, 1.010% VSS, not run on run 10 (it reads sign-off's power file, which that fault left unwritten); partition 0.327% VDD, 0.266% VSS fed from run 10's grid | top sign-off runs (runs 8 and 10), `make ir-port` on run 10, runs record "Top level power grid" |
+| power ratios | idle at most 15%, two ports at most 40% of full load | first routed databases: idle 6.58%, two ports 41.36% (full load 69.3 mW at TT); not run on run 10, whose netlist Verilator refuses (the gate delay buffer and its net share a name) | `make power`, runs record "Power" |
 | gated flops | at least 95% | 99.32% partition, 99.90% top, 99.37% whole block (first routed databases) | `make power` |
 | SLVT share | at most 35% | 15.26% partition, 12.86% top, 14.89% whole block (first routed databases) | `make power` |
-| scan shift through every chain | passes | passes on the first routed partition and top (36 chains) | `make scan-sim` |
-| four-state reset | no control output unknown | passes on the first routed partition and top, with each power-up value of the divider's phase flop | `make reset-sim` |
-| flat timing | met | first routed top with the top's own reference: func SS setup -109.3 ps, hold +21.8 ps; func FF setup +70.8 ps, hold -13.6 ps | `make flat-timing`, runs record "Flat timing across the hierarchy" |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL (run 8: slack, clocks, electrical; `drc` and `ir` pass) | sign-off runs |
+| scan shift through every chain | passes | passes on the first routed partition and top (36 chains); not run on run 10, whose netlist gives the gate delay buffer and its net one name, which Icarus refuses | `make scan-sim` |
+| four-state reset | no control output unknown | passes on the first routed partition and top, with each power-up value of the divider's phase flop; not run on run 10 (same netlist fault) | `make reset-sim` |
+| flat timing | met | run 10 with the top's own reference: func SS setup -64.9 ps (congestion into `u_port3`), hold +18.4 ps; func FF setup +106.0 ps, hold -11.5 ps (`lk6_flit` into `u_port6`); partitions 15.9 ps (SS) and 22.5 ps (FF) behind the top, `u_port6` 43.0 ps | `make flat-timing`, runs record "Flat timing across the hierarchy", section "Run 10" |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL (run 10: slack, clocks, electrical open; seven netlist checks fail on a name declared twice; `drc`, `lvs` pass) | sign-off runs, `runs/signoff.csv` |
 
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
@@ -75,16 +73,22 @@ What is closed:
   (`make handoff`).
 
 What is open (each with its figure in `signoff/pending`):
-- The top: run 9's detailed route (stopped at 1 violation; a lower iteration
-  limit with the repair stage taking the last marker is next), its repair stage on the routed database
-  (`make rip-eco`, with the clock-gate delay), final stage and sign-off;
-  then flat timing, IR maps, scan, reset and power on it, the release run
-  and the v1.0 tag. Run 8's figures stand in `signoff/pending`.
-- The clock-gate enables of `u_credit.u_error_gate` and `u_cong.u_remote_gate`
-  (-42.3 and -31.8 ps at run 9's global route): inputs into gates whose clock
-  comes about 80 ps ahead of their registers. The repair stage delays a gate
-  while its registers stay within 40 ps of the mean; not yet run on a routed
-  top.
+- The top: run 11 (the repair stage's current version on run 9's routed
+  database: moved clock buffers, gate delay within 20 ps, the netlist name
+  fixed) to GDS and a whole sign-off run; then flat timing, IR maps, scan,
+  reset and power on it, the release run and the v1.0 tag. Run 10's figures
+  stand in `signoff/pending`.
+- The repair stage times the nets that it changes on wire-load models; the
+  three ways tried to give it estimates failed on this OpenROAD version
+  (record "Top level clock tree and routing", section "Run 10"). Run 10's
+  73 slew pins come from that.
+- The east column's partition clock taps: `u_port6` and `u_port7` see 154 and
+  135 ps of slew at their `clk` pins and stand 43 and 34 ps behind the top's
+  registers at SS (target 30 ps); the trunk is outside the repair stage.
+- The remote congestion gate's enable (-38.6 ps at SS before setup repair in
+  the current stage, whose repair ends at -0.1 ps on its estimates): a
+  64-bit compare from the congestion inputs into a gate whose clock comes
+  117 ps ahead of the top registers' mean.
 - The two-port power ratio (41.36% against 40% on the first routed
   databases; the full-load test moves 4.36 flits a cycle, the two-port test
   1.72, and power above the idle floor follows the flits).
@@ -137,7 +141,7 @@ Other targets, from the repository root:
 | `make port-place`, `make port-early-views` | partition through placement, and views of the placed partition |
 | `make port-views` | partition to GDS, with its Liberty, LEF, netlist, SPEF and SDC in `build/port/views` |
 | `make rip-place`, `make rip-timing` | top through placement |
-| `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database (extraction, clock-gate delay, electrical, setup and hold repair, route of the changed nets), fill and final views, GDS |
+| `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database (extraction, clock reroute and buffer moves, clock-gate swap and delay, electrical, setup and hold repair, route of the changed nets), fill and final views, GDS; runs 9 and 10 routed and repaired with `RIP_THREADS=14` (results repeat at a fixed thread count) |
 | `make flat-timing` | flat timing of both levels' final netlists in OpenSTA, both modes, SS and FF |
 | `make scan-sim`, `make reset-sim`, `make sim-bad` | scan shift and four-state reset simulations, and their bad inputs |
 | `make ir-rip`, `make ir-port` | IR maps of both rails at 1.25 times full load (the partition's reads the top's grid, so it runs second) |
