@@ -571,15 +571,21 @@ margin. Its repair session, from run 9's routed database, moved
 nets, swapped both gates to SLVT, gave the error gate one BUFx4 (-6.0 ps)
 and the remote gate none (-38.6 ps, its registers already 8.7 ps past the
 mean), and ended at -0.1 ps setup at SS and +10.0 ps hold at FF, changing
-585 cells (311 added: 74 hold buffers, 236 repeaters and load splitters, one gate delay buffer) and 1,335 nets. It has not been
-routed: that is next. The wire-load blindness remains in it, and is listed
-as a known weakness in the stage. Three ways to give repair real estimates
-failed on this tool version: a placement estimate set before the clock
-changes stopped the session with EST-0104 (inconsistent parasitics state);
-set after them, with the extracted parasitics read over it, the global
-route's incremental end stopped with GRT-0265 on a net between two abutting
-hold buffers whose guides hold M1 boxes; the global route's own estimate is
-refused once guides are read (GRT-0008). A moved buffer first stopped the
+585 cells (311 added: 74 hold buffers, 236 repeaters and load splitters, one gate delay buffer) and 1,335 nets. That version still timed the nets that it changed on wire-load models
+(its route, run 11, was stopped in its first iterations when the next
+version below replaced it). Ways to give repair real estimates on this tool
+version: a placement estimate set before the clock changes stopped the
+session with EST-0104 (inconsistent parasitics state); set after them, with
+the extracted parasitics read over it, the global route's incremental end
+stopped with GRT-0265 on a net between two abutting hold buffers whose
+guides hold M1 boxes; the global route's own estimate is refused once guides
+are read (GRT-0008). The stage now drops the guides' M1 boxes (117,734 of
+them) before reading them and sets the placement estimate after the clock
+changes. That repair session, from run 9's routed database, ran through
+(no wire-load warning), ended at +0.4 ps setup at SS (TNS 0) and +10.0 ps
+hold at FF, and changed 545 cells (74 hold buffers, 249 repeaters and load
+splitters) and 1,215 nets. Its route session, final stage and sign-off have
+not run. A moved buffer first stopped the
 legalization (DPL-0017) while it still belonged to its old fence; it now
 leaves it.
 

@@ -60,9 +60,26 @@ if {$step eq "repair"} {
   # global routes
   # The global router skips nets that are already routed, so the guides of
   # the detailed route are loaded as its routes; without routes, a repair
-  # on global-route parasitics stops at its first change.
+  # on global-route parasitics stops at its first change. The guides' M1
+  # boxes (nets between abutting cells) are dropped: the router, held to
+  # M2-M7, read them as a segment that is neither horizontal nor vertical
+  # and stopped the incremental route's end (GRT-0265) once such a net
+  # changed.
   $partition setType CORE
-  write_guides $rip_build/5_3_eco.guide
+  write_guides $rip_build/5_3_eco_all.guide
+  set all_guides [open $rip_build/5_3_eco_all.guide]
+  set guides [open $rip_build/5_3_eco.guide w]
+  set dropped 0
+  while {[gets $all_guides line] >= 0} {
+    if {[string match "* M1" $line]} {
+      incr dropped
+      continue
+    }
+    puts $guides $line
+  }
+  close $all_guides
+  close $guides
+  puts "guides: $dropped M1 boxes dropped"
   read_guides $rip_build/5_3_eco.guide
   global_route -start_incremental
   $partition setType BLOCK
@@ -172,14 +189,20 @@ if {$step eq "repair"} {
     append_report $line
   }
 
-  # Known weakness: repair times a net that it changes on wire-load models
-  # (no estimate is set), so the stage's first version left buffers driving
-  # 200 um of wire (555 ps of slew at SS) and hold 10 ps worse once routed.
-  # A placement estimate set here, with the extracted parasitics read over
-  # it, stopped the global route's incremental end with GRT-0265 on a net
-  # between two abutting hold buffers; one set before the gate and buffer
-  # changes stopped with EST-0104; the global route's estimate is refused
-  # once guides are read.
+  # parasitics for repair
+  # Repair times a net that it changes on the placement's estimate; with no
+  # estimate set it used wire-load models, and the stage's run 10 left
+  # buffers driving 200 um of wire (555 ps of slew at SS) and hold 10 ps
+  # worse once routed. The estimate replaces every net's parasitics, so the
+  # extracted ones of the routed database are read over it again: an
+  # unchanged net keeps its extracted wire. Set here, after the clock and
+  # gate changes above; set before them, the session stopped with EST-0104
+  # (inconsistent parasitics state). The global route's own estimate is
+  # refused once guides are read (GRT-0008).
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $rip_build/5_3_eco_routed.spef
+  }
 
   # repair
   # The test controls are constant in func; their nets are buffered with

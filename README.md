@@ -30,10 +30,9 @@ the routed database (flow of commit 55bff83) to GDS. Its whole sign-off run
 SIGNOFF FAIL: 19 checks pass (among them `drc`, `lvs`, `routing`, `bench`, `mutants`), slack, clocks and electrical stay open under their pending rows, and seven checks that read the final netlist (`gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `power`, `ir`) fail because Yosys refuses it: the repair stage gave the gate delay buffer and its net one name, now fixed. Setup is -12.5 ps at SS (21 endpoints) against run 8's
 -85.2 ps, hold -1.0 ps at FF against -82.6 ps, and output setup and
 capacitance now pass; the rest is in `signoff/pending` and the record "Top
-level clock tree and routing", section "Run 10". The repair stage's next
-version (commit b6ad4e6 and later) fixes three causes that the run showed;
-its run 11 has passed repair and its route had not ended when these records
-were written. The top's rows below are run 10's unless a row says
+level clock tree and routing", section "Run 10". The repair stage's current
+version fixes the causes that the run showed; it has run through its repair
+session, and its route, final stage and sign-off have not run. The top's rows below are run 10's unless a row says
 otherwise. RTL freeze is declared at commit 1b7ff1b; a later RTL change
 needs a reason from a report, a review or a failing test.
 
@@ -73,15 +72,14 @@ What is closed:
   (`make handoff`).
 
 What is open (each with its figure in `signoff/pending`):
-- The top: run 11 (the repair stage's current version on run 9's routed
-  database: moved clock buffers, gate delay within 20 ps, the netlist name
-  fixed) to GDS and a whole sign-off run; then flat timing, IR maps, scan,
-  reset and power on it, the release run and the v1.0 tag. Run 10's figures
-  stand in `signoff/pending`.
-- The repair stage times the nets that it changes on wire-load models; the
-  three ways tried to give it estimates failed on this OpenROAD version
-  (record "Top level clock tree and routing", section "Run 10"). Run 10's
-  73 slew pins come from that.
+- The top: the repair stage's current version (moved clock buffers, gate
+  delay within 20 ps, placement estimates for the nets that it changes, the
+  netlist name fixed) has run through its repair session only (+0.4 ps setup
+  at SS, +10.0 ps hold at FF on its estimates); its route, final stage, GDS
+  and a whole sign-off run are next, then flat timing, IR maps, scan, reset
+  and power on it, the release run and the v1.0 tag. Run 10's figures stand
+  in `signoff/pending`; its 73 slew pins came from repair on wire-load
+  models (record "Top level clock tree and routing", section "Run 10").
 - The east column's partition clock taps: `u_port6` and `u_port7` see 154 and
   135 ps of slew at their `clk` pins and stand 43 and 34 ps behind the top's
   registers at SS (target 30 ps); the trunk is outside the repair stage.
