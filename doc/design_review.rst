@@ -257,7 +257,8 @@ fix.
        strip.
      - top placement and global route of the rebuild (0 overflow); the
        rebuild's sign-off run (run 8) still missed outputs by 325.2 ps, on
-       nets that the global route took around the partitions (P7); open
+       nets that the global route took around the partitions (P7); run 10's
+       sign-off run passes output setup
    * - P4
      - The top grid drew 3.586% at 1.25 times full load, with 32,067 V6
        spacing markers from pdngen's default cut pitch.
@@ -293,5 +294,6 @@ fix.
      - No adjustment on M6 and M7, and 0.67 on M6 over each partition, the
        tracks that the abstract closes.
      - global route of run 9 on the same placement (-42.3 ps setup and
-       -0.1 ps hold after repair, 8% less wire); its detailed route and
-       sign-off run are open
+       -0.1 ps hold after repair, 8% less wire); run 10 (run 9 routed and
+       repaired) signs off at -12.5 ps setup and -1.0 ps hold, outputs
+       passing; the top's sign-off stays open
