@@ -167,6 +167,15 @@ expect_failure drc_unparsed "unparsed line" "
 source flow/common/drc_markers.tcl
 check_no_new_markers tests/cases/drc_before_fill.rpt $work/drc_unparsed.rpt fill"
 
+# top threshold swap stage: a swap between masters of different outline
+expect_failure vt_other_footprint "differ in outline or pin shapes" '
+source flow/common/stage.tcl
+load_stage build/port/placed.odb
+source flow/common/vt_swap.tcl
+check_same_footprint NAND2xp5_ASAP7_75t_R NAND2xp5_ASAP7_75t_SL
+puts "same footprint: NAND2xp5_ASAP7_75t_R and its SLVT twin"
+check_same_footprint NAND2xp5_ASAP7_75t_R NAND2x1_ASAP7_75t_SL'
+
 # hand-off package: a partition view that is not there
 mkdir -p "$work/handoff_views"
 for file in build/port/views/*; do

@@ -1,4 +1,4 @@
-# Final database, DEF and netlist, and timing on the routed top
+# Fill, netlist and parasitics of the routed top, and its timing
 
 set input_db $::env(RIP_BUILD)/5_4_eco_route.odb
 set corners {SS FF}
@@ -46,21 +46,21 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Written ahead of extraction, which drops the router's patches.
-write_db $rip_build/6_final.odb
-write_def $rip_build/6_final.def
-write_verilog $rip_build/6_final.v
+write_db $rip_build/6_1_fill.odb
+write_def $rip_build/6_1_fill.def
+write_verilog $rip_build/6_1_fill.v
 
 # timing on extracted parasitics, one SPEF for both corners (the kit has
 # one set of extraction rules)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $rip_build/6_final.spef
+write_spef $rip_build/6_1_fill.spef
 foreach corner $corners {
-  read_spef -corner $corner $rip_build/6_final.spef
+  read_spef -corner $corner $rip_build/6_1_fill.spef
 }
 set_propagated_clock [all_clocks]
 set file [open $report w]
-puts $file "turret_rip final database, extracted parasitics"
+puts $file "turret_rip filled database, extracted parasitics"
 puts $file "router DRC check: $routed_markers markers on the routed database, none added by fill (sign-off's deck judges the GDS)"
 puts $file [timing_summary "routed"]
 puts $file [cell_figures]

@@ -28,7 +28,7 @@ RIP_TREE_COMMON := flow/rip/load.tcl flow/rip/func.sdc $(RIP_VIEWS)/turret_port_
 
 .PHONY: rip-synth rip-floorplan rip-pins rip-pdn rip-scan rip-global-place rip-stitch \
   rip-repair rip-place rip-timing rip-check rip-early rip-picture rip-views rip-tree rip-cts \
-  rip-groute rip-droute rip-eco rip-final rip-gds rip-bumps rip-routed-picture
+  rip-groute rip-droute rip-eco rip-fill rip-final rip-gds rip-bumps rip-routed-picture
 
 rip-synth: $(RIP_BUILD)/1_synth.odb
 rip-floorplan: $(RIP_BUILD)/2_1_floorplan.odb
@@ -131,8 +131,13 @@ $(RIP_BUILD)/5_4_eco_route.odb: $(RIP_BUILD)/5_2_route.odb flow/rip/eco.tcl flow
 	  [ $$status -eq 3 ] || break; \
 	done; [ $$status -eq 0 ]
 
-$(RIP_BUILD)/6_final.odb: $(RIP_BUILD)/5_4_eco_route.odb flow/rip/final.tcl $(RIP_TREE_COMMON)
-	$(call rip_stage,6_final,final,$(RIP_VIEWS))
+# fill, the router's check and extraction; then threshold swaps on the
+# filled database, which keep every wire
+$(RIP_BUILD)/6_1_fill.odb: $(RIP_BUILD)/5_4_eco_route.odb flow/rip/final.tcl $(RIP_TREE_COMMON)
+	$(call rip_stage,6_1_fill,final,$(RIP_VIEWS))
+
+$(RIP_BUILD)/6_final.odb: $(RIP_BUILD)/6_1_fill.odb flow/rip/vt_eco.tcl flow/common/vt_swap.tcl $(RIP_TREE_COMMON)
+	$(call rip_stage,6_2_vt_eco,vt_eco,$(RIP_VIEWS))
 
 # The partitions' layout comes from their own GDS, written with their final views.
 $(RIP_BUILD)/6_final.gds: $(RIP_BUILD)/6_final.odb flow/common/stream.sh \
@@ -143,6 +148,7 @@ $(RIP_BUILD)/6_final.gds: $(RIP_BUILD)/6_final.odb flow/common/stream.sh \
 rip-groute: $(RIP_BUILD)/5_1_groute.odb
 rip-droute: $(RIP_BUILD)/5_2_route.odb
 rip-eco: $(RIP_BUILD)/5_4_eco_route.odb
+rip-fill: $(RIP_BUILD)/6_1_fill.odb
 rip-final: $(RIP_BUILD)/6_final.odb
 rip-gds: $(RIP_BUILD)/6_final.gds
 
