@@ -1,20 +1,30 @@
-# Repair on the routed top, in three sessions (RIP_ECO_STEP):
-#   extract  parasitics of the routed database 5_2_route.odb
+# Repair on the routed top, in rounds (RIP_ECO_ROUND) of three sessions
+# (RIP_ECO_STEP):
+#   extract  parasitics of the round's routed input
 #   repair   clock nets, slew, setup and hold at SS and FF on those
 #            parasitics, the changed cells legalized and their nets given
-#            global routes again; writes 5_3_eco.odb
-#   route    detailed route of the changed nets; writes 5_4_eco_route.odb
+#            global routes again
+#   route    detailed route of the changed nets
+# Round 1 takes the detailed route's database, round 2 the first round's.
 #
 # Why: on the rebuilt top the global router took some nets around the
 # crowded south register strip and the channels of the east column (up to
 # 430 um of wire on a net whose pins lie 100 um apart, clock nets of the
 # gated output registers among them). The routed top read -360.6 ps setup
 # at SS and -82.6 ps hold at FF where the global-route stage's repair had
-# left -32.9 ps; the worst endpoints sit on those nets.
+# left -32.9 ps; the worst endpoints sit on those nets. The first round
+# times the nets that it changes on placement estimates, and some of its
+# repeaters were routed round the crowd too, so a second round repairs
+# them on their extracted wires.
 
 set step $::env(RIP_ECO_STEP)
 set rip_build $::env(RIP_BUILD)
-set report $rip_build/reports/eco.rpt
+set files [dict get {
+  1 {from 5_2_route extracted 5_3_eco_routed repaired 5_3_eco routed 5_4_eco_route label eco}
+  2 {from 5_4_eco_route extracted 5_5_eco2_routed repaired 5_5_eco2 routed 5_6_eco2_route label eco2}
+} $::env(RIP_ECO_ROUND)]
+dict with files {}
+set report $rip_build/reports/$label.rpt
 
 proc append_report {text} {
   set file [open $::report a]
@@ -25,18 +35,18 @@ proc append_report {text} {
 if {$step eq "extract"} {
   # A session of its own: extraction drops the router's patches from the
   # wires that it reads, so no database is written from here.
-  set input_db $rip_build/5_2_route.odb
+  set input_db $rip_build/$from.odb
   set corners SS
   source flow/rip/load.tcl
-  file delete $rip_build/5_3_eco.odb $rip_build/5_4_eco_route.odb
+  file delete $rip_build/$repaired.odb $rip_build/$routed.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $rip_build/5_3_eco_routed.spef
+  write_spef $rip_build/$extracted.spef
   exit 0
 }
 
 if {$step eq "repair"} {
-  set input_db $rip_build/5_2_route.odb
+  set input_db $rip_build/$from.odb
   set corners {SS FF}
   set ::clock_tree_built 1
   source flow/rip/load.tcl
@@ -45,7 +55,7 @@ if {$step eq "repair"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 
   foreach corner $corners {
-    read_spef -corner $corner $rip_build/5_3_eco_routed.spef
+    read_spef -corner $corner $rip_build/$extracted.spef
   }
   # The port delays count from the registers' mean clock arrival, which
   # the SDC measures when it is read: read again on the extracted wires.
@@ -53,8 +63,8 @@ if {$step eq "repair"} {
   set_propagated_clock [all_clocks]
 
   set file [open $report w]
-  puts $file "turret_rip repair on the routed database"
-  puts $file [timing_summary "before repair, extracted parasitics of 5_2_route.odb"]
+  puts $file "turret_rip repair on the routed database, round $::env(RIP_ECO_ROUND)"
+  puts $file [timing_summary "before repair, extracted parasitics of $from.odb"]
   close $file
 
   # global routes
@@ -66,9 +76,9 @@ if {$step eq "repair"} {
   # and stopped the incremental route's end (GRT-0265) once such a net
   # changed.
   $partition setType CORE
-  write_guides $rip_build/5_3_eco_all.guide
-  set all_guides [open $rip_build/5_3_eco_all.guide]
-  set guides [open $rip_build/5_3_eco.guide w]
+  write_guides $rip_build/${repaired}_all.guide
+  set all_guides [open $rip_build/${repaired}_all.guide]
+  set guides [open $rip_build/$repaired.guide w]
   set dropped 0
   while {[gets $all_guides line] >= 0} {
     if {[string match "* M1" $line]} {
@@ -80,7 +90,7 @@ if {$step eq "repair"} {
   close $all_guides
   close $guides
   puts "guides: $dropped M1 boxes dropped"
-  read_guides $rip_build/5_3_eco.guide
+  read_guides $rip_build/$repaired.guide
   global_route -start_incremental
   $partition setType BLOCK
 
@@ -183,6 +193,67 @@ if {$step eq "repair"} {
       [$inst getName] $worst $distance $sinks]
   }
 
+  # clock pins far from their buffer's other loads
+  # The crossbar valid gate's second-level buffers each drive four
+  # send_valid registers in the spine and the repeater of four valid
+  # registers on the south strip, 125 um apart, and the spine registers
+  # saw 100 ps of slew at SS (91 ps at TT) on run 12. Where a buffer
+  # drives registers' clock pins with over 55 ps of slew at SS beside other
+  # loads, and those pins' centre stands more than 15 um from it, the
+  # registers get a buffer of their own at that centre.
+  set split_cell BUFx6f_ASAP7_75t_L
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]
+        || [string match clk_partition_* [$inst getName]] || [string match eco_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set clock_pins {}
+    set others 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend clock_pins $iterm
+      } else {
+        incr others
+      }
+    }
+    if {[llength $clock_pins] == 0 || $others == 0} continue
+    set worst 0.0
+    foreach iterm $clock_pins {
+      set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max_rise])}]
+    }
+    if {$worst <= 55.0} continue
+    lassign [$output getAvgXY] ok x y
+    set centre_x [expr {$sum_x / [llength $clock_pins]}]
+    set centre_y [expr {$sum_y / [llength $clock_pins]}]
+    set distance [expr {hypot($centre_x - $x, $centre_y - $y) / $microns}]
+    if {$distance <= 15.0} continue
+    set load_pins {}
+    foreach iterm $clock_pins {
+      lappend load_pins [get_full_name [get_pins [[$iterm getInst] getName]/CLK]]
+    }
+    set buffer [insert_buffer -load_pins $load_pins -buffer_cell $split_cell \
+      -buffer_name eco_clock_split -net_name eco_clock_split_clk]
+    set buffer [$block findInst [get_full_name $buffer]]
+    if {$buffer eq "NULL"} {
+      error "clock split: the buffer inserted for [$net getName] is not in the database"
+    }
+    set box [$buffer getBBox]
+    $buffer setLocation [expr {round($centre_x - [$box getDX] / 2.0)}] [expr {round($centre_y - [$box getDY] / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    global_connect
+    $buffer setDoNotTouch 1
+    append_report [format "clock split: %s drives %d clock pins (worst slew %.1f ps at SS) and %d other loads; the clock pins go to %s at their centre, %.1f um away" \
+      [$net getName] [llength $clock_pins] $worst $others [$buffer getName] $distance]
+  }
+
   # clock gates whose enable misses setup
   source flow/rip/gate_delay.tcl
   foreach line [delay_early_gates {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} 20] {
@@ -201,7 +272,7 @@ if {$step eq "repair"} {
   # refused once guides are read (GRT-0008).
   estimate_parasitics -placement
   foreach corner $corners {
-    read_spef -corner $corner $rip_build/5_3_eco_routed.spef
+    read_spef -corner $corner $rip_build/$extracted.spef
   }
 
   # repair
@@ -280,7 +351,7 @@ if {$step eq "repair"} {
     }
   }
   $partition setType CORE
-  global_route -end_incremental -congestion_report_file $rip_build/reports/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $rip_build/reports/${label}_congestion.rpt
   $partition setType BLOCK
 
   global_connect
@@ -289,7 +360,7 @@ if {$step eq "repair"} {
   append_report "changes: [llength $changes] cells, [dict size $touched] nets routed again ([llength $reroute] clock nets)"
   append_report [cell_figures]
   append_report [join [lsort $changes] \n]
-  write_db $rip_build/5_3_eco.odb
+  write_db $rip_build/$repaired.odb
   exit 0
 }
 
@@ -298,13 +369,13 @@ if {$step eq "route"} {
   # A net that the router stops on for a pin without access point
   # (DRT-1231) is unrouted too, and the make rule starts this session
   # again (exit code 3).
-  set input_db $rip_build/5_3_eco.odb
+  set input_db $rip_build/$repaired.odb
   set corners SS
   source flow/rip/load.tcl
   set block [ord::get_db_block]
   set_routing_layers -signal M2-M7 -clock M4-M7
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $rip_build/reports/eco_drc.rpt \
+  set failed [catch {detailed_route -output_drc $rip_build/reports/${label}_drc.rpt \
     -droute_end_iter 64 -verbose 1} message]
   set log [utl::teeStringEnd]
   if {$failed} {
@@ -318,22 +389,22 @@ if {$step eq "route"} {
       error "DRT-1231 at $pin, whose net [$net getName] is already unrouted"
     }
     odb::dbWire_destroy [$net getWire]
-    write_db $rip_build/5_3_eco.odb
+    write_db $rip_build/$repaired.odb
     append_report "detailed route stopped with DRT-1231 at $pin, net [$net getName] unrouted for the next round"
     exit 3
   }
-  set file [open $rip_build/reports/eco_drc.rpt]
+  set file [open $rip_build/reports/${label}_drc.rpt]
   set markers [regexp -all {violation type:} [read $file]]
   close $file
   append_report "detailed route of the changed nets: $markers violations left by the router"
   if {$markers > 0} {
-    write_db $rip_build/5_4_eco_route_unchecked.odb
-    error "$markers detailed-route violations (see $rip_build/reports/eco_drc.rpt)"
+    write_db $rip_build/${routed}_unchecked.odb
+    error "$markers detailed-route violations (see $rip_build/reports/${label}_drc.rpt)"
   }
   if {![design_is_routed]} {
     error "unrouted nets after detailed routing"
   }
-  write_db $rip_build/5_4_eco_route.odb
+  write_db $rip_build/$routed.odb
   exit 0
 }
 

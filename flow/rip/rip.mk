@@ -28,7 +28,7 @@ RIP_TREE_COMMON := flow/rip/load.tcl flow/rip/func.sdc $(RIP_VIEWS)/turret_port_
 
 .PHONY: rip-synth rip-floorplan rip-pins rip-pdn rip-scan rip-global-place rip-stitch \
   rip-repair rip-place rip-timing rip-check rip-early rip-picture rip-views rip-tree rip-cts \
-  rip-groute rip-droute rip-eco rip-fill rip-final rip-gds rip-bumps rip-routed-picture
+  rip-groute rip-droute rip-eco rip-eco2 rip-fill rip-final rip-gds rip-bumps rip-routed-picture
 
 rip-synth: $(RIP_BUILD)/1_synth.odb
 rip-floorplan: $(RIP_BUILD)/2_1_floorplan.odb
@@ -122,18 +122,26 @@ $(RIP_BUILD)/5_2_route.odb: $(RIP_BUILD)/5_1_groute.odb flow/rip/droute.tcl $(RI
 # repair on the routed database: extraction, repair and the changed nets'
 # detailed route, each in a session of its own. A route session that exits
 # with 3 has unrouted a net for DRT-1231 and is run again, five times at most.
-rip_eco_step = export RIP_ECO_STEP=$(2); $(call rip_stage,$(1),eco,$(RIP_VIEWS))
+# The second round repairs what the first round's routes left.
+rip_eco_step = export RIP_ECO_ROUND=$(2) RIP_ECO_STEP=$(3); $(call rip_stage,$(1),eco,$(RIP_VIEWS))
+define rip_eco_round
+	$(call rip_eco_step,$(1)_extract,$(2),extract)
+	$(call rip_eco_step,$(1)_repair,$(2),repair)
+	for attempt in 1 2 3 4 5; do \
+	  $(call rip_eco_step,$(3),$(2),route); status=$$$$?; \
+	  [ $$$$status -eq 3 ] || break; \
+	done; [ $$$$status -eq 0 ]
+endef
+
 $(RIP_BUILD)/5_4_eco_route.odb: $(RIP_BUILD)/5_2_route.odb flow/rip/eco.tcl flow/rip/gate_delay.tcl $(RIP_TREE_COMMON)
-	$(call rip_eco_step,5_3_eco_extract,extract)
-	$(call rip_eco_step,5_3_eco_repair,repair)
-	for round in 1 2 3 4 5; do \
-	  $(call rip_eco_step,5_4_eco_route,route); status=$$?; \
-	  [ $$status -eq 3 ] || break; \
-	done; [ $$status -eq 0 ]
+	$(call rip_eco_round,5_3_eco,1,5_4_eco_route)
+
+$(RIP_BUILD)/5_6_eco2_route.odb: $(RIP_BUILD)/5_4_eco_route.odb flow/rip/eco.tcl flow/rip/gate_delay.tcl $(RIP_TREE_COMMON)
+	$(call rip_eco_round,5_5_eco2,2,5_6_eco2_route)
 
 # fill, the router's check and extraction; then threshold swaps on the
 # filled database, which keep every wire
-$(RIP_BUILD)/6_1_fill.odb: $(RIP_BUILD)/5_4_eco_route.odb flow/rip/final.tcl $(RIP_TREE_COMMON)
+$(RIP_BUILD)/6_1_fill.odb: $(RIP_BUILD)/5_6_eco2_route.odb flow/rip/final.tcl $(RIP_TREE_COMMON)
 	$(call rip_stage,6_1_fill,final,$(RIP_VIEWS))
 
 $(RIP_BUILD)/6_final.odb: $(RIP_BUILD)/6_1_fill.odb flow/rip/vt_eco.tcl flow/common/vt_swap.tcl $(RIP_TREE_COMMON)
@@ -148,6 +156,7 @@ $(RIP_BUILD)/6_final.gds: $(RIP_BUILD)/6_final.odb flow/common/stream.sh \
 rip-groute: $(RIP_BUILD)/5_1_groute.odb
 rip-droute: $(RIP_BUILD)/5_2_route.odb
 rip-eco: $(RIP_BUILD)/5_4_eco_route.odb
+rip-eco2: $(RIP_BUILD)/5_6_eco2_route.odb
 rip-fill: $(RIP_BUILD)/6_1_fill.odb
 rip-final: $(RIP_BUILD)/6_final.odb
 rip-gds: $(RIP_BUILD)/6_final.gds
