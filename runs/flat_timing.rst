@@ -321,3 +321,81 @@ top's on average, within the 30 ps target for six partitions, but
 37.7 ps at FF): their ``clk`` pins see 154.3 and 135.4 ps of slew at SS
 against 84 to 107 ps at the other six, on the trunk's taps of the east
 column, which the repair stage leaves alone.
+
+
+Run 12: the routed top after the second repair stage and threshold swaps
+========================================================================
+
+``make flat-timing`` on the run 12 top (final netlist and SPEF of run 9
+through the repair stage of commit bab6197 and the threshold swaps of commit
+6cb0c5c) with the signed-off partition of commit bfe866f, both modes at SS
+and FF. Every figure is in ps, from ``build/flat/summary.txt`` of that run.
+
+Functional mode at SS (partitions behind the top: 17.8 ps on average, 1.9 to 44.3 ps):
+
+==================== ======= ====== ======= ======= ====== =======
+class                setup   launch capture hold    launch capture
+==================== ======= ====== ======= ======= ====== =======
+bids                   -15.9  458.6   349.5   +58.7  364.4   411.6
+grants                 +34.9  409.5   368.1  +157.2  348.8   467.9
+crossbar data          +25.3  473.2   354.7  +150.9  368.8   420.0
+link                  +135.9  426.2   365.1   +53.3  364.4   442.4
+configuration          +34.6  420.3   361.5  +190.2  365.3   426.8
+congestion             -40.9  437.5   358.4  +179.2  366.3   446.6
+scan                   +48.7  426.2   380.7   +64.7  364.4   475.9
+reset                 +466.5  391.1   362.6  +269.2  340.8   426.0
+register to register   -40.9  437.5   358.4   +18.0  350.0   421.8
+clock gate enables      -9.5  426.2   325.7  +113.1  364.4   386.2
+inputs                  -9.5  426.2   325.7   +53.3  364.4   442.4
+outputs                +43.2  391.2   426.2   +95.6  354.7   364.4
+==================== ======= ====== ======= ======= ====== =======
+
+Functional mode at FF (partitions behind the top: 23.7 ps on average, 10.1 to 46.1 ps):
+
+==================== ======= ====== ======= ======= ====== =======
+class                setup   launch capture hold    launch capture
+==================== ======= ====== ======= ======= ====== =======
+bids                  +343.5  298.4   211.6   +48.9  235.3   246.8
+grants                +464.7  244.7   237.9   +45.2  210.6   306.5
+crossbar data         +374.9  301.8   238.2   +90.8  232.0   257.4
+link                  +323.4  258.2   235.1    -8.7  223.6   318.3
+configuration         +410.1  256.3   225.7   +81.8  217.0   283.7
+congestion            +356.2  257.5   253.2   +61.5  213.1   310.0
+scan                  +250.7  258.2   238.2    -0.7  223.6   309.9
+reset                 +678.8  235.8   232.0  +131.9  206.7   273.3
+register to register  +343.5  298.4   211.6    +8.3  211.8   259.6
+clock gate enables    +184.3  258.2   189.9   +26.7  223.6   259.9
+inputs                +184.3  258.2   189.9    -8.7  223.6   318.3
+outputs               +104.6  235.9   258.2   +45.0  217.8   223.6
+==================== ======= ====== ======= ======= ====== =======
+
+In shift setup holds by 3.6 ns or more; hold is +11.5 ps at SS
+(``s_axi_bready`` into ``u_axi_slave.state[3]``) and -8.7 ps at FF, the
+same link path as in func.
+
+Against run 10, setup at SS went from -64.9 to -40.9 ps and hold at FF from
+-11.5 to -8.7 ps. The misses:
+
+- congestion at SS, -40.9 ps: ``u_cong.cg_remote[40]`` into ``u_port3``,
+  launched at 437.5 ps and captured at 358.4 ps. The remote congestion
+  gate now has no delay buffer, but its registers still stand 42 ps after
+  the top's mean, and ``u_port3`` is the partition closest to the top's
+  mean (+1.9 ps). The top's own sign-off passes this path, on the
+  partition's view;
+- bids at SS, -15.9 ps: ``u_port7/u_vc_arb.bid_vc[1]`` into
+  ``u_alloc.grant_valid[2]``, launched 458.6 ps in ``u_port7``, one of
+  the two late partitions;
+- clock gate enables at SS, -9.5 ps: the credit error gate, as at the top's
+  sign-off;
+- link at FF, -8.7 ps: ``lk6_flit[115]`` into ``u_port6/u_link_in``
+  (hold TNS -731.8 ps), captured 95 ps after the reference, and scan at FF,
+  -0.7 ps, a scan input into ``u_port6``.
+
+``u_port6`` and ``u_port7`` stand 44.3 and 35.9 ps behind the top at SS
+(46.1 and 38.8 ps at FF) against the 30 ps target, with 155.5 and 137.2 ps
+of slew at their ``clk`` pins. Both east taps drive a heavier wire than the
+west ones (``clk_partition_east_south_clk`` 20.3 fF against 14.8 fF for the
+west tap; ``clk_partition_east_clk`` 34.3 fF against 19.3 fF, run 10's
+extraction), and the trunk nets carry no non-default rule. The repair stage
+leaves the trunk alone, so this needs the clock tree stage: a double-width
+rule on the trunk, or a tap buffer at each partition's pin.

@@ -185,6 +185,71 @@ SLVT cells
 
 The target is at most 35%. Fillers, decaps and taps are not counted.
 
+
+Run 12 measurement
+==================
+
+``make power`` was run again on the final databases of top run 12 (commit
+6cb0c5c build) with the signed-off partition of commit bfe866f, with the
+same tests, seeds and windows. Gated flops and SLVT were counted on the same
+databases.
+
+.. list-table:: Power at TT over the window, run 12
+   :header-rows: 1
+
+   * - test
+     - top (mW)
+     - partitions (mW)
+     - block (mW)
+     - of full load
+     - target
+   * - ``workload`` (full load)
+     - 22.264
+     - 50.226
+     - 72.490
+     - 100%
+     -
+   * - ``idle``
+     - 1.125
+     - 2.723
+     - 3.848
+     - 5.31%
+     - at most 15%
+   * - ``twoport``
+     - 13.453
+     - 18.529
+     - 31.982
+     - 44.12%
+     - at most 40%, missed
+
+Every clock and register pin at both levels was annotated. Gated flops:
+99.32% in the partition, 99.90% at the top, 99.37% for the whole block.
+SLVT: 15.59% in the partition, 13.45% at the top (the threshold swap stage
+added 201 cells), 15.25% for the whole block.
+
+Against the first measurement, idle fell by 0.72 mW (the partition's shorter
+tree) and the partitions cost about the same per flit, but the top's
+two-port power rose from 9.949 to 13.453 mW, 6.36 to 9.41 mW of it
+combinational, while its full-load power rose only from 21.0 to 22.3 mW.
+Above the idle floor the top now costs 4.9 mW for each flit a cycle at full
+load and 7.2 mW with two ports.
+
+A reading of the crossbar RTL gives the cause, which has not been confirmed
+by a separate run. An output's one-hot select (``send_select``) is loaded
+only on a grant and holds its last value, so between flits the output's
+AND-OR keeps following the last sending port's ``xd_flit``. That bus changes
+with every flit the port sends to any output, so an output that is not
+receiving still toggles its mux and, since the amended floorplan, the
+repeated 150 to 200 um run from the spine to its registers on the south
+strip. At full load every output is busy about half of the cycles, and with
+two ports each output is busy about a fifth of them while both sending ports
+change their bus almost every cycle, so the waste weighs far more in the
+two-port test. The fix is in the RTL: clear the select when the output has
+no grant, so that an idle output's bus stays at zero. That is a change
+under the freeze rule, with this report as its reason, and it needs the top
+rebuilt from synthesis; it has not been made. The design and the testbench
+were not changed for this measurement.
+
 Run times
 =========
 

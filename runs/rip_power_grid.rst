@@ -272,6 +272,47 @@ VDD point on a VSS pin (``tests/cases/ir_feed_on_other_rail.tsv``), the map
 stops with "feed point M6 14.0920 3.2160 0.1600 of VDD lies on no M6 wire
 of VDD".
 
+Maps of run 12 at the full-load window's power
+==============================================
+
+Until run 12 the own maps took their power from sign-off's power check,
+which runs the testbench's full-load test from power-up to its end (49.4 mW
+for the block, 4.15 mW for each partition from the partition's own run).
+The maps now take the instance power of the full-load test's window from
+``make power`` (72.49 mW for the block at TT): the top's cells, and for
+every partition copy the cells of the copy that draws most (``u_port6``,
+7.00 mW). Both levels were mapped on run 12's top and the signed-off
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - map, 1.25 times the power
+     - VDD
+     - VSS
+     - share
+   * - top (97.8 mW)
+     - 1.786%
+     - 1.718%
+     - 2.625%, passes
+   * - partition (8.75 mW)
+     - 0.647%
+     - 0.526%
+     - 0.375%, missed
+   * - sum
+     - 2.433%
+     - 2.243%
+     - 3%, passes
+
+On sign-off's power the same databases read 1.269% and 1.167% at the top
+and 0.327% and 0.266% in the partition. The partition's worst pins
+(``hold4539`` on VDD, ``output466`` on VSS) lie 2 um from its spine edge,
+in its own frame, beside the crossbar data outputs (``xd_flit``) and their
+output buffers. Its grid
+(M1 rails, M2 followpins, M5 straps, fed by the top through its M6 pins) was
+sized on the lower power and has not been changed; sign-off's own ``ir``
+check of the top passes at 1.035%.
+
 Run times
 =========
 

@@ -605,3 +605,113 @@ the gate delay buffer and its net were both named ``eco_gate_delay24198``
 (``insert_buffer`` got one base name for both), which Icarus Verilog and
 Verilator refuse as a name declared twice. The stage now names the net
 ``eco_gate_delay_clk``; the next run's netlist takes the simulations.
+
+
+Run 12: the repair stage's second version, and threshold swaps
+--------------------------------------------------------------
+
+Run 12 is run 9's routed database through the repair stage of commit
+bab6197 (placement estimates for the nets that repair changes, moved clock
+buffers, gate delay within 20 ps of the top registers' mean), then fill,
+the new threshold swap stage and GDS (commit 6cb0c5c, 14 threads). An
+intermediate version of the stage (run 11, still on wire-load models) had
+its route stopped in the first iterations and is not recorded further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - time
+     - peak memory
+     - result
+   * - repair (``reports/eco.rpt``)
+     - 408 s
+     - 3.0 GB
+     - +0.4 ps setup at SS (TNS 0), +10.0 ps hold at FF on estimates; 545
+       cells changed (74 hold buffers, 207 repeaters, 34 load splitters),
+       1,215 nets routed again
+   * - route, third attempt
+     - 2,836 s
+     - 31.3 GB
+     - 0 violations after 8 iterations (16,606 after the first); the first two
+       attempts stopped on DRT-1231 at the scan-enable pins of
+       ``u_credit.hold_slot[95]`` and ``[311]``, as in run 10
+   * - fill (``reports/final.rpt``)
+     - 600 s
+     - 46.9 GB
+     - -14.0 ps setup at SS (TNS -137.1 ps), -0.6 ps hold at FF; 1,017
+       router DRC markers, none added by fill
+   * - threshold swaps (``reports/vt_eco.rpt``)
+     - 74 s
+     - 1.8 GB
+     - -10.5 ps setup at SS, +8.3 ps hold at FF; 201 cells to SLVT
+
+The fill stage's own timing reads the SDC before the parasitics, so its
+port budgets count from the placement's clock arrivals; the swap stage reads
+the SDC again on the extracted wires and starts from -14.0 ps setup and
++9.9 ps hold. The first edit of the fill stage's output names was made while
+its session ran, and that session stopped at its last report (the database
+was written, then deleted by make); the stage was run again from the routed
+database.
+
+The threshold swap stage is new. A cell's RVT, LVT and SLVT versions share
+their outline and pin shapes (the stage checks each swap, and
+``tests/flow_bad_inputs.sh`` shows the check refusing a swap to another
+size), so the routed wires and the extracted parasitics stay as they are.
+It takes the data cells of every path under 3 ps of setup at SS to SLVT,
+undoing a swap that costs hold at FF, swaps slew-missing drivers, and slows
+hold-missing cells where their setup allows. Tried first on run 10's filled
+top, it took setup from -12.5 to +1.4 ps and hold from -1.0 to +5.8 ps (a
+fresh session on its output). On run 12 the one path that it could not
+close is the credit error gate's enable, whose data cells were all SLVT
+after the first pass.
+
+Sign-off, whole run (``--record``, files of commit 6cb0c5c, 6 cores, 38
+minutes beside flat timing, the netlist simulations and the power runs):
+SIGNOFF FAIL, 26 checks pass, among them every check that reads the final
+netlist (``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``,
+``power``, ``ir``), ``drc`` (172 windows), ``lvs`` and ``mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 10
+     - run 12
+   * - setup at SS
+     - -12.5 ps, 21 endpoints
+     - -9.5 ps, 1 endpoint (``xo6_cr_valid`` into the credit error gate's
+       enable)
+   * - hold at FF
+     - -1.0 ps, 1 endpoint
+     - passes (+5.3 ps)
+   * - port skew at SS
+     - 50.5 ps against 50 ps
+     - passes
+   * - clock slew at TT
+     - 121.6 ps, 16 pins
+     - 91.2 ps, 7 pins (``u_xbar.send_valid[0]`` to ``[7]``)
+   * - slew at SS
+     - 73 pins (worst 554.9 ps)
+     - 6 pins (worst 367.7 ps at ``u_xbar.g_output[7].flit_q[119]`` D)
+
+What the paths show:
+
+- The credit error gate's enable comes from ``xo6_cr_valid`` (input budget
+  450 ps after the registers' mean) through nine gates, all SLVT, into a
+  gate whose clock pin is reached 100 ps ahead of the port registers' mean.
+  The gate is already SLVT and has one delay buffer; a second would put its
+  eight registers past the 50 ps port skew limit (their latest at 439 ps
+  against a mean near 396 ps).
+- The clock slew at ``u_xbar.send_valid``: each of the valid gate's two
+  second-level buffers drives four ``send_valid`` registers in the spine and
+  the repeater of four ``xo_valid`` registers on the south strip, 125 um
+  apart (99.9 ps at SS on the spine registers). The stage's buffer move
+  skips a buffer that also drives another buffer.
+- The six slew pins are D pins of crossbar output 7's registers on the south
+  strip, driven by repeaters that the repair put in on placement estimates
+  and that the router took round the crowd.
+
+The next version of the stage adds a second round, which repairs on the
+first round's extracted wires, and gives registers whose clock pins stand
+far from their buffer's other loads a buffer of their own (run 13).

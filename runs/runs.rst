@@ -219,6 +219,17 @@ each run.
      - 0 left by the router; 1,016 checker markers, none added by fill
      - 4,637
      - Top level clock tree and routing
+   * - ``turret_rip``
+     - 12 (run 9 through the repair stage's second version and threshold swaps)
+     - commit 1b7ff1b, flow of commit 6cb0c5c
+     - repair, route of the changed nets, fill, threshold swaps, GDS; whole sign-off run (SIGNOFF FAIL)
+     - -9.5 (sign-off, SS); flat -40.9
+     - -9.5
+     - +5.3 at FF (sign-off)
+     - 0
+     - 0 left by the router; 1,017 checker markers, none added by fill; sign-off ``drc`` passes
+     - 4,703
+     - Top level clock tree and routing
 
 A trial global route of top run 4 was stopped after about 50 minutes in its
 overflow iterations, so the top's routability is not known.

@@ -1,14 +1,15 @@
 # Static IR maps of both levels at 1.25 times full-load power, from the
-# instance power of sign-off's power check
+# instance power of the full-load test's window (make power): the top's
+# cells, and for every partition copy the cells of the copy that draws most
 
 IR_BUILD := $(BUILD)/ir
 IR_THREADS := 2
 IR_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 
 IR_PORT_DB ?= $(BUILD)/port/final.odb
-IR_PORT_POWER ?= $(SIGNOFF_OUT)/turret_port/power/instances.tsv
+IR_PORT_POWER ?= $(BUILD)/power/instances_workload_port.tsv
 IR_RIP_DB ?= $(BUILD)/rip/6_final.odb
-IR_RIP_POWER ?= $(SIGNOFF_OUT)/turret_rip/power/instances.tsv
+IR_RIP_POWER ?= $(BUILD)/power/instances_workload_top.tsv
 IR_RIP_SOURCES ?= signoff/turret_rip.toml
 IR_FEEDS := $(IR_BUILD)/partition_feeds.tsv
 

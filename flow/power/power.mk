@@ -71,7 +71,8 @@ power-sim: $(POWER_TB)
 
 # power of each test at the corner, both levels with their parasitics
 power-ratios: power-sim clock-gating
-	@rm -f $(POWER_BUILD)/power.rpt $(addprefix $(POWER_BUILD)/power_,$(addsuffix .rpt,$(POWER_TESTS)))
+	@rm -f $(POWER_BUILD)/power.rpt $(addprefix $(POWER_BUILD)/power_,$(addsuffix .rpt,$(POWER_TESTS))) \
+	  $(POWER_BUILD)/instances_*.tsv
 	@for test in $(POWER_TESTS); do \
 	  start=$$(date +%s); \
 	  POWER_WORKLOAD=$$test POWER_CORNER=$(POWER_CORNER) POWER_SAIF=$(POWER_BUILD)/$$test.saif \
@@ -79,6 +80,7 @@ power-ratios: power-sim clock-gating
 	    POWER_PORT_NETLIST=$(POWER_PORT_NETLIST) POWER_PORT_SPEF=$(POWER_PORT_SPEF) \
 	    POWER_GATING_PORT=$(POWER_BUILD)/gating_port.tsv POWER_GATING_RIP=$(POWER_BUILD)/gating_rip.tsv \
 	    POWER_REPORT=$(POWER_BUILD)/power_$$test.rpt POWER_LEAST_ANNOTATED_PCT=$(POWER_LEAST_ANNOTATED_PCT) \
+	    POWER_INSTANCES=$(POWER_BUILD)/instances_$$test \
 	    sta -no_init -threads $(POWER_THREADS) -exit flow/power/power.tcl > $(POWER_BUILD)/power_$$test.log 2>&1 \
 	    || { grep -E '^Error' $(POWER_BUILD)/power_$$test.log || tail -n 5 $(POWER_BUILD)/power_$$test.log; exit 1; }; \
 	  echo "$$(tail -n 1 $(POWER_BUILD)/power_$$test.log), $$(($$(date +%s) - start)) s"; \

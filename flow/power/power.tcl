@@ -90,8 +90,10 @@ foreach level {top partition} {
 set unannotated {}
 set unmatched 0
 set scene [sta::cmd_scene]
+set top_rows {}
 foreach copy $copies {
   set copy_power([get_full_name $copy]) 0.0
+  set copy_rows([get_full_name $copy]) {}
 }
 foreach group {root_clock gated_clock} {
   set padding_count($group) 0
@@ -160,6 +162,14 @@ foreach inst [sta::network_leaf_instances] {
     set copy_power($copy_owner) [expr {$copy_power($copy_owner) + [lindex $powers 3]}]
   }
 
+  # instance power for the IR maps, by the names the maps read
+  set row [join [list [string map {\\ {}} $local] [get_property $inst ref_name] {*}$powers] \t]
+  if {$copy_owner ne ""} {
+    lappend copy_rows($copy_owner) $row
+  } else {
+    lappend top_rows $row
+  }
+
   # the top's clock delay buffers, which the clock tree stage names clk_delay
   if {$level eq "top" && [string match clk_delay* $local]} {
     incr padding_count($group)
@@ -207,6 +217,24 @@ foreach level {top partition} {
   set all_share($level) [expr {100.0 * $pins_annotated($level) / $pins_total($level)}]
   set key_pct [expr {min($key_pct, $share($level))}]
 }
+
+# Instance tables in the IR maps' format: the top's cells with each
+# partition copy at 0 W, whose own table the top's map adds, and the cells
+# of the copy that draws most.
+set header "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+set worst_copy [lindex [lsort -real -decreasing -stride 2 -index 1 [array get copy_power]] 0]
+set file [open $::env(POWER_INSTANCES)_top.tsv w]
+puts $file $header
+puts $file [join $top_rows \n]
+foreach copy [lsort [array names copy_power]] {
+  puts $file "$copy\tturret_port\t0.0\t0.0\t0.0\t0.0"
+}
+close $file
+set file [open $::env(POWER_INSTANCES)_port.tsv w]
+puts $file $header
+puts $file [join $copy_rows($worst_copy) \n]
+close $file
+puts "instance tables: [llength $top_rows] top cells, [llength $copy_rows($worst_copy)] cells of $worst_copy, the copy that draws most"
 
 proc mw {watts} {
   return [format "%9.3f" [expr {$watts * 1e3}]]

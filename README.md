@@ -11,9 +11,9 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ![turret_port routed](runs/port_routed.png)
 
-![turret_rip routed, run 10](runs/rip_routed.png)
+![turret_rip routed, run 12](runs/rip_routed.png)
 
-The top above is run 10, whose sign-off run failed (see Status); the
+The top above is run 12, whose sign-off run failed (see Status); the
 partition is the signed-off build of commit bfe866f.
 
 ## Status
@@ -22,19 +22,20 @@ The partition `turret_port` is signed off: its whole `signoff run` gives
 SIGNOFF PASS (27 checks) on the build of commit bfe866f, with the shorter
 clock tree (record "Port partition clock tree and routing", section
 "Rebuild with the shorter clock tree (sign-off pass)", and
-`runs/signoff.csv`). The top `turret_rip` is not signed off. Run 9 (the
-rebuild's placement, global route with the partitions' M6 modelled) routed
-with 0 violations in 5 h 18 min; run 10 took it through the repair stage on
-the routed database (flow of commit 55bff83) to GDS. Its whole sign-off run
-(files of commit b6ad4e6 beside the run 10 build, `runs/signoff.csv`) gave
-SIGNOFF FAIL: 19 checks pass (among them `drc`, `lvs`, `routing`, `bench`, `mutants`), slack, clocks and electrical stay open under their pending rows, and seven checks that read the final netlist (`gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `power`, `ir`) fail because Yosys refuses it: the repair stage gave the gate delay buffer and its net one name, now fixed. Setup is -12.5 ps at SS (21 endpoints) against run 8's
--85.2 ps, hold -1.0 ps at FF against -82.6 ps, and output setup and
-capacitance now pass; the rest is in `signoff/pending` and the record "Top
-level clock tree and routing", section "Run 10". The repair stage's current
-version fixes the causes that the run showed; it has run through its repair
-session, and its route, final stage and sign-off have not run. The top's rows below are run 10's unless a row says
-otherwise. RTL freeze is declared at commit 1b7ff1b; a later RTL change
-needs a reason from a report, a review or a failing test.
+`runs/signoff.csv`). The top `turret_rip` is not signed off. Run 12 took
+run 9's routed database (0 violations after 53 iterations) through the
+repair stage of commit bab6197, fill and the new threshold swap stage (flow
+of commit 6cb0c5c) to GDS. Its whole sign-off run (`--record`,
+`runs/signoff.csv`) gave SIGNOFF FAIL with 26 checks passing, among them
+every check that reads the final netlist, `drc`, `lvs`, `mutants`, `ir`,
+hold (+5.3 ps at FF) and port skew. Three classes stay open under their
+pending rows: setup -9.5 ps at SS on one endpoint (the credit error gate's
+enable), clock slew 91.2 ps at TT on 7 pins (`u_xbar.send_valid`), and 6 pins
+over the slew limit (worst 367.7 ps). The record "Top level clock tree and
+routing", section "Run 12", has the paths and their causes. The top's rows
+below are run 12's unless a row says otherwise. RTL freeze is declared at
+commit 1b7ff1b; a later RTL change needs a reason from a report, a review or
+a failing test.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
@@ -43,20 +44,20 @@ needs a reason from a report, a review or a failing test.
 | testbench runs | all pass | 12 of 12 at both levels, partition netlists 24 of 24 (gatesim) | `signoff` |
 | coverage | 90% of lines and branches | partition 100% (315 lines, 143 branches); top 100% and 100% | `signoff`, in CI |
 | mutants, partition's draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | partition sign-off run |
-| mutants, top's draw | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (the survivor in `all` is equivalent, see below) | `signoff --only mutants` |
+| mutants, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | top sign-off run (run 12) |
 | cells per partition | about 22,400 synthesized (specification, sizes) | 22,393 synthesized, 25,546 placed and routed | partition sign-off run, commit bfe866f build |
 | cells at the top | about 27,400 synthesized (specification, sizes) | 27,391 synthesized: allocator 10,043, crossbar muxes 6,147, credits 4,112, register file 2,742, crossbar output registers and buffers 2,160, congestion 1,365, clocks and resets 10, other 812 | `make rip-synth` (synthesis report) |
 | partition setup and hold, routed | at least 0 | +9.4 ps at SS, +11.6 ps hold at FF | partition sign-off run, commit bfe866f build |
 | partition insertion delay | at most 250 ps at SS | 235.8 ps at SS (sign-off), 215.7 ps at SS and 131.4 ps at FF from `clk` at 70 ps slew (extracted) | partition sign-off run and views |
-| top setup and hold | at least 0 | run 10: -12.5 ps at SS (21 endpoints), hold -1.0 ps at FF, outputs pass (run 8: -85.2 ps, outputs -325.2 ps, hold -82.6 ps) | top sign-off run (run 10, files of commit b6ad4e6) |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | sign-off `ir` passed on run 8 and could not run on run 10 (netlist refused); own map on the placed top 0.946% VDD, 1.010% VSS, not run on run 10 (it reads sign-off's power file, which that fault left unwritten); partition 0.327% VDD, 0.266% VSS fed from run 10's grid | top sign-off runs (runs 8 and 10), `make ir-port` on run 10, runs record "Top level power grid" |
-| power ratios | idle at most 15%, two ports at most 40% of full load | first routed databases: idle 6.58%, two ports 41.36% (full load 69.3 mW at TT); not run on run 10, whose netlist Verilator refuses (the gate delay buffer and its net share a name) | `make power`, runs record "Power" |
-| gated flops | at least 95% | 99.32% partition, 99.90% top, 99.37% whole block (first routed databases) | `make power` |
-| SLVT share | at most 35% | 15.26% partition, 12.86% top, 14.89% whole block (first routed databases) | `make power` |
-| scan shift through every chain | passes | passes on the first routed partition and top (36 chains); not run on run 10, whose netlist gives the gate delay buffer and its net one name, which Icarus refuses | `make scan-sim` |
-| four-state reset | no control output unknown | passes on the first routed partition and top, with each power-up value of the divider's phase flop; not run on run 10 (same netlist fault) | `make reset-sim` |
-| flat timing | met | run 10 with the top's own reference: func SS setup -64.9 ps (congestion into `u_port3`), hold +18.4 ps; func FF setup +106.0 ps, hold -11.5 ps (`lk6_flit` into `u_port6`); partitions 15.9 ps (SS) and 22.5 ps (FF) behind the top, `u_port6` 43.0 ps | `make flat-timing`, runs record "Flat timing across the hierarchy", section "Run 10" |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL (run 10: slack, clocks, electrical open; seven netlist checks fail on a name declared twice; `drc`, `lvs` pass) | sign-off runs, `runs/signoff.csv` |
+| top setup and hold | at least 0 | run 12: -9.5 ps at SS (1 endpoint, the credit error gate's enable), hold +5.3 ps (shift, TT) and +8.3 ps (func, FF), port skew 46.6 ps against 50 ps (run 10: -12.5 ps, 21 endpoints, hold -1.0 ps) | top sign-off run (run 12, files of commit 6cb0c5c) |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | own maps at the full-load window's power (run 12, partition at its busiest copy's 7.00 mW): top 1.786% VDD, 1.718% VSS; partition 0.647% VDD, 0.526% VSS, over its share; summed 2.433% and 2.243%. Sign-off's `ir` passes (1.035% at its own workload power) | `make power ir-port ir-rip` on run 12, runs record "Top level power grid" |
+| power ratios | idle at most 15%, two ports at most 40% of full load | run 12: idle 5.31%, two ports 44.12% (full load 72.49 mW at TT); first routed databases 6.58% and 41.36% | `make power`, runs record "Power", section "Run 12 measurement" |
+| gated flops | at least 95% | 99.32% partition, 99.90% top, 99.37% whole block (run 12) | `make power` |
+| SLVT share | at most 35% | 15.59% partition, 13.45% top, 15.25% whole block (run 12) | `make power` |
+| scan shift through every chain | passes | passes on the signed-off partition (4 chains) and the run 12 top (36 chains, 37,322 bits compared) | `make scan-sim` |
+| four-state reset | no control output unknown | passes on the signed-off partition and the run 12 top, with each power-up value of the divider's phase flop | `make reset-sim` |
+| flat timing | met | run 12 with the top's own reference: func SS setup -40.9 ps (congestion into `u_port3`; bids -15.9 ps), hold +18.0 ps; func FF setup +104.6 ps, hold -8.7 ps (`lk6_flit` into `u_port6`); partitions 17.8 ps (SS) and 23.7 ps (FF) behind the top, `u_port6` 44.3 ps | `make flat-timing`, runs record "Flat timing across the hierarchy", section "Run 12" |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL (run 12: 26 checks pass; setup, clock slew and electrical slew open) | sign-off runs, `runs/signoff.csv` |
 
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
@@ -72,26 +73,34 @@ What is closed:
   (`make handoff`).
 
 What is open (each with its figure in `signoff/pending`):
-- The top: the repair stage's current version (moved clock buffers, gate
-  delay within 20 ps, placement estimates for the nets that it changes, the
-  netlist name fixed) has run through its repair session only (+0.4 ps setup
-  at SS, +10.0 ps hold at FF on its estimates); its route, final stage, GDS
-  and a whole sign-off run are next, then flat timing, IR maps, scan, reset
-  and power on it, the release run and the v1.0 tag. Run 10's figures stand
-  in `signoff/pending`; its 73 slew pins came from repair on wire-load
-  models (record "Top level clock tree and routing", section "Run 10").
-- The east column's partition clock taps: `u_port6` and `u_port7` see 154 and
-  135 ps of slew at their `clk` pins and stand 43 and 34 ps behind the top's
-  registers at SS (target 30 ps); the trunk is outside the repair stage.
-- The remote congestion gate's enable (-38.6 ps at SS before setup repair in
-  the current stage, whose repair ends at -0.1 ps on its estimates): a
-  64-bit compare from the congestion inputs into a gate whose clock comes
-  117 ps ahead of the top registers' mean.
-- The two-port power ratio (41.36% against 40% on the first routed
-  databases; the full-load test moves 4.36 flits a cycle, the two-port test
-  1.72, and power above the idle floor follows the flits).
-- Mutant 25 of the top's draw (`rtl/turret_vc_arb.sv` line 81, bit 0 of
-  `~masked + 1` stuck at 0 in port 1's second choice) survives. It is
+- The top's sign-off (run 12). Setup: the credit error gate's enable,
+  -9.5 ps, nine SLVT gates from `xo6_cr_valid` into a gate clocked 100 ps
+  ahead of the port registers' mean, where a second delay buffer would break
+  the port skew limit. Clock slew: the crossbar valid gate's second-level
+  buffers each drive four `send_valid` registers in the spine and a repeater
+  on the south strip, 125 um apart. Slew: six D pins of crossbar output 7's
+  registers. The repair stage's next version adds a second round on the
+  first round's extracted wires and gives registers far from their buffer's
+  other loads a buffer of their own (run 13, record "Top level clock tree
+  and routing").
+- The east column's partition clock taps: `u_port6` and `u_port7` see 155 and
+  137 ps of slew at their `clk` pins and stand 44 and 36 ps behind the top's
+  registers at SS in flat timing (target 30 ps). The trunk is built by the
+  clock tree stage and the repair stage leaves it alone.
+- Flat timing: the remote congestion registers into `u_port3` (-40.9 ps at
+  SS), the bids from the late east partitions (-15.9 ps), and the link inputs
+  of `u_port6` at FF (-8.7 ps).
+- The partition's IR share at the full-load window's power: 0.647% VDD and
+  0.526% VSS against 0.375%, with the sum within 3%. The partition's grid was
+  sized on sign-off's power of its own testbench run (4.15 mW), and the
+  block's full-load window draws up to 7.00 mW in one copy.
+- The two-port power ratio: 44.12% against 40%. The crossbar holds an idle
+  output's select at its last port, so that output's mux and its repeated
+  run to the south strip follow the port's flits (a reading of the RTL; the
+  fix is an RTL change under the freeze rule, with a rebuild of the top).
+- The release run and the v1.0 tag.
+- Mutant 25 of an earlier top draw (`rtl/turret_vc_arb.sv` line 81, bit 0 of
+  `~masked + 1` stuck at 0 in port 1's second choice) survived. It is
   equivalent: with `upper[0]` and `request[0]` set the first pick is VC 0, so
   the stuck bit never reaches the second choice; a SAT miter in Yosys found no
   difference, and sign-off's own proof timed out. The control survivors of
@@ -139,7 +148,7 @@ Other targets, from the repository root:
 | `make port-place`, `make port-early-views` | partition through placement, and views of the placed partition |
 | `make port-views` | partition to GDS, with its Liberty, LEF, netlist, SPEF and SDC in `build/port/views` |
 | `make rip-place`, `make rip-timing` | top through placement |
-| `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database (extraction, clock reroute and buffer moves, clock-gate swap and delay, electrical, setup and hold repair, route of the changed nets), fill and final views, GDS; runs 9 and 10 routed and repaired with `RIP_THREADS=14` (results repeat at a fixed thread count) |
+| `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-fill`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database (extraction, clock reroute and buffer moves, clock-gate swap and delay, electrical, setup and hold repair, route of the changed nets), fill with the final netlist and parasitics, threshold swaps on the filled database, GDS; runs 9 to 12 routed and repaired with `RIP_THREADS=14` (results repeat at a fixed thread count) |
 | `make flat-timing` | flat timing of both levels' final netlists in OpenSTA, both modes, SS and FF |
 | `make scan-sim`, `make reset-sim`, `make sim-bad` | scan shift and four-state reset simulations, and their bad inputs |
 | `make ir-rip`, `make ir-port` | IR maps of both rails at 1.25 times full load (the partition's reads the top's grid, so it runs second) |
