@@ -266,7 +266,9 @@ fix.
      - M1 and M2 rails, M7 straps at every column edge, 2 um M8 and M9,
        checkerboard bumps, a cut pitch on every via array.
      - ``make ir-rip`` on the placed top (0.946% VDD, 1.010% VSS); the
-       rebuild's whole sign-off run (run 8) passes ``ir`` and ``drc``
+       rebuild's whole sign-off run (run 8) passes ``ir`` and ``drc``; run
+       12's top map at the full-load window's power reads 1.786% VDD and
+       1.718% VSS
    * - P5
      - No stage repaired hold in shift (-30.2 ps at ``s_axi_bready``).
      - serious
@@ -296,4 +298,6 @@ fix.
      - global route of run 9 on the same placement (-42.3 ps setup and
        -0.1 ps hold after repair, 8% less wire); run 10 (run 9 routed and
        repaired) signs off at -12.5 ps setup and -1.0 ps hold, outputs
-       passing; the top's sign-off stays open
+       passing; run 12 (repair on placement estimates, threshold swaps) at
+       -9.5 ps setup on one clock-gate enable, hold passing; the top's
+       sign-off stays open
