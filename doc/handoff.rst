@@ -20,12 +20,13 @@ package.
 Views
 =====
 
-The state is that of 24 December at 20:00 UTC. The partition was rebuilt
-that day (final database written at 18:33) and its whole sign-off run on
-those files gives SIGNOFF PASS (``build/signoff/turret_port/report.json``,
-whose inputs carry the same SHA-256 as the database and GDS that
-``make port-views`` recorded). The top was being rebuilt on that partition,
-so every view of the top below is "not yet".
+The state is that of 25 December at 17:00 UTC. The partition was rebuilt
+on 24 December (final database written at 18:33) and its whole sign-off run
+on those files gives SIGNOFF PASS, as does its release run (``signoff run
+--release``). The top's views are those of top run 13 on that partition,
+whose whole sign-off run gives SIGNOFF FAIL with setup and electrical slew
+open (README, Status); ``make handoff`` wrote the package from them (31
+files in ``MANIFEST``). They are a working package, not a signed-off one.
 
 .. list-table::
    :header-rows: 1
@@ -39,28 +40,29 @@ so every view of the top below is "not yet".
      - ``turret_rip/turret_rip.gds``
      - ``make rip-gds``
      - ``build/rip/6_final.gds``, with the partition's GDS merged in
-     - not yet
+     - run 13, checked by sign-off (``drc``, ``lvs``), not signed off
    * - top abstract
      - ``turret_rip/turret_rip.lef``
      - ``make handoff``
      - ``build/rip/6_final.odb`` (``flow/handoff/rip_views.tcl``)
-     - script run on the earlier top, not yet on the final one
+     - run 13
    * - top timing, SS, TT and FF
      - ``turret_rip/turret_rip_{ss,tt,ff}.lib``
      - ``make handoff``
      - ``6_final.odb``, ``6_final.spef``, ``flow/rip/func.sdc`` and the
        partition's Liberty of the same corner
-     - script run on the earlier top, not yet on the final one
+     - run 13 (func setup +3.7 ps at SS and hold +1.6 ps at FF in the
+       model's own sessions)
    * - top netlist
      - ``turret_rip/turret_rip.v``
      - ``make rip-final``
      - ``build/rip/6_final.v``
-     - not yet
+     - run 13, checked by sign-off (``equiv``, ``gatesim``)
    * - top parasitics
      - ``turret_rip/turret_rip.spef``
      - ``make rip-final``, again by ``make rip-extract``
      - ``build/rip/6_final.spef``
-     - not yet
+     - run 13
    * - top constraints
      - ``turret_rip/func.sdc``, ``shift.sdc``
      - committed
@@ -101,17 +103,18 @@ so every view of the top below is "not yet".
      - ``power/power.rpt``, ``power_<test>.rpt``
      - ``make power``
      - both levels' routed netlists and SPEF, one window of each test
-     - not yet on the final databases
+     - run 13
    * - clock gating and SLVT share
      - ``power/clock_gating.rpt``, ``slvt_share.rpt``
      - ``make power``
      - both levels' final databases
-     - not yet on the final databases
+     - run 13
    * - IR maps
      - ``ir/ir_{port,rip}.rpt``, ``ir_{port,rip}_{VDD,VSS}.png``
      - ``make ir-port``, ``make ir-rip``
-     - both final databases and sign-off's instance power
-     - not yet on the final databases
+     - both final databases and the instance power of the full-load
+       test's window
+     - run 13 (the partition's map misses its share)
    * - workloads
      - ``WORKLOADS``
      - ``make handoff``
@@ -125,7 +128,7 @@ so every view of the top below is "not yet".
 
 ``WORKLOADS`` names, for each power figure, the testbench test, its seed and
 its window in cycles, as the gate-level run printed them, and for each IR map
-the instance power file of sign-off's power check that it scaled by 1.25.
+the instance power file of the full-load window that it scaled by 1.25.
 
 The top's timing views
 ======================

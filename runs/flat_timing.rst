@@ -399,3 +399,9 @@ west tap; ``clk_partition_east_clk`` 34.3 fF against 19.3 fF, run 10's
 extraction), and the trunk nets carry no non-default rule. The repair stage
 leaves the trunk alone, so this needs the clock tree stage: a double-width
 rule on the trunk, or a tap buffer at each partition's pin.
+
+Top run 13 (the second repair round, commit bcf1696) changes the flat
+figures by less than a picosecond or two: func SS setup -40.9 ps (the same
+congestion path), hold +20.0 ps; func FF hold -8.6 ps (the same link path);
+bids -16.2 ps and the credit error gate -10.7 ps at SS; scan at FF -0.5 ps;
+``u_port6`` and ``u_port7`` 44.0 and 35.8 ps behind the top at SS.

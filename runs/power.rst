@@ -250,6 +250,11 @@ under the freeze rule, with this report as its reason, and it needs the top
 rebuilt from synthesis; it has not been made. The design and the testbench
 were not changed for this measurement.
 
+Top run 13 (the second repair round) gives the same figures within
+0.02 mW: 72.506 mW at full load, 3.847 mW idle (5.31%), 31.993 mW with two
+ports (44.12%); gated flops unchanged, SLVT 13.27% at the top and 15.23%
+for the whole block.
+
 Run times
 =========
 

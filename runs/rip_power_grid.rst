@@ -311,7 +311,9 @@ in its own frame, beside the crossbar data outputs (``xd_flit``) and their
 output buffers. Its grid
 (M1 rails, M2 followpins, M5 straps, fed by the top through its M6 pins) was
 sized on the lower power and has not been changed; sign-off's own ``ir``
-check of the top passes at 1.035%.
+check of the top passes at 1.035%. Top run 13 reads the same: 1.786% VDD
+and 1.715% VSS at the top, 0.647% and 0.524% in the partition, 2.433% and
+2.240% summed.
 
 Run times
 =========

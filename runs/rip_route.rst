@@ -715,3 +715,118 @@ What the paths show:
 The next version of the stage adds a second round, which repairs on the
 first round's extracted wires, and gives registers whose clock pins stand
 far from their buffer's other loads a buffer of their own (run 13).
+
+
+Run 13: a second repair round
+-----------------------------
+
+Run 13 is run 12's first repair round followed by the stage's second round
+(commit bcf1696), which repairs the first round's routed database on its
+extracted wires and routes what it changed, then fill, threshold swaps and
+GDS. The second round also gives registers whose clock pins stand far from
+their buffer's other loads a buffer of their own. Its first repair session
+stopped short of that: the tree's buffers are marked do-not-touch, which the
+rule skipped, and a version that counted any clock pin put a buffer in front
+of the valid gate itself; both were corrected before the session below. A
+rebuild from this commit applies the split in the first round too, which
+run 13 did not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - time
+     - peak memory
+     - result
+   * - second round, repair (``reports/eco2.rpt``)
+     - 165 s
+     - 3.0 GB
+     - -14.0 ps setup at SS before, -4.0 ps after (the credit error gate's
+       enable); 100 cells changed (22 added, 77 resized, one removed), 266
+       nets routed again; ``eco_clock_split24530`` and ``24531`` (BUFx6f)
+       at the centres of the two groups of four ``send_valid`` registers,
+       48.3 and 40.5 um from their old buffers
+   * - second round, route
+     - 2,713 s
+     - 31.2 GB
+     - 0 violations (3,854 after the first iteration), no DRT-1231 stop
+   * - fill (``reports/final.rpt``)
+     - 634 s
+     - 46.9 GB
+     - -13.1 ps setup at SS, -0.6 ps hold at FF; 1,025 router DRC markers,
+       none added by fill
+   * - threshold swaps (``reports/vt_eco.rpt``)
+     - about 75 s
+     - 1.8 GB
+     - -11.8 ps setup at SS, +7.6 ps hold at FF; 106 cells to SLVT
+
+Sign-off, whole run (``--record``, files of commit bcf1696 with the records
+of run 12, 6 cores, 44 minutes beside the partition's release run):
+SIGNOFF OPEN, 27 checks pass, among them ``clocks``, ``drc`` (172
+windows), ``lvs``, ``mutants`` (30 of 30, 17 of 20 in control) and ``ir``
+(1.034%); slack and electrical are open under their pending rows. A first
+sign-off run from a worktree of the checkout could not find the partition's
+own run (``levels``) or the lock, and is not counted.
+
+``make handoff`` then refused the package: the swap stage's copy of the
+parasitics kept the filled database's time and read as older than the final
+database. The stage now gives the copy its own time; on run 13 the file's
+time was set by hand, its content unchanged, and the package was written
+(31 files).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 12
+     - run 13
+   * - setup at SS
+     - -9.5 ps, 1 endpoint
+     - -10.7 ps, 1 endpoint (the same)
+   * - hold
+     - passes (+5.3 ps)
+     - passes (+5.3 ps in shift at TT, +7.6 ps at FF)
+   * - port skew at SS
+     - 46.6 ps, passes
+     - 41.5 ps, passes
+   * - clock slew at TT
+     - 91.2 ps, 7 pins
+     - passes (33.7 ps)
+   * - slew at SS
+     - 6 pins (worst 367.7 ps)
+     - 6 pins (worst 369.9 ps), the same pins
+
+The second round's repair did not touch the six slew pins. It sets the
+placement estimate so that the nets it changes are not timed on wire-load
+models, and reads the extracted parasitics over it, but ``repair_design``
+then judges each net on its own estimate, where these nets, which the router
+took round the south strip's crowd, look short. The credit error gate's
+enable was repaired to -4.0 ps on estimates (upsized gates) and read
+-11.8 ps after routing and the swaps.
+
+Three attempts on each of the two misses that remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - attempts
+     - best
+     - what limits it
+   * - setup, the credit error gate's enable
+     - the gate as SLVT with one delay buffer at its clock pin (run 10 on);
+       setup repair in two rounds (runs 12, 13); every data cell of the path
+       SLVT (threshold swaps, runs 12, 13)
+     - -9.5 ps (run 12)
+     - 450 ps of input budget from ``xo6_cr_valid`` and nine gates into a
+       gate that is clocked 100 ps ahead of the port registers' mean; a
+       second delay buffer would take its eight registers past the 50 ps
+       port skew limit (46.6 ps on run 12). The cause is in the RTL: the
+       enable comes straight from the credit-return inputs.
+   * - slew on six D pins of crossbar outputs 7 and 5
+     - repair with a 20 ps slew margin on estimates (round 1); repair on
+       the first round's extracted wires (round 2); SLVT drivers
+       (threshold swaps)
+     - 367.7 ps against 320 ps (run 12)
+     - the router's detour of these nets round the south strip, which the
+       repair's estimate does not see

@@ -230,6 +230,17 @@ each run.
      - 0 left by the router; 1,017 checker markers, none added by fill; sign-off ``drc`` passes
      - 4,703
      - Top level clock tree and routing
+   * - ``turret_rip``
+     - 13 (run 12's first repair round, then a second round on its extracted wires)
+     - commit 1b7ff1b, flow of commit bcf1696
+     - second repair round, route of the changed nets, fill, threshold swaps, GDS; whole sign-off run (SIGNOFF OPEN)
+     - -10.7 (sign-off, SS); flat -40.9
+     - -10.7
+     - +7.6 at FF (sign-off)
+     - 0
+     - 0 left by the router; 1,025 checker markers, none added by fill
+     - 4,708
+     - Top level clock tree and routing
 
 A trial global route of top run 4 was stopped after about 50 minutes in its
 overflow iterations, so the top's routability is not known.

@@ -120,8 +120,9 @@ workloads=$out/WORKLOADS
     echo "    ${window#POWER WINDOW test $test: } ($log)"
   done
   echo
-  echo "IR (make ir-port, make ir-rip): instance power of sign-off's power check,"
-  echo "which runs the testbench's workload test, scaled to 1.25 times."
+  echo "IR (make ir-port, make ir-rip): instance power of the workload test's window"
+  echo "above (make power), the top's cells and the busiest partition copy's, scaled"
+  echo "to 1.25 times."
   for level in port rip; do
     report=$ir/ir_$level.rpt
     lines=$(grep -E "^(power file|partition power) " "$report") \

@@ -11,9 +11,9 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ![turret_port routed](runs/port_routed.png)
 
-![turret_rip routed, run 12](runs/rip_routed.png)
+![turret_rip routed, run 13](runs/rip_routed.png)
 
-The top above is run 12, whose sign-off run failed (see Status); the
+The top above is run 13, whose sign-off run failed (see Status); the
 partition is the signed-off build of commit bfe866f.
 
 ## Status
@@ -22,20 +22,20 @@ The partition `turret_port` is signed off: its whole `signoff run` gives
 SIGNOFF PASS (27 checks) on the build of commit bfe866f, with the shorter
 clock tree (record "Port partition clock tree and routing", section
 "Rebuild with the shorter clock tree (sign-off pass)", and
-`runs/signoff.csv`). The top `turret_rip` is not signed off. Run 12 took
-run 9's routed database (0 violations after 53 iterations) through the
-repair stage of commit bab6197, fill and the new threshold swap stage (flow
-of commit 6cb0c5c) to GDS. Its whole sign-off run (`--record`,
-`runs/signoff.csv`) gave SIGNOFF FAIL with 26 checks passing, among them
-every check that reads the final netlist, `drc`, `lvs`, `mutants`, `ir`,
-hold (+5.3 ps at FF) and port skew. Three classes stay open under their
-pending rows: setup -9.5 ps at SS on one endpoint (the credit error gate's
-enable), clock slew 91.2 ps at TT on 7 pins (`u_xbar.send_valid`), and 6 pins
-over the slew limit (worst 367.7 ps). The record "Top level clock tree and
-routing", section "Run 12", has the paths and their causes. The top's rows
-below are run 12's unless a row says otherwise. RTL freeze is declared at
-commit 1b7ff1b; a later RTL change needs a reason from a report, a review or
-a failing test.
+`runs/signoff.csv`). The top `turret_rip` is not signed off. Run 13 took
+run 9's routed database (0 violations after 53 iterations) through both
+rounds of the repair stage, fill and the threshold swap stage (flow of
+commit bcf1696) to GDS. Its whole sign-off run (`--record`,
+`runs/signoff.csv`) gave SIGNOFF OPEN: 27 checks pass, among them every check
+that reads the final netlist, `clocks` (clock slew and port skew), `drc`,
+`lvs`, `mutants`, `ir` and hold (+5.3 ps). Two classes stay open under
+their pending rows, each after three attempts: setup -10.7 ps at SS on one
+endpoint (the credit error gate's enable, -9.5 ps on run 12), and 6 pins
+over the slew limit (worst 369.9 ps). The record "Top level clock tree and
+routing", sections "Run 12" and "Run 13", has the paths, their causes and
+the attempts. The top's rows below are run 13's unless a row says
+otherwise. RTL freeze is declared at commit 1b7ff1b; a later RTL change
+needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
@@ -44,20 +44,20 @@ a failing test.
 | testbench runs | all pass | 12 of 12 at both levels, partition netlists 24 of 24 (gatesim) | `signoff` |
 | coverage | 90% of lines and branches | partition 100% (315 lines, 143 branches); top 100% and 100% | `signoff`, in CI |
 | mutants, partition's draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | partition sign-off run |
-| mutants, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | top sign-off run (run 12) |
+| mutants, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | top sign-off run (run 13) |
 | cells per partition | about 22,400 synthesized (specification, sizes) | 22,393 synthesized, 25,546 placed and routed | partition sign-off run, commit bfe866f build |
 | cells at the top | about 27,400 synthesized (specification, sizes) | 27,391 synthesized: allocator 10,043, crossbar muxes 6,147, credits 4,112, register file 2,742, crossbar output registers and buffers 2,160, congestion 1,365, clocks and resets 10, other 812 | `make rip-synth` (synthesis report) |
 | partition setup and hold, routed | at least 0 | +9.4 ps at SS, +11.6 ps hold at FF | partition sign-off run, commit bfe866f build |
 | partition insertion delay | at most 250 ps at SS | 235.8 ps at SS (sign-off), 215.7 ps at SS and 131.4 ps at FF from `clk` at 70 ps slew (extracted) | partition sign-off run and views |
-| top setup and hold | at least 0 | run 12: -9.5 ps at SS (1 endpoint, the credit error gate's enable), hold +5.3 ps (shift, TT) and +8.3 ps (func, FF), port skew 46.6 ps against 50 ps (run 10: -12.5 ps, 21 endpoints, hold -1.0 ps) | top sign-off run (run 12, files of commit 6cb0c5c) |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | own maps at the full-load window's power (run 12, partition at its busiest copy's 7.00 mW): top 1.786% VDD, 1.718% VSS; partition 0.647% VDD, 0.526% VSS, over its share; summed 2.433% and 2.243%. Sign-off's `ir` passes (1.035% at its own workload power) | `make power ir-port ir-rip` on run 12, runs record "Top level power grid" |
-| power ratios | idle at most 15%, two ports at most 40% of full load | run 12: idle 5.31%, two ports 44.12% (full load 72.49 mW at TT); first routed databases 6.58% and 41.36% | `make power`, runs record "Power", section "Run 12 measurement" |
-| gated flops | at least 95% | 99.32% partition, 99.90% top, 99.37% whole block (run 12) | `make power` |
-| SLVT share | at most 35% | 15.59% partition, 13.45% top, 15.25% whole block (run 12) | `make power` |
-| scan shift through every chain | passes | passes on the signed-off partition (4 chains) and the run 12 top (36 chains, 37,322 bits compared) | `make scan-sim` |
-| four-state reset | no control output unknown | passes on the signed-off partition and the run 12 top, with each power-up value of the divider's phase flop | `make reset-sim` |
-| flat timing | met | run 12 with the top's own reference: func SS setup -40.9 ps (congestion into `u_port3`; bids -15.9 ps), hold +18.0 ps; func FF setup +104.6 ps, hold -8.7 ps (`lk6_flit` into `u_port6`); partitions 17.8 ps (SS) and 23.7 ps (FF) behind the top, `u_port6` 44.3 ps | `make flat-timing`, runs record "Flat timing across the hierarchy", section "Run 12" |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL (run 12: 26 checks pass; setup, clock slew and electrical slew open) | sign-off runs, `runs/signoff.csv` |
+| top setup and hold | at least 0 | run 13: -10.7 ps at SS (1 endpoint, the credit error gate's enable), hold +5.3 ps (shift, TT) and +7.6 ps (func, FF), port skew 41.5 ps against 50 ps, clock slew 33.7 ps at TT (run 12: -9.5 ps, hold +5.3 ps; run 10: -12.5 ps, 21 endpoints) | top sign-off run (run 13, files of commit bcf1696) |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | own maps at the full-load window's power (run 13, partition at its busiest copy's 7.00 mW): top 1.786% VDD, 1.715% VSS; partition 0.647% VDD, 0.524% VSS, over its share; summed 2.433% and 2.240%. Sign-off's `ir` passes | `make power ir-port ir-rip` on run 13, runs record "Top level power grid" |
+| power ratios | idle at most 15%, two ports at most 40% of full load | run 13: idle 5.31%, two ports 44.12% (full load 72.51 mW at TT); first routed databases 6.58% and 41.36% | `make power`, runs record "Power", section "Run 12 measurement" |
+| gated flops | at least 95% | 99.32% partition, 99.90% top, 99.37% whole block (run 13) | `make power` |
+| SLVT share | at most 35% | 15.59% partition, 13.27% top, 15.23% whole block (run 13) | `make power` |
+| scan shift through every chain | passes | passes on the signed-off partition (4 chains) and the run 13 top (36 chains, 37,322 bits compared) | `make scan-sim` |
+| four-state reset | no control output unknown | passes on the signed-off partition and the run 13 top, with each power-up value of the divider's phase flop | `make reset-sim` |
+| flat timing | met | run 13 with the top's own reference: func SS setup -40.9 ps (congestion into `u_port3`; bids -16.2 ps), hold +20.0 ps; func FF setup +104.6 ps, hold -8.6 ps (`lk6_flit` into `u_port6`); partitions 17.6 ps (SS) and 23.6 ps (FF) behind the top, `u_port6` 44.0 ps | `make flat-timing`, runs record "Flat timing across the hierarchy", sections "Run 12" and after |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, and its release run (`--release`) passes; top SIGNOFF OPEN (run 13: 27 checks pass; setup and electrical slew open under their pending rows) | sign-off runs, `runs/signoff.csv` |
 
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
@@ -73,16 +73,14 @@ What is closed:
   (`make handoff`).
 
 What is open (each with its figure in `signoff/pending`):
-- The top's sign-off (run 12). Setup: the credit error gate's enable,
-  -9.5 ps, nine SLVT gates from `xo6_cr_valid` into a gate clocked 100 ps
-  ahead of the port registers' mean, where a second delay buffer would break
-  the port skew limit. Clock slew: the crossbar valid gate's second-level
-  buffers each drive four `send_valid` registers in the spine and a repeater
-  on the south strip, 125 um apart. Slew: six D pins of crossbar output 7's
-  registers. The repair stage's next version adds a second round on the
-  first round's extracted wires and gives registers far from their buffer's
-  other loads a buffer of their own (run 13, record "Top level clock tree
-  and routing").
+- The top's sign-off (run 13), each after three attempts. Setup: the credit
+  error gate's enable, -10.7 ps (-9.5 ps on run 12), nine SLVT gates from
+  `xo6_cr_valid` into a gate clocked 100 ps ahead of the port registers'
+  mean, where a second delay buffer would break the port skew limit; the
+  enable comes straight from the credit-return inputs in the RTL. Slew: six
+  D pins of crossbar outputs 7 and 5 on the south strip, whose nets the
+  router took round the strip's crowd and which the repair judges on
+  placement estimates.
 - The east column's partition clock taps: `u_port6` and `u_port7` see 155 and
   137 ps of slew at their `clk` pins and stand 44 and 36 ps behind the top's
   registers at SS in flat timing (target 30 ps). The trunk is built by the
@@ -98,7 +96,9 @@ What is open (each with its figure in `signoff/pending`):
   output's select at its last port, so that output's mux and its repeated
   run to the south strip follow the port's flits (a reading of the RTL; the
   fix is an RTL change under the freeze rule, with a rebuild of the top).
-- The release run and the v1.0 tag.
+- The release: the partition's `signoff run --release` passes (SIGNOFF
+  PASS, 28 checks, on the build of commit bfe866f); the top's cannot pass
+  while its two classes are open, and the v1.0 tag waits for it.
 - Mutant 25 of an earlier top draw (`rtl/turret_vc_arb.sv` line 81, bit 0 of
   `~masked + 1` stuck at 0 in port 1's second choice) survived. It is
   equivalent: with `upper[0]` and `request[0]` set the first pick is VC 0, so
@@ -148,7 +148,7 @@ Other targets, from the repository root:
 | `make port-place`, `make port-early-views` | partition through placement, and views of the placed partition |
 | `make port-views` | partition to GDS, with its Liberty, LEF, netlist, SPEF and SDC in `build/port/views` |
 | `make rip-place`, `make rip-timing` | top through placement |
-| `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-fill`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database (extraction, clock reroute and buffer moves, clock-gate swap and delay, electrical, setup and hold repair, route of the changed nets), fill with the final netlist and parasitics, threshold swaps on the filled database, GDS; runs 9 to 12 routed and repaired with `RIP_THREADS=14` (results repeat at a fixed thread count) |
+| `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-eco2`, `make rip-fill`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database in two rounds, the second on the first's extracted wires (extraction, clock reroute, buffer moves and splits, clock-gate swap and delay, electrical, setup and hold repair, route of the changed nets), fill with the final netlist and parasitics, threshold swaps on the filled database, GDS; runs 9 to 13 routed and repaired with `RIP_THREADS=14` (results repeat at a fixed thread count) |
 | `make flat-timing` | flat timing of both levels' final netlists in OpenSTA, both modes, SS and FF |
 | `make scan-sim`, `make reset-sim`, `make sim-bad` | scan shift and four-state reset simulations, and their bad inputs |
 | `make ir-rip`, `make ir-port` | IR maps of both rails at 1.25 times full load (the partition's reads the top's grid, so it runs second) |
