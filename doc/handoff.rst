@@ -26,7 +26,8 @@ on those files gives SIGNOFF PASS, as does its release run (``signoff run
 --release``). The top's views are those of top run 13 on that partition,
 whose whole sign-off run gives SIGNOFF FAIL with setup and electrical slew
 open (README, Status); ``make handoff`` wrote the package from them (31
-files in ``MANIFEST``). They are a working package, not a signed-off one.
+files in ``MANIFEST``). They are a working package, not a signed-off one:
+the top's release run gives SIGNOFF FAIL on setup and electrical slew.
 
 .. list-table::
    :header-rows: 1

@@ -97,8 +97,9 @@ What is open (each with its figure in `signoff/pending`):
   run to the south strip follow the port's flits (a reading of the RTL; the
   fix is an RTL change under the freeze rule, with a rebuild of the top).
 - The release: the partition's `signoff run --release` passes (SIGNOFF
-  PASS, 28 checks, on the build of commit bfe866f); the top's cannot pass
-  while its two classes are open, and the v1.0 tag waits for it.
+  PASS, 28 checks, on the build of commit bfe866f); the top's, on run 13,
+  gives SIGNOFF FAIL (28 checks pass, slack and electrical fail, since a
+  release allows nothing open), and the v1.0 tag waits for it.
 - Mutant 25 of an earlier top draw (`rtl/turret_vc_arb.sv` line 81, bit 0 of
   `~masked + 1` stuck at 0 in port 1's second choice) survived. It is
   equivalent: with `upper[0]` and `request[0]` set the first pick is VC 0, so
