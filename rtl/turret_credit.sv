@@ -44,7 +44,6 @@ module turret_credit (
   logic [7:0][7:0]      returned;
   logic [7:0][7:0]      overflow;
   logic [7:0]           overflow_any;
-  logic                 error_clk;
   logic [7:0][7:0][2:0] next_count;
 
   // counter updates
@@ -73,17 +72,13 @@ module turret_credit (
     end
   end
 
-  // Overflow events are registered before they reach the error register at
-  // the spine's north end, because the credit inputs come straight from the
-  // south pins and have no time left for that wire.
-  turret_icg u_error_gate (
-    .clk(clk),
-    .enable((|overflow_any) | (|credit_error) | reset),
-    .test_enable(scan_en),
-    .gclk(error_clk)
-  );
-
-  always_ff @(posedge error_clk) begin
+  // Overflow events are registered here, beside the counters, before they reach
+  // the error register at the spine's north end, because the credit inputs come
+  // straight from the south pins and have no time left for that wire. These
+  // eight flops have no clock gate: a gate's enable is due about 100 ps before
+  // a register's data input, and from the credit inputs through the overflow
+  // compare it missed setup on the routed top.
+  always_ff @(posedge clk) begin
     if (reset) begin
       credit_error <= '0;
     end

@@ -1,8 +1,11 @@
 // Crossbar and output registers.
 // The grant register is delayed by one cycle, to the cycle in which the granted
 // port drives its flit on xd_flit, and then selects that port for the output
-// register. The valid bits load in every cycle in which a flit can arrive, and the
-// data fields only for a delivered flit, so they hold while the output is idle.
+// register. The select is cleared in the cycle after the last grant, so an idle
+// output's multiplexer and its run to the output registers stay at zero instead
+// of following the last sending port's bus. The valid bits load in every cycle in
+// which a flit can arrive, and the data fields only for a delivered flit, so they
+// hold while the output is idle.
 module turret_xbar (
   input  logic                  clk,
   input  logic                  reset,
@@ -56,16 +59,17 @@ module turret_xbar (
     logic [2:0]   port_q;
     logic [127:0] flit_q;
 
-    // delayed grant
+    // delayed grant; the gate also opens in the cycle after a grant (send_valid)
+    // and in reset, to clear the select
     turret_icg u_send_gate (
       .clk(clk),
-      .enable(grant_valid[out]),
+      .enable(grant_valid[out] | send_valid[out] | reset),
       .test_enable(scan_en),
       .gclk(send_clk)
     );
 
     always_ff @(posedge send_clk) begin
-      send_select <= 8'd1 << grant_port[out];
+      send_select <= grant_valid[out] ? 8'd1 << grant_port[out] : 8'd0;
       send_ovc <= grant_ovc[out];
       send_switch_port <= grant_switch_port[out];
     end
