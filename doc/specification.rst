@@ -291,7 +291,11 @@ The allocator is separable, output first, in one cycle:
 The grant is registered and sent to the port as ``gnt_valid`` and ``gnt_sel``
 (the accepted candidate). The top keeps the granted output, output VC, switch
 port bits and input VC for one more cycle, and in cycle 6 loads output
-register ``xo<j>`` from the granted port's ``xd_flit``.
+register ``xo<j>`` from the granted port's ``xd_flit``. The one-hot select
+that chooses the port is loaded with zero in the cycle after an output's last
+grant (and in reset), so an output without a flit keeps its multiplexer and
+its run to the output registers at zero rather than following the bus of the
+port it last took a flit from.
 
 Read and send
 -------------
@@ -563,9 +567,12 @@ pin moves the gate and its registers later together, one buffer at a time,
 only while the gate's latest register stays within 20 ps of the top
 registers' mean arrival. A port register's clock may stand 50 ps from the
 port registers' mean, and that mean, the partitions' port registers among
-them, lies about 30 ps below the top registers' mean on the routed top. The credit error gate, fed by the
-credit-return inputs, and the remote congestion gate, fed by the congestion
-inputs through a 64-bit compare, are the cases it serves.
+them, lies about 30 ps below the top registers' mean on the routed top. The remote congestion gate, fed by
+the congestion inputs through a 64-bit compare, is the case it serves. The
+credit overflow register, whose gate took its enable from the credit-return
+inputs through the overflow compare, has no gate: its eight flops run on the
+ungated clock and take the overflow events as data, since even the SLVT gate
+with one delay buffer missed setup on the routed top.
 
 Scan chains keep the flops of one clock gate together. A shift path between
 two branches of the tree loses the 5% derate on the whole uncommon part of the

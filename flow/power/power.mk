@@ -31,7 +31,7 @@ POWER_SIM := $(POWER_BUILD)/sim
 POWER_TB := $(POWER_SIM)/obj/turret_tb
 POWER_TB_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: power power-cells power-sim-build power-sim power-ratios clock-gating slvt-share power-bad
+.PHONY: power power-cells power-sim-build power-sim power-ratios clock-gating slvt-share power-bad power-early
 
 power: clock-gating slvt-share power-ratios
 
@@ -117,6 +117,22 @@ slvt-share:
 	done
 	@python3 flow/power/summary.py slvt $(POWER_BUILD)/slvt_port.rpt $(POWER_BUILD)/slvt_rip.rpt \
 	  $(POWER_BUILD)/slvt_share.rpt
+
+# A first reading on a top that is not yet detail-routed: the global-route
+# stage's database with the placement's parasitic estimate, in a folder of
+# its own, beside the signed-off partition. The targets are judged on the
+# routed databases only.
+POWER_EARLY_DB ?= $(BUILD)/rip/5_1_groute.odb
+POWER_EARLY_BUILD := $(BUILD)/power_early
+
+power-early:
+	@mkdir -p $(POWER_EARLY_BUILD)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RIP_BUILD=$(BUILD)/rip PORT_VIEWS=$(RIP_VIEWS) \
+	  ESTIMATE_DB=$(POWER_EARLY_DB) ESTIMATE_OUTPUT=$(POWER_EARLY_BUILD)/estimate \
+	  $(power_openroad) flow/power/estimate_views.tcl > $(POWER_EARLY_BUILD)/estimate.log 2>&1 \
+	  || { grep -E '^\[ERROR|^Error' $(POWER_EARLY_BUILD)/estimate.log; exit 1; }
+	$(MAKE) --no-print-directory power-ratios POWER_BUILD=$(POWER_EARLY_BUILD) POWER_RIP_DB=$(POWER_EARLY_DB) \
+	  POWER_RIP_NETLIST=$(POWER_EARLY_BUILD)/estimate.v POWER_RIP_SPEF=$(POWER_EARLY_BUILD)/estimate.spef
 
 # Bad inputs, each of which must be rejected; the target fails if one is
 # accepted. The gating tables and window SAIF files of the runs above are
