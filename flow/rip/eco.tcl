@@ -340,7 +340,8 @@ if {$step eq "repair"} {
     $buffer setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
     $buffer setPlacementStatus PLACED
     global_connect
-    $buffer setDoNotTouch 1
+    # Not marked do-not-touch: repair_design stops (RSZ-3006) on a net
+    # whose load is a do-not-touch cell (run 14's first round).
     append_report [format "slew repeater: %s has %d loads over 280 ps at SS (worst %.1f ps); %s stands halfway to their centre, %.1f um from the driver" \
       $net_name [llength $load_pins] $worst [$buffer getName] \
       [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / 2.0 / $microns}]]
