@@ -128,9 +128,9 @@ define rip_eco_round
 	$(call rip_eco_step,$(1)_extract,$(2),extract)
 	$(call rip_eco_step,$(1)_repair,$(2),repair)
 	for attempt in 1 2 3 4 5; do \
-	  $(call rip_eco_step,$(3),$(2),route); status=$$$$?; \
-	  [ $$$$status -eq 3 ] || break; \
-	done; [ $$$$status -eq 0 ]
+	  $(call rip_eco_step,$(3),$(2),route); status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	done; [ $$status -eq 0 ]
 endef
 
 $(RIP_BUILD)/5_4_eco_route.odb: $(RIP_BUILD)/5_2_route.odb flow/rip/eco.tcl flow/rip/gate_delay.tcl $(RIP_TREE_COMMON)
