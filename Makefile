@@ -39,8 +39,8 @@ SIGNOFF_STEPS := \
   "signoff run signoff/turret_rip.toml" \
   "$(MAKE) flat-timing" \
   "$(MAKE) scan-sim reset-sim SIM_PORT_DB=$(BUILD)/port/final.odb SIM_RIP_DB=$(BUILD)/rip/6_final.odb" \
-  "$(MAKE) ir-rip" \
   "$(MAKE) ir-port" \
+  "$(MAKE) ir-rip" \
   "$(MAKE) power"
 
 signoff:

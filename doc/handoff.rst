@@ -20,14 +20,15 @@ package.
 Views
 =====
 
-The state is that of 25 December at 17:00 UTC. The partition was rebuilt
-on 24 December (final database written at 18:33) and its whole sign-off run
-on those files gives SIGNOFF PASS, as does its release run (``signoff run
---release``). The top's views are those of top run 13 on that partition,
-whose whole sign-off run gives SIGNOFF FAIL with setup and electrical slew
-open (README, Status); ``make handoff`` wrote the package from them (31
-files in ``MANIFEST``). They are a working package, not a signed-off one:
-the top's release run gives SIGNOFF FAIL on setup and electrical slew.
+The state is that of 25 December at 22:45 UTC. The partition was rebuilt
+on 24 December (final database written at 18:33); its whole sign-off run
+on those files gives SIGNOFF PASS, run again on 25 December after the top's
+RTL changed (commit f34d480), as does its release run (``signoff run
+--release``). The top's views are those of top run 14, built from that RTL
+on that partition, whose whole sign-off run gives SIGNOFF PASS (README,
+Status); ``make handoff`` wrote the package from them (31 files in
+``MANIFEST``). The top's release run (``signoff run --release``) on those
+databases gives SIGNOFF PASS too.
 
 .. list-table::
    :header-rows: 1
@@ -41,29 +42,29 @@ the top's release run gives SIGNOFF FAIL on setup and electrical slew.
      - ``turret_rip/turret_rip.gds``
      - ``make rip-gds``
      - ``build/rip/6_final.gds``, with the partition's GDS merged in
-     - run 13, checked by sign-off (``drc``, ``lvs``), not signed off
+     - run 14, signed off (``drc``, ``lvs``)
    * - top abstract
      - ``turret_rip/turret_rip.lef``
      - ``make handoff``
      - ``build/rip/6_final.odb`` (``flow/handoff/rip_views.tcl``)
-     - run 13
+     - run 14
    * - top timing, SS, TT and FF
      - ``turret_rip/turret_rip_{ss,tt,ff}.lib``
      - ``make handoff``
      - ``6_final.odb``, ``6_final.spef``, ``flow/rip/func.sdc`` and the
        partition's Liberty of the same corner
-     - run 13 (func setup +3.7 ps at SS and hold +1.6 ps at FF in the
+     - run 14 (func setup +5.0 ps at SS and hold +2.9 ps at FF in the
        model's own sessions)
    * - top netlist
      - ``turret_rip/turret_rip.v``
      - ``make rip-final``
      - ``build/rip/6_final.v``
-     - run 13, checked by sign-off (``equiv``, ``gatesim``)
+     - run 14, signed off (``equiv``, ``gatesim``)
    * - top parasitics
      - ``turret_rip/turret_rip.spef``
      - ``make rip-final``, again by ``make rip-extract``
      - ``build/rip/6_final.spef``
-     - run 13
+     - run 14
    * - top constraints
      - ``turret_rip/func.sdc``, ``shift.sdc``
      - committed
@@ -104,18 +105,18 @@ the top's release run gives SIGNOFF FAIL on setup and electrical slew.
      - ``power/power.rpt``, ``power_<test>.rpt``
      - ``make power``
      - both levels' routed netlists and SPEF, one window of each test
-     - run 13
+     - run 14
    * - clock gating and SLVT share
      - ``power/clock_gating.rpt``, ``slvt_share.rpt``
      - ``make power``
      - both levels' final databases
-     - run 13
+     - run 14
    * - IR maps
      - ``ir/ir_{port,rip}.rpt``, ``ir_{port,rip}_{VDD,VSS}.png``
      - ``make ir-port``, ``make ir-rip``
      - both final databases and the instance power of the full-load
        test's window
-     - run 13 (the partition's map misses its share)
+     - run 14 (the partition's map misses its share)
    * - workloads
      - ``WORKLOADS``
      - ``make handoff``

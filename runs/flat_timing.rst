@@ -405,3 +405,78 @@ figures by less than a picosecond or two: func SS setup -40.9 ps (the same
 congestion path), hold +20.0 ps; func FF hold -8.6 ps (the same link path);
 bids -16.2 ps and the credit error gate -10.7 ps at SS; scan at FF -0.5 ps;
 ``u_port6`` and ``u_port7`` 44.0 and 35.8 ps behind the top at SS.
+
+Run 14: the rebuilt top with the two RTL changes
+================================================
+
+``make flat-timing`` on the run 14 top (the RTL of commit f34d480 rebuilt
+from synthesis, both repair rounds of commit a02e786, fill, threshold swaps)
+with the signed-off partition of commit bfe866f, both modes at SS and FF.
+Every figure is in ps, from ``build/flat/summary.txt`` of that run.
+
+Functional mode at SS (partitions behind the top: -0.6 ps on average, -11.3 to 9.8 ps):
+
+==================== ======= ====== ======= ======= ====== =======
+class                setup   launch capture hold    launch capture
+==================== ======= ====== ======= ======= ====== =======
+bids                    +3.4  455.0   383.7   +22.0  372.1   454.9
+grants                 +26.1  451.3   371.3  +193.4  387.9   455.3
+crossbar data          +78.1  462.3   370.1  +130.8  383.1   476.5
+link                  +112.4  450.0   389.9   +55.4  385.2   439.4
+configuration          +29.0  444.0   349.3  +197.4  369.3   437.3
+congestion             -50.5  467.8   378.7  +193.1  381.4   461.4
+scan                    -3.4  450.0   396.9   +85.8  385.2   450.6
+reset                 +413.7  404.5   381.7  +268.8  352.6   437.9
+register to register   -50.5  467.8   378.7   +20.0  388.3   455.5
+clock gate enables     +12.7  450.0   334.1   +94.6  385.2   385.8
+inputs                  -3.4  450.0   396.9   +49.4  385.2   467.6
+outputs                +27.3  492.9   450.0   +76.3  358.9   385.2
+==================== ======= ====== ======= ======= ====== =======
+
+Functional mode at FF (partitions behind the top: 12.1 ps on average, 1.3 to 22.5 ps):
+
+==================== ======= ====== ======= ======= ====== =======
+class                setup   launch capture hold    launch capture
+==================== ======= ====== ======= ======= ====== =======
+bids                  +342.1  286.0   236.0   +27.0  241.6   274.1
+grants                +456.4  271.8   239.0   +74.0  237.8   298.9
+crossbar data         +369.4  291.2   232.9   +65.6  244.0   305.1
+link                  +313.1  275.7   242.1    +1.7  238.9   294.4
+configuration         +438.9  268.1   242.8   +88.5  224.2   281.6
+congestion            +341.8  284.1   243.0   +68.8  233.7   301.7
+scan                  +174.7  275.7   264.2   +17.7  238.9   290.4
+reset                 +661.9  247.5   248.8  +116.7  216.8   284.9
+register to register  +341.8  284.1   243.0    +8.7  233.9   272.4
+clock gate enables    +187.0  275.7   204.7   +39.1  238.9   252.3
+inputs                +174.7  275.7   264.2    +1.7  238.9   294.4
+outputs               +107.8  248.1   275.7   +33.8  224.0   238.9
+==================== ======= ====== ======= ======= ====== =======
+
+In shift setup holds by 3.6 ns or more; hold is +20.0 ps at SS and +1.3 ps
+at FF. Func hold at FF is +1.7 ps (``lk7_flit[1]`` into ``u_port7``), so
+hold is met in both modes at both corners.
+
+The partitions' registers stand within 12 ps of the top's at SS and within
+23 ps at FF, inside the 30 ps target, the east column among them
+(``u_port6`` -6.0 ps and ``u_port7`` -0.1 ps at SS, against 44.0 and 35.8 ps
+on run 13). Their ``clk`` pins see 72 to 97 ps of slew at SS against 137
+and 155 ps at the east pins of run 13. The clock tree stage is the same as
+run 13's, so the difference is in the route of the trunk: on run 14's
+extraction ``clk_partition_east_clk`` carries 29.9 fF and
+``clk_partition_east_south_clk`` 10.4 fF, against 34.4 and 20.7 fF on run
+13's. The trunk still has no non-default rule, so nothing in the flow holds
+this figure from run to run.
+
+The misses, at SS in func:
+
+- congestion, -50.5 ps (TNS -20,501 ps): ``u_cong.cg_remote[9]`` into a
+  FIFO entry of ``u_port7``, launched at 467.8 ps and captured at 378.7 ps.
+  The repair stage gave the remote congestion gate one delay buffer for
+  its enable (rule of the specification, section "Clock tree"), so its 64
+  registers launch about 16 ps after the top's mean, against run 13's gate
+  without a buffer (-40.9 ps). The top's sign-off passes this path on the
+  partition's view, and the partition's sign-off passes its side of it;
+- scan inputs, -3.4 ps: ``scan_in[12]`` into a scan input of ``u_port3``.
+
+The credit error gate is gone, and with it run 13's -10.7 ps clock gate
+enable miss; the bids pass at +3.4 ps.

@@ -255,6 +255,108 @@ Top run 13 (the second repair round) gives the same figures within
 ports (44.12%); gated flops unchanged, SLVT 13.27% at the top and 15.23%
 for the whole block.
 
+Run 14 first reading, before detailed routing
+=============================================
+
+Commit f34d480 makes the fix above: the select is loaded with zero in the
+cycle after an output's last grant. Top run 14 is rebuilt from that RTL
+(runs record "Top level clock tree and routing", section "Run 14"). Its
+detailed route was not finished when this was written, so ``make
+power-early`` measured its global-route database instead: the same tests,
+seeds and windows, the top's netlist at global route with the placement's
+parasitic estimate, and the signed-off partition with its extracted
+parasitics. As a control, the same target measured run 9's global-route
+database, which has the RTL of commit 1b7ff1b and led to runs 12 and 13.
+
+.. list-table:: Power at TT over the window, placement estimate at the top
+   :header-rows: 1
+
+   * - test
+     - run 9, top (mW)
+     - run 9, block (mW)
+     - run 14, top (mW)
+     - run 14, block (mW)
+   * - ``workload`` (full load)
+     - 19.640
+     - 69.539
+     - 19.698
+     - 69.559
+   * - ``idle``
+     - 0.863
+     - 3.558 (5.12%)
+     - 0.969
+     - 3.664 (5.27%)
+   * - ``twoport``
+     - 11.775
+     - 30.162 (43.37%)
+     - 9.181
+     - 27.563 (39.63%)
+
+Every clock and register pin was annotated. The top's combinational power
+with two ports falls from 8.241 to 5.632 mW, and its full-load power stays
+within 0.06 mW, so the change takes 3.7 points off the two-port ratio.
+Idle power at the top rises by 0.106 mW; where it goes was not read. On
+the routed databases the same RTL read 44.12%, 0.75 points above its
+estimate; if run 14's routes add as much, its routed ratio lands at about
+40.4%, at the target's edge. The ratio is judged on the routed databases
+only, so the two-port row stays open until run 14 is measured there. The
+gated-flop share at the top is 99.63% on run 14 (2,979 of 2,990 flops;
+the credit overflow register's eight flops now run on the ungated clock),
+99.35% for the whole block.
+
+Run 14 measurement
+==================
+
+``make power`` on the final databases of top run 14 (the RTL of commit
+f34d480, both repair rounds of commit a02e786, fill and threshold swaps)
+with the signed-off partition of commit bfe866f, with the same tests, seeds
+and windows. Gated flops and SLVT were counted on the same databases.
+
+.. list-table:: Power at TT over the window, run 14
+   :header-rows: 1
+
+   * - test
+     - top (mW)
+     - partitions (mW)
+     - block (mW)
+     - of full load
+     - target
+   * - ``workload`` (full load)
+     - 22.286
+     - 50.206
+     - 72.492
+     - 100%
+     -
+   * - ``idle``
+     - 1.240
+     - 2.715
+     - 3.955
+     - 5.46%
+     - at most 15%
+   * - ``twoport``
+     - 10.487
+     - 18.516
+     - 29.003
+     - 40.01%
+     - at most 40%, missed by 0.01 points (6 uW)
+
+Every clock and register pin at both levels was annotated. Gated flops:
+99.32% in the partition, 99.63% at the top (2,979 of 2,990), 99.35% for the
+whole block. SLVT: 15.59% in the partition, 13.17% at the top, 15.21% for
+the whole block.
+
+Against run 13, the top's two-port power fell from 13.453 to 10.487 mW
+(combinational from 9.41 to 6.395 mW) while its full-load power stayed at
+22.3 mW, so the ratio fell from 44.12% to 40.01%, as the first reading
+before routing foresaw (about 40.4%). It still misses the target, by 6 uW
+of 29.003 mW. What is left above a quarter of full load in the two-port test
+was not traced to a single cause. The issue's list names the top's clock
+padding: the top's clock above its gates takes 1.093 mW with two ports and
+1.130 mW at full load, 0.568 mW of it in 209 delay buffers (the same in
+both tests); a tree with less padding lowers both tests by the same amount
+and the ratio with them. That is a change to the clock tree stage and a
+rebuild of the top, and it was not made.
+
 Run times
 =========
 

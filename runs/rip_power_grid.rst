@@ -315,6 +315,16 @@ check of the top passes at 1.035%. Top run 13 reads the same: 1.786% VDD
 and 1.715% VSS at the top, 0.647% and 0.524% in the partition, 2.433% and
 2.240% summed.
 
+Top run 14 (the RTL of commit f34d480, same grid) with the same partition
+and its full-load window's power from run 14's ``make power`` (busiest copy
+7.01 mW, 8.757 mW after scaling): 1.743% VDD and 1.771% VSS at the top
+(worst pins ``output20036`` and ``place13141``), 0.651% and 0.520% in the
+partition (worst pins ``hold4539`` and ``clkbuf_3_5_0_u_send.out_clk``),
+2.394% and 2.291% summed; the partition still misses its share. Pictures:
+``rip_ir_run14_vdd.png``, ``rip_ir_run14_vss.png`` and
+``port_ir_run14_vdd.png``. Sign-off's own ``ir`` check of run 14 passes at
+1.045% VDD and 0.983% VSS.
+
 Run times
 =========
 

@@ -830,3 +830,158 @@ Three attempts on each of the two misses that remain:
      - 367.7 ps against 320 ps (run 12)
      - the router's detour of these nets round the south strip, which the
        repair's estimate does not see
+
+Run 14: a rebuild with the two RTL changes
+------------------------------------------
+
+Each of the two misses above has its cause in the RTL, and the two-port
+power ratio too (record "Power", section "Run 12 measurement"). Commit
+f34d480 changes the RTL under the freeze rule, with those reports as its
+reasons:
+
+* The credit overflow register (``u_credit.credit_error``) has no clock
+  gate. Its eight flops run on ``clk`` and take the overflow events as
+  data, which is due about 100 ps later in the cycle than a gate's enable.
+  The error still reaches the register file one cycle after the overflow.
+* The crossbar's one-hot select (``send_select``) is loaded with zero in the
+  cycle after an output's last grant and in reset, so an idle output's
+  AND-OR and its run to the south strip stay at zero.
+
+Both keep every interface cycle. Lint, the testbench at the top (15 of 15),
+coverage and the mutants (2 of 2 items) pass on the new RTL through
+``signoff run --only``. Run 14 is the top rebuilt from synthesis from those
+files (flow of commit bcf1696, ``RIP_THREADS=14``), in a build folder of its
+own, with the signed-off partition's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 9 (RTL of 1b7ff1b)
+     - run 14 (RTL of f34d480)
+   * - synthesized top cells
+     - 27,391 (62 clock gates)
+     - 26,974 (61 clock gates)
+   * - setup at SS after the tree's repair (estimate)
+     - -42.4 ps, TNS -69.0 ps
+     - -16.4 ps, TNS -20.9 ps
+   * - global route
+     - overflow 0, 1,143,256 um
+     - overflow 0, 1,147,526 um
+   * - setup at SS after the global route's repair
+     - -42.3 ps, TNS -74.1 ps
+     - -22.8 ps, TNS -22.8 ps, one endpoint
+   * - hold at FF after the global route's repair
+     - -0.1 ps
+     - +4.9 ps
+   * - synthesis to global route
+     - 50 minutes
+     - 41 minutes
+
+Run 14's one endpoint at global route is the remote congestion gate's
+enable (``u_cong.u_remote_gate``), which the specification's gate rule
+(SLVT twin, then a delay buffer) serves in the repair stage. The credit
+error gate is gone from the paths. ``signoff run --only rtl`` on the global
+route's netlist (a worktree whose final database was linked to it) passes:
+6 of 6 items, compared with ``scan_en`` at 0.
+
+The detailed route (``make rip-droute``, 14 threads) ended with 0
+violations after 9 iterations (19,613 after the first) in 49 minutes
+(2,962 s, 31.6 GB at most), against run 9's 53 iterations and 5 hours 18
+minutes, most of them spent on one last violation. Run 14 then went through
+both repair rounds of commit a02e786 (the slew repeaters of commit a74e394,
+not marked do-not-touch), fill, threshold swaps and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - time
+     - peak memory
+     - result
+   * - first round, repair (``reports/eco.rpt``)
+     - 317 s
+     - 2.9 GB
+     - -34.4 ps setup at SS and -3.2 ps hold at FF on the extracted wires
+       before; +10.4 ps and +10.1 ps after, on estimates for the changed
+       nets; 143 slew repeaters, one clock split, four clock nets routed
+       again, the remote congestion gate as SLVT with one delay buffer
+       (enable -34.4 to +8.4 ps, its 64 registers' latest 16 ps after the
+       top registers' mean); 438 cells changed, 904 nets routed again
+   * - first round, route
+     - 2,034 s
+     - 32.0 GB
+     - 0 violations (14,398 after the first iteration)
+   * - second round, repair (``reports/eco2.rpt``)
+     - 131 s
+     - 2.9 GB
+     - -16.2 ps setup at SS and -3.5 ps hold at FF before; +10.2 ps and
+       +10.1 ps after; 21 more slew repeaters, among them three on the
+       first round's repeaters (worst 637.9 ps); 82 cells changed, 216 nets
+       routed again
+   * - second round, route
+     - 1,645 s
+     - 31.6 GB
+     - 0 violations (3,017 after the first iteration)
+   * - fill (``reports/final.rpt``)
+     - 564 s
+     - 46.5 GB
+     - -24.6 ps setup at SS, +9.4 ps hold at FF; 831 router DRC markers,
+       none added by fill
+   * - threshold swaps (``reports/vt_eco.rpt``)
+     - 60 s
+     - 1.8 GB
+     - +5.0 ps setup at SS, +24.3 ps hold at SS and +8.7 ps at FF; no pin
+       over the slew limit at SS before or after; 152 cells to SLVT
+
+The first round's route ran twice. The round's recipe in ``rip.mk`` read
+the shell's exit status through one escape too many (since commit
+bcf1696), so its retry test failed after the route had finished and make
+deleted the routed database; commit a02e786 corrects the recipe, and the
+route step was run again by hand on the same repaired database with the
+same command and thread count. The second round and the stages after it
+ran through make.
+
+Sign-off of run 14 (files of the commit that records it, 6 cores):
+the first whole run (``--record``, figures in ``runs/signoff.csv``) passed
+28 checks and failed ``levels``, since the partition's own sign-off run
+predated the change of two RTL files that its design list shares with the
+top. The partition's whole run was made again on the same build (SIGNOFF
+PASS, 28 checks), and the top's second whole run gave SIGNOFF PASS: 30
+checks pass, among them ``slack`` (setup +5.0 ps at SS, ``u_port7/bid_ovc``
+into ``u_alloc.grant_ovc``; hold +8.7 ps at FF), ``electrical`` (worst slew
+303 ps against 320 ps), ``clocks`` (port skew 41.9 ps, clock slew 45.3 ps
+at TT), ``drc`` (0 violations on 172 windows), ``lvs``, ``mutants`` (30 of
+30, 17 of 20 in control), ``ir`` (1.045%), ``rtl``, ``equiv`` and
+``gatesim``. The two pending rows of run 13 (setup and slew) were removed
+before the second run, since nothing failed under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 13
+     - run 14
+   * - setup at SS
+     - -10.7 ps, 1 endpoint (the credit error gate's enable)
+     - +5.0 ps
+   * - hold
+     - +5.3 ps (shift, TT), +7.6 ps (func, FF)
+     - +8.7 ps at FF, +16.3 ps at TT
+   * - port skew
+     - 41.5 ps at SS
+     - 41.5 ps at SS (41.9 ps at its worst, shift at FF)
+   * - clock slew at TT
+     - 33.7 ps
+     - 45.3 ps
+   * - slew at SS
+     - 6 pins over 320 ps (worst 369.9 ps)
+     - none over (worst 303 ps)
+   * - cells, cell area
+     - 37,861, 4,708 um2
+     - 37,550, 4,644 um2
+
+Release runs on the same databases (``signoff run --release``, each with a
+folder of its own): SIGNOFF PASS for the top (30 checks) and for the
+partition (28 checks). ``make handoff`` then wrote the package from run 14
+(31 files).

@@ -241,6 +241,17 @@ each run.
      - 0 left by the router; 1,025 checker markers, none added by fill
      - 4,708
      - Top level clock tree and routing
+   * - ``turret_rip``
+     - 14 (rebuilt from synthesis with the RTL change, both repair rounds with slew repeaters)
+     - commit f34d480, flow of commit a02e786
+     - synthesis to GDS; whole sign-off run (SIGNOFF PASS)
+     - +5.0 (sign-off, SS); flat -50.5
+     - 0
+     - +8.7 at FF (sign-off)
+     - 0
+     - 0 left by the router; 831 checker markers, none added by fill
+     - 4,644
+     - Top level clock tree and routing
 
 A trial global route of top run 4 was stopped after about 50 minutes in its
 overflow iterations, so the top's routability is not known.

@@ -11,31 +11,41 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ![turret_port routed](runs/port_routed.png)
 
-![turret_rip routed, run 13](runs/rip_routed.png)
+![turret_rip routed, run 14](runs/rip_routed.png)
 
-The top above is run 13, whose sign-off run failed (see Status); the
-partition is the signed-off build of commit bfe866f.
+The top above is run 14 (see Status); the partition is the signed-off build
+of commit bfe866f.
 
 ## Status
 
-The partition `turret_port` is signed off: its whole `signoff run` gives
-SIGNOFF PASS (27 checks) on the build of commit bfe866f, with the shorter
-clock tree (record "Port partition clock tree and routing", section
-"Rebuild with the shorter clock tree (sign-off pass)", and
-`runs/signoff.csv`). The top `turret_rip` is not signed off. Run 13 took
-run 9's routed database (0 violations after 53 iterations) through both
-rounds of the repair stage, fill and the threshold swap stage (flow of
-commit bcf1696) to GDS. Its whole sign-off run (`--record`,
-`runs/signoff.csv`) gave SIGNOFF OPEN: 27 checks pass, among them every check
-that reads the final netlist, `clocks` (clock slew and port skew), `drc`,
-`lvs`, `mutants`, `ir` and hold (+5.3 ps). Two classes stay open under
-their pending rows, each after three attempts: setup -10.7 ps at SS on one
-endpoint (the credit error gate's enable, -9.5 ps on run 12), and 6 pins
-over the slew limit (worst 369.9 ps). The record "Top level clock tree and
-routing", sections "Run 12" and "Run 13", has the paths, their causes and
-the attempts. The top's rows below are run 13's unless a row says
-otherwise. RTL freeze is declared at commit 1b7ff1b; a later RTL change
-needs a reason from a report, a review or a failing test.
+Both levels are signed off on their final databases. The partition
+`turret_port`: its whole `signoff run` gives SIGNOFF PASS (28 checks) on the
+build of commit bfe866f, run again on the same build after the top's RTL
+changed (record "Port partition clock tree and routing", section "Rebuild
+with the shorter clock tree (sign-off pass)", and `runs/signoff.csv`). The
+top `turret_rip`: run 14, rebuilt from synthesis from the RTL of commit
+f34d480 and taken through the detailed route, both rounds of the repair
+stage of commit a02e786, fill, threshold swaps and GDS, gives SIGNOFF PASS
+in its whole `signoff run` (30 checks, on the files of the commit that
+records it; figures in `runs/signoff.csv`): setup
++5.0 ps at SS, hold +8.7 ps at FF, no pin over the slew limit (worst
+303 ps against 320 ps), port skew 41.9 ps, clock slew 45.3 ps at TT, `drc`,
+`lvs`, `mutants` (30 of 30, 17 of 20 in control) and `ir` (1.045%). The
+record "Top level clock tree and routing", section "Run 14", has the runs.
+Release runs (`signoff run --release`, each in a folder of its own) give
+SIGNOFF PASS at both levels on these databases: the partition 28 checks,
+the top 30. The release also asks for `make signoff` from an empty build
+folder to reproduce these figures; that rebuild (hours) has not been run,
+so v1.0 is not tagged. The top's rows below are run 14's unless a row says
+otherwise.
+
+RTL freeze was declared at commit 1b7ff1b; a later RTL change needs a
+reason from a report, a review or a failing test. Commit f34d480 makes two,
+each with a report as its reason: the crossbar's select is cleared after an
+output's last grant (record "Power", section "Run 12 measurement": the
+two-port ratio), and the credit overflow register has no clock gate (record
+"Top level clock tree and routing", section "Run 13": its enable missed
+setup by 10.7 ps).
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
@@ -44,28 +54,31 @@ needs a reason from a report, a review or a failing test.
 | testbench runs | all pass | 12 of 12 at both levels, partition netlists 24 of 24 (gatesim) | `signoff` |
 | coverage | 90% of lines and branches | partition 100% (315 lines, 143 branches); top 100% and 100% | `signoff`, in CI |
 | mutants, partition's draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | partition sign-off run |
-| mutants, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | top sign-off run (run 13) |
+| mutants, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | top sign-off run (run 14) |
 | cells per partition | about 22,400 synthesized (specification, sizes) | 22,393 synthesized, 25,546 placed and routed | partition sign-off run, commit bfe866f build |
-| cells at the top | about 27,400 synthesized (specification, sizes) | 27,391 synthesized: allocator 10,043, crossbar muxes 6,147, credits 4,112, register file 2,742, crossbar output registers and buffers 2,160, congestion 1,365, clocks and resets 10, other 812 | `make rip-synth` (synthesis report) |
+| cells at the top | about 27,400 synthesized (specification, sizes) | 26,974 synthesized (run 14): allocator 9,752, crossbar muxes 6,148, credits 4,092, register file 2,747, crossbar output registers and buffers 2,160, congestion 1,299, clocks and resets 10, other 766; 37,550 placed and routed | `make rip-synth` (synthesis report) |
 | partition setup and hold, routed | at least 0 | +9.4 ps at SS, +11.6 ps hold at FF | partition sign-off run, commit bfe866f build |
 | partition insertion delay | at most 250 ps at SS | 235.8 ps at SS (sign-off), 215.7 ps at SS and 131.4 ps at FF from `clk` at 70 ps slew (extracted) | partition sign-off run and views |
-| top setup and hold | at least 0 | run 13: -10.7 ps at SS (1 endpoint, the credit error gate's enable), hold +5.3 ps (shift, TT) and +7.6 ps (func, FF), port skew 41.5 ps against 50 ps, clock slew 33.7 ps at TT (run 12: -9.5 ps, hold +5.3 ps; run 10: -12.5 ps, 21 endpoints) | top sign-off run (run 13, files of commit bcf1696) |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | own maps at the full-load window's power (run 13, partition at its busiest copy's 7.00 mW): top 1.786% VDD, 1.715% VSS; partition 0.647% VDD, 0.524% VSS, over its share; summed 2.433% and 2.240%. Sign-off's `ir` passes | `make power ir-port ir-rip` on run 13, runs record "Top level power grid" |
-| power ratios | idle at most 15%, two ports at most 40% of full load | run 13: idle 5.31%, two ports 44.12% (full load 72.51 mW at TT); first routed databases 6.58% and 41.36% | `make power`, runs record "Power", section "Run 12 measurement" |
-| gated flops | at least 95% | 99.32% partition, 99.90% top, 99.37% whole block (run 13) | `make power` |
-| SLVT share | at most 35% | 15.59% partition, 13.27% top, 15.23% whole block (run 13) | `make power` |
-| scan shift through every chain | passes | passes on the signed-off partition (4 chains) and the run 13 top (36 chains, 37,322 bits compared) | `make scan-sim` |
-| four-state reset | no control output unknown | passes on the signed-off partition and the run 13 top, with each power-up value of the divider's phase flop | `make reset-sim` |
-| flat timing | met | run 13 with the top's own reference: func SS setup -40.9 ps (congestion into `u_port3`; bids -16.2 ps), hold +20.0 ps; func FF setup +104.6 ps, hold -8.6 ps (`lk6_flit` into `u_port6`); partitions 17.6 ps (SS) and 23.6 ps (FF) behind the top, `u_port6` 44.0 ps | `make flat-timing`, runs record "Flat timing across the hierarchy", sections "Run 12" and after |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, and its release run (`--release`) passes; top SIGNOFF OPEN (run 13: 27 checks pass; setup and electrical slew open under their pending rows) | sign-off runs, `runs/signoff.csv` |
+| top setup and hold | at least 0 | run 14: +5.0 ps at SS (`u_port7/bid_ovc` into `u_alloc.grant_ovc`), hold +8.7 ps at FF, port skew 41.9 ps against 50 ps, clock slew 45.3 ps at TT, slew 303 ps against 320 ps (run 13: -10.7 ps at SS, 6 slew pins) | top sign-off run (run 14) |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | own maps at the full-load window's power (run 14, partition at its busiest copy's 7.01 mW): top 1.743% VDD, 1.771% VSS; partition 0.651% VDD, 0.520% VSS, over its share; summed 2.394% and 2.291%. Sign-off's `ir` passes (1.045%) | `make power ir-port ir-rip` on run 14, runs record "Top level power grid" |
+| power ratios | idle at most 15%, two ports at most 40% of full load | run 14: idle 5.46%, two ports 40.01%, missed by 6 uW (full load 72.49 mW at TT); run 13: 5.31% and 44.12% | `make power`, runs record "Power", section "Run 14 measurement" |
+| gated flops | at least 95% | 99.32% partition, 99.63% top, 99.35% whole block (run 14) | `make power` |
+| SLVT share | at most 35% | 15.59% partition, 13.17% top, 15.21% whole block (run 14) | `make power` |
+| scan shift through every chain | passes | passes on the signed-off partition (4 chains) and the run 14 top (36 chains, 37,322 bits compared) | `make scan-sim` |
+| four-state reset | no control output unknown | passes on the signed-off partition and the run 14 top, with each power-up value of the divider's phase flop | `make reset-sim` |
+| flat timing | met | run 14 with the top's own reference: func SS setup -50.5 ps (`u_cong.cg_remote` into `u_port7`), scan inputs -3.4 ps, hold +20.0 ps; func FF setup +107.8 ps, hold +1.7 ps; shift met; partitions -0.6 ps (SS) and 12.1 ps (FF) behind the top, every one within 23 ps | `make flat-timing`, runs record "Flat timing across the hierarchy", section "Run 14" |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks), and its release run (`--release`, build of commit bfe866f) passes; top SIGNOFF PASS (run 14, 30 checks); release runs (`--release`) of both levels pass on these databases | sign-off runs, `runs/signoff.csv` |
 
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
   table (`doc/`), and the Murphi models (`make model`, outside CI).
-- The RTL, frozen at commit 1b7ff1b.
+- The RTL, frozen at commit 1b7ff1b, with the two changes of commit f34d480.
 - The testbench at both levels, coverage and mutants in CI, which runs in
   three lanes side by side (runs record "CI run time").
 - The partition: flow to GDS and views (`make port-views`), SIGNOFF PASS.
+- The top: run 14 to GDS, SIGNOFF PASS; its setup and slew misses of run 13
+  are closed by the RTL change and by repeaters on the repair stage's
+  extracted wires.
 - The project's own scripts, each seen to fail on a bad input: scan shift
   and four-state reset simulations (`make scan-sim reset-sim`), IR maps
   (`make ir-rip ir-port`), flat timing (`make flat-timing`), power ratios,
@@ -73,33 +86,27 @@ What is closed:
   (`make handoff`).
 
 What is open (each with its figure in `signoff/pending`):
-- The top's sign-off (run 13), each after three attempts. Setup: the credit
-  error gate's enable, -10.7 ps (-9.5 ps on run 12), nine SLVT gates from
-  `xo6_cr_valid` into a gate clocked 100 ps ahead of the port registers'
-  mean, where a second delay buffer would break the port skew limit; the
-  enable comes straight from the credit-return inputs in the RTL. Slew: six
-  D pins of crossbar outputs 7 and 5 on the south strip, whose nets the
-  router took round the strip's crowd and which the repair judges on
-  placement estimates.
-- The east column's partition clock taps: `u_port6` and `u_port7` see 155 and
-  137 ps of slew at their `clk` pins and stand 44 and 36 ps behind the top's
-  registers at SS in flat timing (target 30 ps). The trunk is built by the
-  clock tree stage and the repair stage leaves it alone.
-- Flat timing: the remote congestion registers into `u_port3` (-40.9 ps at
-  SS), the bids from the late east partitions (-15.9 ps), and the link inputs
-  of `u_port6` at FF (-8.7 ps).
-- The partition's IR share at the full-load window's power: 0.647% VDD and
-  0.526% VSS against 0.375%, with the sum within 3%. The partition's grid was
+- Flat timing (run 14): the remote congestion registers into `u_port7`,
+  -50.5 ps at SS. The repair stage gave the remote congestion gate a delay
+  buffer for its enable, so its registers launch about 16 ps after the
+  top's mean; each level's own sign-off passes its side of the path. A scan
+  input into `u_port3`, -3.4 ps at SS in func. Hold is met at both corners,
+  and the partitions stand within 23 ps of the top's registers, but the
+  clock trunk still has no non-default rule: the east column's taps came
+  out lighter on run 14's route than on run 13's, and no rule holds that.
+- The partition's IR share at the full-load window's power: 0.651% VDD and
+  0.520% VSS against 0.375%, with the sum within 3%. The partition's grid was
   sized on sign-off's power of its own testbench run (4.15 mW), and the
-  block's full-load window draws up to 7.00 mW in one copy.
-- The two-port power ratio: 44.12% against 40%. The crossbar holds an idle
-  output's select at its last port, so that output's mux and its repeated
-  run to the south strip follow the port's flits (a reading of the RTL; the
-  fix is an RTL change under the freeze rule, with a rebuild of the top).
-- The release: the partition's `signoff run --release` passes (SIGNOFF
-  PASS, 28 checks, on the build of commit bfe866f); the top's, on run 13,
-  gives SIGNOFF FAIL (28 checks pass, slack and electrical fail, since a
-  release allows nothing open), and the v1.0 tag waits for it.
+  block's full-load window draws up to 7.01 mW in one copy.
+- The two-port power ratio: 40.01% against 40% on run 14 (44.12% on run 13
+  before the crossbar change). The top's clock padding (209 delay buffers,
+  0.568 mW in every test) is the next place to look; a change to the clock
+  tree stage and a rebuild of the top, not made.
+- The release: both levels' `signoff run --release` give SIGNOFF PASS on
+  run 14 and the partition of commit bfe866f, but `make signoff` from an
+  empty build folder has not been run to show that the committed files
+  reproduce them (the top's runs used `RIP_THREADS=14`, which that run must
+  be given too), and v1.0 is not tagged.
 - Mutant 25 of an earlier top draw (`rtl/turret_vc_arb.sv` line 81, bit 0 of
   `~masked + 1` stuck at 0 in port 1's second choice) survived. It is
   equivalent: with `upper[0]` and `request[0]` set the first pick is VC 0, so
@@ -152,7 +159,7 @@ Other targets, from the repository root:
 | `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-eco2`, `make rip-fill`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database in two rounds, the second on the first's extracted wires (extraction, clock reroute, buffer moves and splits, clock-gate swap and delay, electrical, setup and hold repair, route of the changed nets), fill with the final netlist and parasitics, threshold swaps on the filled database, GDS; runs 9 to 13 routed and repaired with `RIP_THREADS=14` (results repeat at a fixed thread count) |
 | `make flat-timing` | flat timing of both levels' final netlists in OpenSTA, both modes, SS and FF |
 | `make scan-sim`, `make reset-sim`, `make sim-bad` | scan shift and four-state reset simulations, and their bad inputs |
-| `make ir-rip`, `make ir-port` | IR maps of both rails at 1.25 times full load (the partition's reads the top's grid, so it runs second) |
+| `make ir-rip`, `make ir-port` | IR maps of both rails at 1.25 times full load (the top's sums the partition's report, so `ir-port` runs first; the partition's reads the top's grid for its feed points) |
 | `make power`, `make power-bad` | power of the workload, idle and two-port tests from gate-level activity, both ratios, gated-flop and SLVT shares, and their bad inputs |
 | `make handoff` | the hand-off package in `build/handoff` (GDS, netlists, LEF, Liberty at SS, TT and FF, SPEF, SDC, power and IR reports, manifest) |
 | `make signoff` | every level to GDS, `signoff run` on each, then the scripts above (hours) |
