@@ -437,6 +437,67 @@ arrays to the old strap's footprint while M5 stays wide, or to take the
 0.216 um M5 of the table (0.360% VDD), and to route the partition again;
 the partition's map on its own routes and the top on it are not run.
 
+Via stacks held to the old footprint
+------------------------------------
+
+The trial script and the grid stage now draw the grid with the same
+commands (``flow/port/grid.tcl``), so a trial maps the flow's own via
+arrays. The rows of the table above were drawn with pdngen's default arrays,
+without the 0.078 um cut pitch that the flow gives its M2-M5 and M5-M6
+arrays; with that pitch the arrays have fewer cuts and read higher. The
+rows below were made with ``make ir-grid-trial`` on run 14's databases (its
+feed points and full-load window, 8.757 mW after scaling), each with the
+cut pitch, and the M3 shapes of the M2-M5 stacks counted from the trial's
+database (``port_grid::m3_stack_widths``). A limit of two cut columns
+(``add_pdn_connect -max_columns 2``) gives the stacks the M3 and M4 shapes
+of the 0.12 um straps' stacks, 0.106 um wide, where the full-width arrays of
+the build that did not converge had 0.262 um.
+
+.. list-table:: Partition drop with the flow's cut pitch (share 0.375%), M6 straps 0.288 um except the first row
+   :header-rows: 1
+
+   * - M5 pairs
+     - M2-M5 stack (M3 shape)
+     - VDD
+     - VSS
+   * - 0.12 um every 2.7 um, M6 0.16 um
+     - 0.106 um
+     - 0.753%
+     - 0.624%
+   * - 0.312 um every 2.7 um
+     - full width (0.262 um)
+     - 0.346%
+     - 0.254%
+   * - 0.312 um every 2.7 um
+     - two columns (0.106 um)
+     - 0.387%
+     - 0.295%
+   * - 0.216 um every 2.7 um
+     - two columns (0.106 um)
+     - 0.401%
+     - 0.317%
+   * - 0.312 um every 2.7 um
+     - three columns (0.184 um)
+     - 0.360%
+     - 0.267%
+   * - 0.312 um every 2.16 um
+     - two columns (0.106 um)
+     - 0.350%
+     - 0.269%
+   * - 0.312 um every 2.16 um
+     - three columns (0.184 um)
+     - 0.326%
+     - 0.240%
+
+In every trial the worst VDD pin is ``output449`` at (108.6, 11.1) um of
+the first group of copies, among the crossbar data output buffers at the
+spine edge, as on run 14. The grid script now draws 0.312 um pairs every
+2.16 um with two-column stacks: the stacks close about as many M3 tracks
+per micron as the old grid's (two 0.106 um shapes every 2.16 um against two
+every 2.7 um), and the map reads 0.350% VDD, 0.025 points (0.18 mV) under
+the share, a margin that the rebuilt partition's own placement and power
+may use up. The pairs cover about a third of M5.
+
 Run times
 =========
 

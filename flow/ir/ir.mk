@@ -60,11 +60,12 @@ IR_TRIAL ?= trial
 IR_TRIAL_M5_WIDTH ?= 0.12
 IR_TRIAL_M5_PITCH ?= 2.7
 IR_TRIAL_M6_WIDTH ?= 0.16
+IR_TRIAL_COLUMNS ?= 0
 IR_TRIAL_BUILD := $(BUILD)/ir_trials/$(IR_TRIAL)
 ir-grid-trial:
 	@mkdir -p $(IR_TRIAL_BUILD)
 	IR_TRIAL_DB=$(IR_PORT_DB) IR_TRIAL_OUT=$(IR_TRIAL_BUILD)/port.odb IR_TRIAL_M5_WIDTH=$(IR_TRIAL_M5_WIDTH) \
-	  IR_TRIAL_M5_PITCH=$(IR_TRIAL_M5_PITCH) IR_TRIAL_M6_WIDTH=$(IR_TRIAL_M6_WIDTH) \
+	  IR_TRIAL_M5_PITCH=$(IR_TRIAL_M5_PITCH) IR_TRIAL_M6_WIDTH=$(IR_TRIAL_M6_WIDTH) IR_TRIAL_COLUMNS=$(IR_TRIAL_COLUMNS) \
 	  $(ir_openroad) flow/ir/grid_trial.tcl > $(IR_TRIAL_BUILD)/grid.log 2>&1 \
 	  || { grep -E '^\[ERROR|^Error' $(IR_TRIAL_BUILD)/grid.log; exit 1; }
 	$(MAKE) --no-print-directory ir-port IR_PORT_DB=$(IR_TRIAL_BUILD)/port.odb IR_BUILD=$(IR_TRIAL_BUILD)

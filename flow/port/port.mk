@@ -14,7 +14,7 @@ include flow/port/synth.mk
 PORT_INPUTS_synth := designs/turret_port.json $(PORT_FILES) flow/port/config.mk flow/port/synth.mk flow/port/func.sdc
 PORT_INPUTS_floorplan := $(PORT_BUILD)/synth.odb flow/port/floorplan.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_pins := $(PORT_BUILD)/floorplan.odb flow/port/pins.tcl flow/common/stage.tcl
-PORT_INPUTS_pdn := $(PORT_BUILD)/pins.odb flow/port/pdn.tcl flow/common/stage.tcl
+PORT_INPUTS_pdn := $(PORT_BUILD)/pins.odb flow/port/pdn.tcl flow/port/grid.tcl flow/common/stage.tcl
 PORT_INPUTS_scan := $(PORT_BUILD)/pdn.odb flow/port/scan.tcl flow/common/scan.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_place_global := $(PORT_BUILD)/scan.odb flow/port/place_global.tcl flow/common/scan.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_place_detail := $(PORT_BUILD)/place_global.odb flow/port/place_detail.tcl flow/common/stage.tcl flow/port/func.sdc
