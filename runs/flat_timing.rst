@@ -550,3 +550,43 @@ and FF views (``flow/port/views.tcl``). The top has not been rebuilt on
 them, so run 14 and its sign-off stand on the views as written before; the
 change takes effect with the next build of the top, and it will make run
 14's own sign-off fail by about 52 ps if run against the new views.
+
+Top trial on the rewritten views
+--------------------------------
+
+To see whether the top's repair stages close the paths that the rewritten
+checks expose, the top was built again on run 14's routed partition, with
+its views written again by the current ``make port-views`` (1,328 checks
+rewritten over slews at each corner) and with the current clock tree stage
+(delay buffers BUFx2 at low threshold), from synthesis to global route at 8
+threads, in a scratch worktree whose partition grid script was that of run
+14, so that the partition stayed as signed off. Figures from the stages'
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup
+     - worst setup endpoints
+     - FF hold
+   * - tree, after its repair (estimates)
+     - -27.8 ps, TNS -89.8 ps
+     - ``u_cong.u_level_gate`` ENA -27.8, ``u_cong.u_remote_gate`` ENA
+       -15.0, then ``cg_remote`` of ``u_port3`` and ``u_port7``, -6.6 to -3.5
+     - -3.2 ps
+   * - global route, after its repair
+     - -22.1 ps, TNS -61.8 ps
+     - ``u_port6/scan_in[0]`` -22.1, ``u_cong.u_level_gate`` ENA -15.9,
+       ``u_port3/cg_remote[41]`` -4.0, ``u_cong.u_remote_gate`` ENA -1.2,
+       ``u_port7/cg_remote[41]`` -0.7
+     - +2.8 ps
+
+Run 14 read -22.8 ps at global route (TNS -22.8 ps) on the old views, and
+its two repair rounds on the routed database took it to +5.0 ps. With the
+rewritten checks the congestion inputs, which the old views passed by
+52 ps, come within 4 ps at global route: the top's repair sees them and
+buffers them. The global route has no overflow (38,700 cells). The early
+power reading of this trial is in the record "Power", section "Delay
+buffers of the top's clock tree". The detailed route was not run in the
+trial; the next top build runs on the partition with the new grid.

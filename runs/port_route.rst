@@ -492,3 +492,88 @@ The first whole run of the rebuild failed only on the pending row for setup,
 which no longer failed, so the row was removed and the whole run repeated
 (``signoff run signoff/turret_port.toml -j 6 --record``): SIGNOFF PASS.
 The repair stage on the routed database was not needed.
+
+Rebuild on the wider grid, with threshold swaps
+===============================================
+
+The partition was rebuilt from its grid stage with the grid of the record
+"Top level power grid", section "Via stacks held to the old footprint":
+0.312 um M5 pairs every 2.16 um, two-column M2-M5 stacks, 0.288 um M6
+straps (``flow/port/grid.tcl``). Synthesis, floorplan and pins were those of
+the signed-off build (inputs unchanged); placement and the tree came out as
+before (the stages' reports read the same figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signed-off build (commit bfe866f)
+     - rebuild on the wider grid
+   * - M6 tracks free for the top
+     - 279
+     - 269 (31.0%)
+   * - global route, M3 / M5 use
+     - 54.7% / 15.9%
+     - 56.1% / 22.6%, no overflow
+   * - global route after repair, setup / hold
+     - +0.3 / +12.7 ps
+     - -2.3 ps at ``xd_flit[57]`` / +14.6 ps
+   * - detailed route
+     - 0 violations, 87 min, 14.6 GB
+     - 14,412 after the first pass, 3,845, 3,251, then 0; 56 min at 8
+       threads, 12.2 GB
+   * - sign-off setup at SS before swaps
+     - +9.4 ps
+     - -9.2 ps, 5 endpoints
+   * - threshold swaps
+     - none
+     - 50 cells to SLVT (SLVT 4,194 to 4,244 of 25,579 cells)
+   * - sign-off setup at SS / hold at FF
+     - +9.4 / +11.6 ps
+     - +3.2 / +11.3 ps
+   * - sign-off clock arrival at SS, clock skew, port skew
+     - 235.8 ps, 23.5 ps, 12.6 ps
+     - 236.1 ps, 37.4 ps, 22.6 ps
+   * - sign-off IR drop (workload power, ideal supplies on the pins)
+     - 0.184%
+     - 0.111%
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+
+The first whole sign-off run of the rebuild failed on setup alone: -9.2 ps
+at SS on five endpoints of ``u_vc_arb`` (``bid_tail[1]``, ``bid_port[10]``,
+``upper[3]``, ``bid_vc[5]``, ``bid_head[1]``), each from
+``g_fifo[6].u_fifo.read_pointer`` through 17 levels with a fanout of 41 at
+``place3172``. Global route's repair had left these paths above its 25 ps
+margin; the detailed route on the denser M3 and M5 cost them the rest.
+
+The final stage now chooses threshold swaps on the filled database
+(``flow/port/final.tcl``): the session extracts the wires with the
+extraction stage's rules, and every endpoint under 5 ps at SS takes the RVT
+and LVT cells of its worst path to SLVT, a swap being undone where hold at
+FF loses (the procedure of ``flow/common/vt_swap.tcl``, which the top's swap
+stage also uses in its own copy). Cells on the interface's paths (the
+fan-out of the data inputs up to and with the first registers, and the
+fan-in of the outputs) are kept out: 6,626 cells. The views that the top is
+built on then do not change: written again after the swaps, the three
+Liberty files, the LEF and the insertion tables were byte for byte the
+same, and ``make port-views`` now copies a view into the views folder only
+where its content changed, so that the top's date-driven stages see no
+change. Without the interface rule the same search swapped 60 cells,
+among them the ``bid_*`` registers that drive outputs, and their clock to
+output in the SS view fell by up to 12.7 ps.
+
+The first version made the swaps in the session that extracted the wires
+and wrote the database there. Its whole sign-off run failed ``lvs``
+(gds/wires: four M2 shapes of the database missing from the GDS, at
+flops that were not swapped), ``routing`` and ``drc``: a DEF written after
+``extract_parasitics`` differs from one written before it on the same
+database (a test on the routed partition: 31.4 MB before, 14.7 MB after).
+The stage now writes the filled database before the extraction and the
+chosen swaps to ``build/port/swaps.tsv``; ``flow/port/swaps.tcl`` makes them
+on the filled database in a session of its own, checking each line (a line
+that is not three fields, an instance that is missing or has another
+master, or two masters whose outline or pins differ each stop it; each of
+the first, third and fourth was seen to stop it on a bad file). The whole
+sign-off run on the result gives SIGNOFF PASS.

@@ -430,6 +430,13 @@ points, a thin margin that the next routed top has to show. The clock tree
 stage now uses BUFx2 at low threshold with up to ten rounds
 (``flow/rip/cts.tcl``); the top has not been rebuilt with it.
 
+The top trial on the rewritten partition views (record "Flat timing across
+the hierarchy", section "Top trial on the rewritten views"), which has the
+same clock tree stage, read at its global route with ``make power-early``:
+full load 69.605 mW, ``idle`` 3.526 mW (5.07%), ``twoport`` 27.493 mW
+(39.50%), with 264 delay buffers above the gates taking 0.395 mW. The
+first reading of the next routed top is in its own section once it is run.
+
 Run times
 =========
 

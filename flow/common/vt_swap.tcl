@@ -73,3 +73,121 @@ proc vt_counts {} {
   }
   return $counts
 }
+
+# Setup swaps on a routed database, as a procedure
+#
+# The names below carry a vt_ prefix; the session has the parasitics and
+# constraints loaded, with the corners named for setup and hold.
+
+# timer instance of each cell name that vt_path_cells returned
+set ::vt_cell_of [dict create]
+
+# Data cells of a path: no ports, hardened blocks, clock gates, cells that
+# drive a clock net or that repair may not touch.
+proc vt_path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[dict exists $::vt_cell_of $name]} {
+      if {[lsearch -exact $cells $name] < 0} { lappend cells $name }
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} continue
+    set clock_driver 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_driver 1 }
+    }
+    if {$clock_driver} continue
+    dict set ::vt_cell_of $name $cell
+    lappend cells $name
+  }
+  return $cells
+}
+
+# hold slack of every endpoint below zero at the corner
+proc vt_hold_slacks {corner} {
+  set slacks [dict create]
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+    dict set slacks [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+  }
+  return $slacks
+}
+
+# hold endpoints below zero that are new or worse than before, with their
+# worst paths' cells
+proc vt_hold_losses {before corner} {
+  set lost [dict create]
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    if {[dict exists $before $pin] && $slack >= [dict get $before $pin] - 0.1} continue
+    dict set lost $pin [vt_path_cells $path_end]
+  }
+  return $lost
+}
+
+# Each endpoint under the margin (ps) at the setup corner takes its worst
+# path's RVT and LVT data cells to SLVT. A swap that leaves an endpoint at
+# the hold corner below zero, or lower than it was, is undone and not tried
+# again. Cells named in the list keep are left alone. The procedure log
+# takes one line a pass. Returns a dict of the swapped cells' names and
+# their masters before.
+proc vt_setup_swaps {setup_corner hold_corner margin max_passes log {keep {}}} {
+  set frozen [dict create]
+  foreach name $keep { dict set frozen $name 1 }
+  set swapped [dict create]
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    # A path is read in full before the next search or the first swap,
+    # either of which invalidates it.
+    set hold_before [vt_hold_slacks $hold_corner]
+    set ends [find_timing_paths -path_delay max -corner $setup_corner -group_path_count 2000 \
+                -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} break
+    set end_count [llength $ends]
+    set candidates {}
+    foreach path_end $ends {
+      lappend candidates {*}[vt_path_cells $path_end]
+    }
+    set this_pass [dict create]
+    foreach name $candidates {
+      if {[dict exists $frozen $name] || [dict exists $this_pass $name]} continue
+      set cell [dict get $::vt_cell_of $name]
+      set master [get_property $cell ref_name]
+      if {[vt_flavour $master] ni {R L}} continue
+      set twin [vt_twin $master SL]
+      if {$twin eq ""} continue
+      swap_vt $cell $twin
+      dict set this_pass $name $master
+    }
+    if {![dict size $this_pass]} {
+      $log [format "setup pass %d: %d endpoints under %.1f ps, no cell left to swap" $pass $end_count $margin]
+      break
+    }
+    set undone 0
+    dict for {pin cells} [vt_hold_losses $hold_before $hold_corner] {
+      foreach name $cells {
+        if {![dict exists $this_pass $name]} continue
+        swap_vt [dict get $::vt_cell_of $name] [dict get $this_pass $name]
+        dict unset this_pass $name
+        dict set frozen $name 1
+        incr undone
+      }
+    }
+    dict for {name master} $this_pass {
+      if {![dict exists $swapped $name]} { dict set swapped $name $master }
+    }
+    $log [format "setup pass %d: %d endpoints under %.1f ps, %d cells to SLVT, %d undone for hold; worst setup %.1f ps at %s, hold %.1f ps at %s" \
+      $pass $end_count $margin [expr {[dict size $this_pass] + $undone}] $undone \
+      [worst_slack -max -corner $setup_corner] $setup_corner [worst_slack -min -corner $hold_corner] $hold_corner]
+    if {![dict size $this_pass]} break
+  }
+  return $swapped
+}

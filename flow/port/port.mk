@@ -22,7 +22,7 @@ PORT_INPUTS_timing := $(PORT_BUILD)/placed.odb flow/port/timing.tcl flow/common/
 PORT_INPUTS_hold := $(PORT_BUILD)/cts.odb flow/port/hold.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_groute := $(PORT_BUILD)/hold.odb flow/port/groute.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_droute := $(PORT_BUILD)/groute.odb flow/port/droute.tcl flow/common/stage.tcl flow/port/func.sdc
-PORT_INPUTS_final := $(PORT_BUILD)/droute.odb flow/port/final.tcl flow/common/stage.tcl
+PORT_INPUTS_final := $(PORT_BUILD)/droute.odb flow/port/final.tcl flow/port/swaps.tcl flow/common/stage.tcl flow/common/vt_swap.tcl flow/port/func.sdc
 PORT_INPUTS_gds := $(PORT_BUILD)/final.def flow/common/stream.sh
 PORT_INPUTS_extract := $(PORT_BUILD)/final.odb flow/port/extract.tcl flow/common/stage.tcl
 PORT_INPUTS_views := $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef $(PORT_BUILD)/turret_port.gds flow/port/views.tcl flow/port/view_checks.tcl flow/common/stage.tcl flow/port/func.sdc
@@ -105,9 +105,10 @@ port-droute: port-groute
 	$(call port_run,droute,$(PORT_TIME) -o $(PORT_BUILD)/logs/droute.time \
 	  openroad -no_init -no_splash -exit -threads $(PORT_ROUTE_THREADS) flow/port/droute.tcl)
 
-# fill, final database and GDS
+# fill and the choice of threshold swaps, then the swaps with the final
+# database, and GDS
 port-final: port-droute
-	$(call port_run,final,$(call port_openroad,final))
+	$(call port_run,final,$(call port_openroad,final) && $(PORT_OPENROAD) flow/port/swaps.tcl)
 
 port-gds: port-final
 	$(call port_run,gds,flow/common/stream.sh turret_port $(PORT_BUILD)/final.def $(PORT_BUILD)/turret_port.gds)
@@ -118,13 +119,22 @@ port-extract: port-final
 
 # hand-off views from the routed partition, one corner a session
 PORT_VIEW_SESSION = PORT_VIEW_SOURCE=$(1) PORT_VIEW_DIR=$(2) PORT_CORNER=$(3) $(PORT_OPENROAD) flow/port/views.tcl
+# The views are written to a folder of their own and copied into views/
+# only where their content changed, since the top's stages go by file dates:
+# a partition rebuilt with the same interface timing rebuilds no top stage.
+PORT_VIEWS_NEW := $(PORT_BUILD)/views_written
 port-views: port-extract port-gds
 	@mkdir -p $(PORT_BUILD)/views
-	$(call port_run,views,$(call PORT_VIEW_SESSION,final,$(PORT_BUILD)/views,SS) \
-	  && $(call PORT_VIEW_SESSION,final,$(PORT_BUILD)/views,TT) \
-	  && $(call PORT_VIEW_SESSION,final,$(PORT_BUILD)/views,FF) \
-	  && cp $(PORT_BUILD)/turret_port.gds $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef $(PORT_BUILD)/views/ \
-	  && cp flow/port/func.sdc flow/port/shift.sdc $(PORT_BUILD)/views/)
+	$(call port_run,views,rm -rf $(PORT_VIEWS_NEW) && mkdir -p $(PORT_VIEWS_NEW) \
+	  && $(call PORT_VIEW_SESSION,final,$(PORT_VIEWS_NEW),SS) \
+	  && $(call PORT_VIEW_SESSION,final,$(PORT_VIEWS_NEW),TT) \
+	  && $(call PORT_VIEW_SESSION,final,$(PORT_VIEWS_NEW),FF) \
+	  && cp $(PORT_BUILD)/turret_port.gds $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef $(PORT_VIEWS_NEW)/ \
+	  && cp flow/port/func.sdc flow/port/shift.sdc $(PORT_VIEWS_NEW)/ \
+	  && for file in $(PORT_VIEWS_NEW)/*; do \
+	       cmp -s $$file $(PORT_BUILD)/views/$$(basename $$file) \
+	         || { cp $$file $(PORT_BUILD)/views/ && echo "view changed: $$(basename $$file)"; }; \
+	     done)
 
 # early views from the placed partition, for the top's synthesis and trials
 port-early-views: port-place
