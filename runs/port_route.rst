@@ -552,8 +552,10 @@ The final stage now chooses threshold swaps on the filled database
 (``flow/port/final.tcl``): the session extracts the wires with the
 extraction stage's rules, and every endpoint under 5 ps at SS takes the RVT
 and LVT cells of its worst path to SLVT, a swap being undone where hold at
-FF loses (the procedure of ``flow/common/vt_swap.tcl``, which the top's swap
-stage also uses in its own copy). Cells on the interface's paths (the
+FF loses (the procedure ``vt_setup_swaps`` of ``flow/common/vt_swap.tcl``, which
+the top's swap stage now calls too: run on run 14's filled top with the
+script before and after that change, it chose the same 152 swaps and wrote
+the same DEF and netlist). Cells on the interface's paths (the
 fan-out of the data inputs up to and with the first registers, and the
 fan-in of the outputs) are kept out: 6,626 cells. The views that the top is
 built on then do not change: written again after the swaps, the three

@@ -139,7 +139,8 @@ proc vt_hold_losses {before corner} {
 # the hold corner below zero, or lower than it was, is undone and not tried
 # again. Cells named in the list keep are left alone. The procedure log
 # takes one line a pass. Returns a dict of the swapped cells' names and
-# their masters before.
+# their masters before; ::vt_frozen holds the cells left alone (kept, or
+# undone for hold).
 proc vt_setup_swaps {setup_corner hold_corner margin max_passes log {keep {}}} {
   set frozen [dict create]
   foreach name $keep { dict set frozen $name 1 }
@@ -189,5 +190,6 @@ proc vt_setup_swaps {setup_corner hold_corner margin max_passes log {keep {}}} {
       [worst_slack -max -corner $setup_corner] $setup_corner [worst_slack -min -corner $hold_corner] $hold_corner]
     if {![dict size $this_pass]} break
   }
+  set ::vt_frozen $frozen
   return $swapped
 }

@@ -46,111 +46,13 @@ close $file
 report_line [timing_summary "before"]
 report_line "cells by flavour before: [vt_counts]"
 
-# The timer's instance of each cell name that path_cells returned
-set cell_of [dict create]
-
-# Data cells of a path: no ports, partitions, clock gates, cells that
-# drive a clock net or that repair may not touch.
-proc path_cells {path_end} {
-  set cells {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} continue
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    if {[dict exists $::cell_of $name]} {
-      if {[lsearch -exact $cells $name] < 0} { lappend cells $name }
-      continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} continue
-    set clock_driver 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_driver 1 }
-    }
-    if {$clock_driver} continue
-    dict set ::cell_of $name $cell
-    lappend cells $name
-  }
-  return $cells
-}
-
-proc hold_slacks {} {
-  set slacks [dict create]
-  foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 2000 \
-                      -endpoint_path_count 1 -slack_max 0.0] {
-    dict set slacks [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
-  }
-  return $slacks
-}
-
-# hold endpoints below zero that are new or worse than before, with their
-# worst paths' cells
-proc hold_losses {before} {
-  set lost [dict create]
-  foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 2000 \
-                      -endpoint_path_count 1 -slack_max 0.0] {
-    set pin [get_full_name [get_property $path_end endpoint]]
-    set slack [get_property $path_end slack]
-    if {[dict exists $before $pin] && $slack >= [dict get $before $pin] - 0.1} continue
-    dict set lost $pin [path_cells $path_end]
-  }
-  return $lost
-}
-
 # setup
 # Each endpoint under the margin at SS takes its worst path's RVT and LVT
 # data cells to SLVT. A swap that leaves an endpoint at FF below zero
-# hold, or lower than it was, is undone and not tried again.
-set frozen [dict create]
-set swapped [dict create]
-for {set pass 1} {$pass <= $max_passes} {incr pass} {
-  # A path is read in full before the next search or the first swap,
-  # either of which invalidates it.
-  set hold_before [hold_slacks]
-  set ends [find_timing_paths -path_delay max -corner SS -group_path_count 2000 \
-              -endpoint_path_count 1 -slack_max $setup_margin]
-  if {![llength $ends]} break
-  set end_count [llength $ends]
-  set candidates {}
-  foreach path_end $ends {
-    lappend candidates {*}[path_cells $path_end]
-  }
-  set this_pass [dict create]
-  foreach name $candidates {
-    if {[dict exists $frozen $name] || [dict exists $this_pass $name]} continue
-    set cell [dict get $cell_of $name]
-    set master [get_property $cell ref_name]
-    if {[vt_flavour $master] ni {R L}} continue
-    set twin [vt_twin $master SL]
-    if {$twin eq ""} continue
-    swap_vt $cell $twin
-    dict set this_pass $name $master
-  }
-  if {![dict size $this_pass]} {
-    report_line "setup pass $pass: $end_count endpoints under $setup_margin ps, no cell left to swap"
-    break
-  }
-  set undone 0
-  dict for {pin cells} [hold_losses $hold_before] {
-    foreach name $cells {
-      if {![dict exists $this_pass $name]} continue
-      swap_vt [dict get $cell_of $name] [dict get $this_pass $name]
-      dict unset this_pass $name
-      dict set frozen $name 1
-      incr undone
-    }
-  }
-  dict for {name master} $this_pass {
-    if {![dict exists $swapped $name]} { dict set swapped $name $master }
-  }
-  report_line [format "setup pass %d: %d endpoints under %.1f ps, %d cells to SLVT, %d undone for hold; %s" \
-    $pass $end_count $setup_margin [expr {[dict size $this_pass] + $undone}] $undone \
-    [timing_summary "after"]]
-  if {![dict size $this_pass]} break
-}
+# hold, or lower than it was, is undone and not tried again
+# (vt_setup_swaps in flow/common/vt_swap.tcl).
+set swapped [vt_setup_swaps SS FF $setup_margin $max_passes report_line]
+set frozen $::vt_frozen
 
 # slew
 # A driver whose net misses the slew limit at SS goes to SLVT, which
@@ -183,16 +85,16 @@ foreach pin $slew_pins {
     if {[dict exists $slew_swaps $name] || [dict exists $frozen $name]} continue
     set twin [vt_twin $master SL]
     if {$twin eq ""} continue
-    dict set cell_of $name $cell
+    dict set ::vt_cell_of $name $cell
     swap_vt $cell $twin
     dict set slew_swaps $name $master
   }
 }
 set undone 0
-dict for {pin cells} [hold_losses [dict create]] {
+dict for {pin cells} [vt_hold_losses [dict create] FF] {
   foreach name $cells {
     if {![dict exists $slew_swaps $name]} continue
-    swap_vt [dict get $cell_of $name] [dict get $slew_swaps $name]
+    swap_vt [dict get $::vt_cell_of $name] [dict get $slew_swaps $name]
     dict unset slew_swaps $name
     incr undone
   }
@@ -210,13 +112,13 @@ set slower [dict create]
 set candidates {}
 foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 2000 \
                     -endpoint_path_count 1 -slack_max 0.0] {
-  lappend candidates [list [get_full_name [get_property $path_end endpoint]] [path_cells $path_end]]
+  lappend candidates [list [get_full_name [get_property $path_end endpoint]] [vt_path_cells $path_end]]
 }
 foreach candidate $candidates {
   lassign $candidate endpoint names
   foreach name $names {
     if {[dict exists $slower $name]} continue
-    set cell [dict get $cell_of $name]
+    set cell [dict get $::vt_cell_of $name]
     set master [get_property $cell ref_name]
     set step [dict get {SL L L R R ""} [vt_flavour $master]]
     if {$step eq ""} continue
@@ -245,7 +147,7 @@ report_line "cells by flavour after: [vt_counts]"
 sta::delays_invalid
 report_line [timing_summary "after"]
 dict for {name master} $swapped {
-  report_line "  $name $master -> [get_property [dict get $cell_of $name] ref_name]"
+  report_line "  $name $master -> [get_property [dict get $::vt_cell_of $name] ref_name]"
 }
 
 write_db $result.odb
