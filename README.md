@@ -53,12 +53,18 @@ flow files are those of commit 581231e but for that order. The top's rows
 below are run 14's, which the release build repeats.
 
 The flow on this commit is ahead of those databases: the partition's power
-grid and the setup and hold checks of its timing views, and the top's clock
-delay buffers, changed after run 14 (What is open: flat timing, IR, two-port
-ratio). The partition's detailed route on the new grid did not converge,
-and neither level has been signed off on the new flow. The databases above were built by the partition flow of
-commit bfe866f and the top flow of commit e3cefb0, which commit 581231e
-repeats with the top's 14 threads as the default.
+grid, the setup and hold checks of its timing views, the partition's
+threshold swaps and the top's clock delay buffers changed after run 14. The
+partition has been rebuilt on this flow (commit 628857c): 0.312 um M5 pairs
+every 2.16 um with two-column via stacks, detailed route clean in 56
+minutes, 50 threshold swaps off its interface paths, and its whole
+`signoff run` gives SIGNOFF PASS (28 checks; setup +3.2 ps at SS, hold
++11.3 ps at FF; record "Port partition clock tree and routing", section
+"Rebuild on the wider grid, with threshold swaps"). Its views' Liberty, LEF
+and insertion tables are byte for byte those that the top is being built
+on. The top's rebuild on it (run 15) is under way; until it lands, the
+top's figures below are run 14's, built by the top flow of commit e3cefb0
+on the partition of commit bfe866f, which commit 581231e repeats.
 
 RTL freeze was declared at commit 1b7ff1b; a later RTL change needs a
 reason from a report, a review or a failing test. Commit f34d480 makes two,
