@@ -1,18 +1,18 @@
 name,figure,value
 turret_port,bench_head_latency_cycles,7
 turret_port,bench_port_rate_pct,100
-turret_port,cell_area_um2,3745.5
+turret_port,cell_area_um2,3744.87
 turret_port,core_area_um2,5831.42
 turret_port,die_area_um2,6187.17
 turret_port,excepted_endpoints,0
 turret_port,exceptions,4
-turret_port,hold_slack_ns,0.011576
+turret_port,hold_slack_ns,0.011276
 turret_port,period_ns,1
-turret_port,power_mw,4.15458
-turret_port,setup_slack_ns,0.009395
+turret_port,power_mw,4.1603
+turret_port,setup_slack_ns,0.003178
 turret_port,synth_cells,22393
 turret_port,timed_endpoints,16546
-turret_port,wire_length_um,177342
+turret_port,wire_length_um,178686
 turret_rip,bench_head_latency_cycles,7
 turret_rip,bench_port_rate_pct,100
 turret_rip,cell_area_um2,4644.18
