@@ -590,3 +590,53 @@ buffers them. The global route has no overflow (38,700 cells). The early
 power reading of this trial is in the record "Power", section "Delay
 buffers of the top's clock tree". The detailed route was not run in the
 trial; the next top build runs on the partition with the new grid.
+
+Run 15: the top rebuilt on the rewritten views
+==============================================
+
+Run 15 is the top rebuilt from synthesis on the partition of the wider grid
+(record "Port partition clock tree and routing", section "Rebuild on the
+wider grid, with threshold swaps"), whose views carry the rewritten checks,
+with BUFx2 delay buffers in the clock tree (record "Top level clock tree
+and routing", section "Run 15"). ``make -j2 flat-timing`` on its final
+netlists and extracted parasitics (both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - partitions behind the top
+   * - func SS
+     - +1.4 ps (``u_port0/bid_ovc[1]`` into ``u_alloc.grant_valid[1]``)
+     - +23.3 ps
+     - 12.4 ps on average, 9.7 to 15.3 ps
+   * - func FF
+     - +109.2 ps
+     - +8.7 ps
+     - 22.1 ps, 19.5 to 24.3 ps
+   * - shift SS
+     - +3,638.9 ps
+     - -47.4 ps (``s_axi_rready`` into ``u_axi_slave.state[0]``), TNS
+       -1,115.9 ps
+     - 8.0 ps, 5.3 to 11.0 ps
+   * - shift FF
+     - +3,801.0 ps
+     - -8.8 ps, TNS -51.4 ps
+     - 21.0 ps, 18.3 to 23.2 ps
+
+In func every class is met at both corners: the congestion inputs that
+missed by 50.5 ps on run 14 hold +11.4 ps at SS (``u_cong.cg_remote[57]``
+into ``u_port7``), the scan inputs +63.8 ps, and the worst boundary path is
+a bid at +1.4 ps. The top's own sign-off of run 15 reads the same func
+figures within 2.1 ps (+3.5 ps setup at SS). The shift misses are the AXI
+inputs into the AXI registers, which the top's own sign-off fails too
+(-47.4 ps at SS, 46 endpoints): in shift the AXI registers are clocked
+through the divider's gate and its 15 delay buffers, about 170 ps after the
+core registers that the input budgets count from. The shift hold stage
+read +66.6 ps there on the placement's estimate; the repair rounds on the
+routed database read the functional SDC only, so nothing repaired shift
+hold after routing. Run 14 passed it by 24.3 ps with 11 BUFx4 delay
+buffers on that branch. The fix is for the repair rounds to read the shift
+SDC as well; it is not built.

@@ -23,7 +23,7 @@ PORT_INPUTS_hold := $(PORT_BUILD)/cts.odb flow/port/hold.tcl flow/common/stage.t
 PORT_INPUTS_groute := $(PORT_BUILD)/hold.odb flow/port/groute.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_droute := $(PORT_BUILD)/groute.odb flow/port/droute.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_final := $(PORT_BUILD)/droute.odb flow/port/final.tcl flow/port/swaps.tcl flow/common/stage.tcl flow/common/vt_swap.tcl flow/port/func.sdc
-PORT_INPUTS_gds := $(PORT_BUILD)/final.def flow/common/stream.sh
+PORT_INPUTS_gds := $(PORT_BUILD)/final.def flow/common/stream.sh flow/common/gds_prefix.py
 PORT_INPUTS_extract := $(PORT_BUILD)/final.odb flow/port/extract.tcl flow/common/stage.tcl
 PORT_INPUTS_views := $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef $(PORT_BUILD)/turret_port.gds flow/port/views.tcl flow/port/view_checks.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_early_views := $(PORT_BUILD)/placed.odb flow/port/views.tcl flow/common/stage.tcl flow/port/func.sdc
@@ -110,8 +110,13 @@ port-droute: port-groute
 port-final: port-droute
 	$(call port_run,final,$(call port_openroad,final) && $(PORT_OPENROAD) flow/port/swaps.tcl)
 
+# The block's via cells get its name as a prefix (flow/common/gds_prefix.py),
+# so that the top's merge keeps them apart from the top's own vias.
+PORT_KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 port-gds: port-final
-	$(call port_run,gds,flow/common/stream.sh turret_port $(PORT_BUILD)/final.def $(PORT_BUILD)/turret_port.gds)
+	$(call port_run,gds,flow/common/stream.sh turret_port $(PORT_BUILD)/final.def $(PORT_BUILD)/turret_port_streamed.gds \
+	  && klayout -zz -rd in_gds=$(PORT_BUILD)/turret_port_streamed.gds -rd out_gds=$(PORT_BUILD)/turret_port.gds \
+	     -rd top=turret_port -rd kit_gds="$(PORT_KIT_GDS)" -r flow/common/gds_prefix.py)
 
 # parasitics of the routed partition
 port-extract: port-final
