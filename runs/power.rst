@@ -437,6 +437,39 @@ full load 69.605 mW, ``idle`` 3.526 mW (5.07%), ``twoport`` 27.493 mW
 (39.50%), with 264 delay buffers above the gates taking 0.395 mW. The
 first reading of the next routed top is in its own section once it is run.
 
+Run 15 measurement
+==================
+
+``make power`` on run 15 (the top rebuilt on the partition of the wider
+grid, with BUFx2 delay buffers in its clock tree), with the same tests,
+seeds and windows as run 14, both levels' extracted parasitics, at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run 14 (mW)
+     - run 15 (mW)
+   * - ``workload`` (full load)
+     - 72.492
+     - 72.607
+   * - ``idle``
+     - 3.955 (5.46%)
+     - 3.840 (5.29%)
+   * - ``twoport``
+     - 29.003 (40.01%)
+     - 28.873 (39.77%)
+   * - top's delay buffers above the gates, in ``twoport``
+     - 209, 0.568
+     - 252, 0.422
+
+Every clock and register pin is annotated at both levels. In ``twoport``
+the top's clock above the gates takes 0.949 mW against 1.093 mW on run 14;
+the rest moves by less than 0.1 mW a group. The two-port ratio meets its
+40% by 0.23 points, and the idle ratio its 15%. The gated-flop shares are
+99.32% (partition), 99.63% (top) and 99.35% (whole block); the SLVT shares
+16.59%, 12.93% and 16.01%.
+
 Run times
 =========
 

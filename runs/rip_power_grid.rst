@@ -498,6 +498,19 @@ every 2.7 um), and the map reads 0.350% VDD, 0.025 points (0.18 mV) under
 the share, a margin that the rebuilt partition's own placement and power
 may use up. The pairs cover about a third of M5.
 
+Maps of run 15
+--------------
+
+``make ir-port ir-rip`` on run 15 and the partition rebuilt on the grid
+above, at 1.25 times run 15's full-load window's power: the partition
+(feed points from run 15's top, its busiest copy's power, 8.721 mW after
+scaling) reads 0.349% VDD and 0.250% VSS against its 0.375% share, worst at
+``output499`` (109.1, 13.2) um among the spine-edge output buffers as in
+the trials; the top reads 1.761% VDD and 1.547% VSS against 2.625%, and the
+sums are 2.110% and 1.797% against 3%. The trial on run 14's databases had
+read 0.350% and 0.269%. Pictures: ``port_ir_run15_vdd.png``,
+``rip_ir_run15_vdd.png`` and ``rip_ir_run15_vss.png``.
+
 Run times
 =========
 

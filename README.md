@@ -11,10 +11,10 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ![turret_port routed](runs/port_routed.png)
 
-![turret_rip routed, run 14](runs/rip_routed.png)
+![turret_rip routed, run 15](runs/rip_routed.png)
 
-The top above is run 14 (see Status); the partition is the signed-off build
-of commit bfe866f.
+The top above is run 15 and the partition its rebuild on the wider grid
+(see Status).
 
 ## Status
 
@@ -52,19 +52,24 @@ The tag v1.0 marks commit 5ce4f93, which records this and whose design and
 flow files are those of commit 581231e but for that order. The top's rows
 below are run 14's, which the release build repeats.
 
-The flow on this commit is ahead of those databases: the partition's power
-grid, the setup and hold checks of its timing views, the partition's
-threshold swaps and the top's clock delay buffers changed after run 14. The
-partition has been rebuilt on this flow (commit 628857c): 0.312 um M5 pairs
-every 2.16 um with two-column via stacks, detailed route clean in 56
-minutes, 50 threshold swaps off its interface paths, and its whole
+Session of 26 December: both levels were rebuilt on the current flow. The
+partition (flow of commit 628857c, GDS cell prefix of commit fc27747):
+0.312 um M5 pairs every 2.16 um with two-column via stacks, detailed route
+clean in 56 minutes, 50 threshold swaps off its interface paths; its whole
 `signoff run` gives SIGNOFF PASS (28 checks; setup +3.2 ps at SS, hold
-+11.3 ps at FF; record "Port partition clock tree and routing", section
-"Rebuild on the wider grid, with threshold swaps"). Its views' Liberty, LEF
-and insertion tables are byte for byte those that the top is being built
-on. The top's rebuild on it (run 15) is under way; until it lands, the
-top's figures below are run 14's, built by the top flow of commit e3cefb0
-on the partition of commit bfe866f, which commit 581231e repeats.
++11.3 ps at FF), and its own IR map now meets its share (0.349% VDD,
+0.250% VSS). Its views' Liberty, LEF and insertion tables are byte for byte
+those of the build before the swaps. Run 15 is the top rebuilt from
+synthesis on it (3 h 21 min to GDS): flat timing is met in func at SS and
+FF (run 14's -50.5 ps on the congestion inputs is gone), the two-port ratio
+is 39.77% and the IR sums are within 3%. Its whole sign-off run gives
+SIGNOFF FAIL: hold in shift misses at the AXI inputs (-47.4 ps at SS), and
+the GDS merge of the partition had joined a via cell that both levels'
+DEF name alike (an lvs short and M5 drc markers), which the partition's GDS
+cell prefix now prevents (records "Top level clock tree and routing",
+section "Run 15", and "Flat timing across the hierarchy", section "Run 15").
+Run 14 (top flow of commit e3cefb0, partition of commit bfe866f; release
+1.0) stays the last top with SIGNOFF PASS, and the table gives both.
 
 RTL freeze was declared at commit 1b7ff1b; a later RTL change needs a
 reason from a report, a review or a failing test. Commit f34d480 makes two,
@@ -82,19 +87,19 @@ setup by 10.7 ps).
 | coverage | 90% of lines and branches | partition 100% (315 lines, 143 branches); top 100% and 100% | `signoff`, in CI |
 | mutants, partition's draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | partition sign-off run |
 | mutants, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | top sign-off run (run 14) |
-| cells per partition | about 22,400 synthesized (specification, sizes) | 22,393 synthesized, 25,546 placed and routed | partition sign-off run, commit bfe866f build |
+| cells per partition | about 22,400 synthesized (specification, sizes) | 22,393 synthesized, 25,579 placed and routed | partition sign-off run, wider-grid rebuild |
 | cells at the top | about 27,400 synthesized (specification, sizes) | 26,974 synthesized (run 14): allocator 9,752, crossbar muxes 6,148, credits 4,092, register file 2,747, crossbar output registers and buffers 2,160, congestion 1,299, clocks and resets 10, other 766; 37,550 placed and routed | `make rip-synth` (synthesis report) |
-| partition setup and hold, routed | at least 0 | +9.4 ps at SS, +11.6 ps hold at FF | partition sign-off run, commit bfe866f build |
-| partition insertion delay | at most 250 ps at SS | 235.8 ps at SS (sign-off), 215.7 ps at SS and 131.4 ps at FF from `clk` at 70 ps slew (extracted) | partition sign-off run and views |
-| top setup and hold | at least 0 | run 14: +5.0 ps at SS (`u_port7/bid_ovc` into `u_alloc.grant_ovc`), hold +8.7 ps at FF, port skew 41.9 ps against 50 ps, clock slew 45.3 ps at TT, slew 303 ps against 320 ps (run 13: -10.7 ps at SS, 6 slew pins) | top sign-off run (run 14) |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | own maps at the full-load window's power (run 14, partition at its busiest copy's 7.01 mW): top 1.743% VDD, 1.771% VSS; partition 0.651% VDD, 0.520% VSS, over its share; summed 2.394% and 2.291%. Sign-off's `ir` passes (1.045%) | `make power ir-port ir-rip` on run 14, runs record "Top level power grid" |
-| power ratios | idle at most 15%, two ports at most 40% of full load | run 14: idle 5.46%, two ports 40.01%, missed by 6 uW (full load 72.49 mW at TT); run 13: 5.31% and 44.12% | `make power`, runs record "Power", section "Run 14 measurement" |
-| gated flops | at least 95% | 99.32% partition, 99.63% top, 99.35% whole block (run 14) | `make power` |
-| SLVT share | at most 35% | 15.59% partition, 13.17% top, 15.21% whole block (run 14) | `make power` |
-| scan shift through every chain | passes | passes on the signed-off partition (4 chains) and the run 14 top (36 chains, 37,322 bits compared) | `make scan-sim` |
-| four-state reset | no control output unknown | passes on the signed-off partition and the run 14 top, with each power-up value of the divider's phase flop | `make reset-sim` |
-| flat timing | met | run 14 with the top's own reference: func SS setup -50.5 ps (`u_cong.cg_remote` into `u_port7`), scan inputs -3.4 ps, hold +20.0 ps; func FF setup +107.8 ps, hold +1.7 ps; shift met; partitions -0.6 ps (SS) and 12.1 ps (FF) behind the top, every one within 23 ps | `make flat-timing`, runs record "Flat timing across the hierarchy", section "Run 14" |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks), and its release run (`--release`, build of commit bfe866f) passes; top SIGNOFF PASS (run 14, 30 checks); release runs (`--release`) of both levels pass on these databases | sign-off runs, `runs/signoff.csv` |
+| partition setup and hold, routed | at least 0 | +3.2 ps at SS, +11.3 ps hold at FF (50 threshold swaps; -9.2 ps before them) | partition sign-off run, wider-grid rebuild |
+| partition insertion delay | at most 250 ps at SS | 236.1 ps at SS (sign-off), 215.7 ps at SS and 131.4 ps at FF from `clk` at 70 ps slew (extracted) | partition sign-off run and views, wider-grid rebuild |
+| top setup and hold | at least 0 | run 15: func +3.5 ps at SS, hold +11.3 ps at FF; shift hold -47.4 ps at SS, -24.2 ps at TT, -8.8 ps at FF (AXI inputs), so SIGNOFF FAIL; port skew 41.8 ps against 50 ps, clock slew 37.3 ps at TT. Run 14: +5.0 ps at SS, hold +8.7 ps at FF, all modes met | top sign-off runs (runs 14 and 15) |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | run 15 at its full-load window's power: top 1.761% VDD, 1.547% VSS; partition (busiest copy) 0.349% VDD, 0.250% VSS; summed 2.110% and 1.797%. Run 14: partition 0.651% and 0.520%, over its share | `make power ir-port ir-rip` on run 15, runs record "Top level power grid" |
+| power ratios | idle at most 15%, two ports at most 40% of full load | run 15: idle 5.29%, two ports 39.77% (full load 72.61 mW, two ports 28.87 mW at TT); run 14: 5.46% and 40.01% | `make power`, runs record "Power" |
+| gated flops | at least 95% | 99.32% partition, 99.63% top, 99.35% whole block (run 15) | `make power` |
+| SLVT share | at most 35% | 16.59% partition, 12.93% top, 16.01% whole block (run 15) | `make power` |
+| scan shift through every chain | passes | passes on the wider-grid partition (4 chains) and the run 15 top (36 chains) | `make scan-sim` |
+| four-state reset | no control output unknown | passes on the wider-grid partition and the run 15 top | `make reset-sim` |
+| flat timing | met | run 15: func SS setup +1.4 ps, hold +23.3 ps; func FF setup +109.2 ps, hold +8.7 ps; shift hold -47.4 ps at SS and -8.8 ps at FF (AXI inputs); partitions 12.4 ps (SS) and 22.1 ps (FF) behind the top. Run 14: func SS -50.5 ps | `make flat-timing`, runs record "Flat timing across the hierarchy", section "Run 15" |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, wider-grid rebuild); top run 15 SIGNOFF FAIL (shift hold; lvs and drc from the via cell name, fixed in the GDS and checked again by `--only` runs); run 14 and release 1.0: SIGNOFF PASS at both levels | sign-off runs, `runs/signoff.csv` |
 
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
