@@ -107,53 +107,35 @@ What is closed:
 - The RTL, frozen at commit 1b7ff1b, with the two changes of commit f34d480.
 - The testbench at both levels, coverage and mutants in CI, which runs in
   three lanes side by side (runs record "CI run time").
-- The partition: flow to GDS and views (`make port-views`), SIGNOFF PASS.
-- The top: run 14 to GDS, SIGNOFF PASS; its setup and slew misses of run 13
-  are closed by the RTL change and by repeaters on the repair stage's
-  extracted wires.
+- The partition: flow to GDS and views (`make port-views`).
+- The top: run 14 to GDS, SIGNOFF PASS (release 1.0). Run 15 on the
+  current flow meets func timing at sign-off and in flat timing, the
+  two-port ratio (39.77%) and both IR shares; its `lvs` and `drc`, which
+  failed on a via cell name that both levels' DEF share, pass on the GDS
+  streamed again with the partition's cell prefix (`signoff run --only lvs`
+  and `--only drc`, each in a folder of its own).
+- The partition on the wider grid: SIGNOFF PASS, its IR map within its
+  share.
 - The project's own scripts, each seen to fail on a bad input: scan shift
   and four-state reset simulations (`make scan-sim reset-sim`), IR maps
   (`make ir-rip ir-port`), flat timing (`make flat-timing`), power ratios,
   gating and SLVT shares (`make power`) and the hand-off package
-  (`make handoff`).
+  (`make handoff`); the partition's swap list (`flow/port/swaps.tcl`) and
+  GDS cell prefix (`flow/common/gds_prefix.py`).
 
 What is open (each with its figure in `signoff/pending`):
-- Flat timing (run 14): the remote congestion registers into `u_port7`,
-  -50.5 ps at SS, and a scan input into `u_port3`, -3.4 ps at SS in func.
-  The cause is the partition's timing view: `write_timing_model` writes its
-  setup and hold checks from nominal delays at one input slew, and the top
-  derates delay arcs only, so the partition's 5% derates and the top's slow
-  edge at the pin (123 to 247 ps) are lost at every input; the view's check
-  at `u_port7/cg_remote[9]` reads 370.2 ps where the partition's own session
-  gives 406.5 ps and more with the slew. `make port-views` now writes the
-  checks again with the partition's derates, as tables over the slews at the
-  pin and at `clk` (`flow/port/view_checks.tcl`); on run 14 the top's own
-  session with that view reads -52.5 ps at that pin, so the top's repair
-  stages will see the miss. The top has not been rebuilt on the new views
-  (runs record "Flat timing across the hierarchy", section "Why the top's
-  sign-off passes what flat timing misses"). Hold is met at both corners,
-  and the partitions stand within 23 ps of the top's registers, but the
-  clock trunk still has no non-default rule.
-- The partition's IR share at the full-load window's power: 0.651% VDD and
-  0.520% VSS against 0.375% on the signed-off partition, with the sum within
-  3%. Trials of the grid on the routed partition (`make ir-grid-trial`) put
-  the drop in both M5 and M6; with 0.312 um M5 pairs and 0.288 um M6 straps
-  it reads 0.327% and 0.237%. `flow/port/pdn.tcl` now draws that grid. Its
-  first partition build has no overflow at global route (M5 at 24% of its
-  tracks, -3.8 ps at an `xd_flit` output against +0.3 ps), but its detailed
-  route did not converge: 29 violations on M3 after eleven passes, up to
-  29 GB, killed for memory at 20. The wider M2-M5 via stacks close M3
-  tracks; the arrays or the M5 width have to change before the partition is
-  routed again (runs record "Top level power grid", section "Partition grid
-  against its share").
-- The two-port power ratio: 40.01% against 40% on run 14 (44.12% on run 13
-  before the crossbar change). The top's clock tree stage now pads its early
-  register groups with BUFx2 instead of BUFx4, both at low threshold, with
-  up to ten rounds: on run 14's placement through global route the delay
-  buffers take 0.411 mW instead of 0.532 mW and the first reading falls from
-  39.63% to 39.54%; run 14 rose 0.38 points from its first reading to its
-  routed ratio, so the margin is thin. The top has not been rebuilt with it
-  (runs record "Power", section "Delay buffers of the top's clock tree").
+- Hold in shift at the top's AXI inputs (run 15): -47.4 ps at SS, -24.2 ps
+  at TT, -8.8 ps at FF, 46 endpoints at SS, in the top's own sign-off and in
+  flat timing alike; func is met at every corner. In shift the AXI
+  registers are clocked through the divider's gate and its delay buffers,
+  121 ps after the core registers that the input budgets count from. The
+  shift hold stage read +66.6 ps on the placement's estimate, but the repair
+  rounds on the routed database read the functional SDC only; run 14, with
+  BUFx4 delay buffers on that branch, passed by 24.3 ps. The fix (hold
+  repair in shift in the repair rounds) is not built.
+- Flat timing: met in func at both corners on run 15; the same shift hold
+  miss at the AXI inputs.
+- The clock trunk still has no non-default rule.
 - Mutant 25 of an earlier top draw (`rtl/turret_vc_arb.sv` line 81, bit 0 of
   `~masked + 1` stuck at 0 in port 1's second choice) survived. It is
   equivalent: with `upper[0]` and `request[0]` set the first pick is VC 0, so
