@@ -252,6 +252,28 @@ each run.
      - 0 left by the router; 831 checker markers, none added by fill
      - 4,644
      - Top level clock tree and routing
+   * - ``turret_port``
+     - rebuild on the wider grid (0.312 um M5 pairs every 2.16 um)
+     - commit f34d480, flow of commit 628857c
+     - grid to GDS and views, threshold swaps; whole sign-off run (SIGNOFF PASS)
+     - +3.2 (sign-off, SS; -9.2 before the swaps)
+     - 0
+     - +11.3 at FF (sign-off)
+     - 0
+     - 0 left by the router
+     - 3,745
+     - Port partition clock tree and routing
+   * - ``turret_rip``
+     - 15 (rebuilt from synthesis on the wider-grid partition and its rewritten views)
+     - commit f34d480, flow of commit d2705a9 (last stage cd99046)
+     - synthesis to GDS; whole sign-off run (SIGNOFF FAIL: shift hold, and lvs and drc from a shared via cell name, which pass on the GDS streamed again)
+     - +3.5 (sign-off, SS, func); flat +1.4
+     - 0
+     - -47.4 in shift at SS, +11.3 at FF in func (sign-off)
+     - 0
+     - 0 left by the router; 889 checker markers, none added by fill
+     - 4,774
+     - Top level clock tree and routing
 
 A trial global route of top run 4 was stopped after about 50 minutes in its
 overflow iterations, so the top's routability is not known.
