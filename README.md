@@ -62,11 +62,13 @@ clean in 56 minutes, 50 threshold swaps off its interface paths; its whole
 those of the build before the swaps. Run 15 is the top rebuilt from
 synthesis on it (3 h 21 min to GDS): flat timing is met in func at SS and
 FF (run 14's -50.5 ps on the congestion inputs is gone), the two-port ratio
-is 39.77% and the IR sums are within 3%. Its whole sign-off run gives
-SIGNOFF FAIL: hold in shift misses at the AXI inputs (-47.4 ps at SS), and
-the GDS merge of the partition had joined a via cell that both levels'
+is 39.77% and the IR sums are within 3%. Its first whole sign-off run
+gave SIGNOFF FAIL: hold in shift misses at the AXI inputs (-47.4 ps at SS),
+and the GDS merge of the partition had joined a via cell that both levels'
 DEF name alike (an lvs short and M5 drc markers), which the partition's GDS
-cell prefix now prevents (records "Top level clock tree and routing",
+cell prefix now prevents. With the GDS streamed again and the shift miss
+listed in `signoff/pending`, the whole run (`--record`) gives SIGNOFF OPEN:
+28 checks pass, `drc` and `lvs` among them, and `slack` is open (records "Top level clock tree and routing",
 section "Run 15", and "Flat timing across the hierarchy", section "Run 15").
 Run 14 (top flow of commit e3cefb0, partition of commit bfe866f; release
 1.0) stays the last top with SIGNOFF PASS, and the table gives both.
@@ -99,7 +101,7 @@ setup by 10.7 ps).
 | scan shift through every chain | passes | passes on the wider-grid partition (4 chains) and the run 15 top (36 chains) | `make scan-sim` |
 | four-state reset | no control output unknown | passes on the wider-grid partition and the run 15 top | `make reset-sim` |
 | flat timing | met | run 15: func SS setup +1.4 ps, hold +23.3 ps; func FF setup +109.2 ps, hold +8.7 ps; shift hold -47.4 ps at SS and -8.8 ps at FF (AXI inputs); partitions 12.4 ps (SS) and 22.1 ps (FF) behind the top. Run 14: func SS -50.5 ps | `make flat-timing`, runs record "Flat timing across the hierarchy", section "Run 15" |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, wider-grid rebuild); top run 15 SIGNOFF FAIL (shift hold; lvs and drc from the via cell name, fixed in the GDS and checked again by `--only` runs); run 14 and release 1.0: SIGNOFF PASS at both levels | sign-off runs, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks, wider-grid rebuild); top run 15 SIGNOFF OPEN (28 checks pass; `slack` open on shift hold at the AXI inputs, listed in `signoff/pending`); run 14 and release 1.0: SIGNOFF PASS at both levels | sign-off runs (`--record`), `runs/signoff.csv` |
 
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
