@@ -66,7 +66,14 @@ if {$step eq "extract"} {
   # extracted wires, for the repair to leave alone.
   # The written SPEF is read back: timed on the extraction held in the
   # session, func found 2 endpoints under the guard where the SPEF gives
-  # 904 (run 15's second-round database).
+  # 904 (run 15's second-round database). The cause: extract_parasitics
+  # keeps its results on the database's wires and does not annotate the
+  # timer, which times the wires as having no capacitance until a SPEF is
+  # read. On the partition's final database (build of the wider grid) a
+  # session read clk's wire capacitance as 0.00 fF and setup at SS as
+  # +22.2 ps both before and after extract_parasitics, and 8.46 fF and
+  # +5.7 ps after reading back the SPEF that it wrote. Every stage that
+  # extracts reads its SPEF back.
   if {$mode eq "shift"} {
     read_spef $rip_build/$extracted.spef
     set ::clock_tree_built 1
@@ -426,7 +433,13 @@ if {$step eq "repair"} {
     repair_design -slew_margin 20 -cap_margin 10
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     append_report [timing_summary "after electrical repair (changed nets on global routes)"]
-    repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_last_gasp
+    # No buffer is removed here. Removing one merges the global routes of
+    # its input and output nets at the buffer's pin. On the routes loaded
+    # from the detailed route's guides the router can find no segment that
+    # ends there: the first round on the database of the release build of
+    # 26 December stopped at its first move with GRT-0703 ("No segment was
+    # found in the routing that connects to the pin position").
+    repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_last_gasp -skip_buffer_removal
     repair_timing -hold -hold_margin 10
     append_report [timing_summary "after setup and hold repair (changed nets on global routes)"]
   } else {

@@ -52,12 +52,18 @@ round", have the runs. `signoff/pending` is empty.
 
 Release runs (`signoff run --release`) on these builds give SIGNOFF PASS at
 both levels (the partition 28 checks, the top 30). Release 1.1 has not been
-made: `make signoff` from a clean checkout has not been run on the current
-flow, and would not repeat the builds above exactly. From a clean build,
-the shift hold stage after the clock tree now sees the gated registers: a trial on run 15's tree database inserted 361
-hold buffers and read -52.9 ps before and -7.2 ps after at SS, on
-estimates, where the stage had read +66.6 ps. Rounds 1 and 2 would then
-run on that database. Release 1.0 (tag v1.0, commit 5ce4f93) stands. It
+made. Its first attempt, `make signoff` from a clean checkout of commit
+2fe5bb9, rebuilt the partition byte for byte (SIGNOFF PASS, 28 checks, and
+its release run SIGNOFF PASS), but the top's build stopped in its first
+repair round on the routed database: the setup repair's first move, a
+buffer removal, ended the session with GRT-0703 (the global router found no
+route segment ending at the removed buffer's pin). The functional repair
+rounds now remove no buffer (`flow/rip/eco.tcl`). On a clean build the
+shift hold stage after the clock tree sees the gated registers (361 hold
+buffers; -52.9 ps before and -7.2 ps after at SS, on estimates, where run
+15's stage had read +66.6 ps), so a release will not repeat run 15 exactly.
+Record "Top level clock tree and routing", section "Release 1.1, first
+attempt", has the stages. Release 1.0 (tag v1.0, commit 5ce4f93) stands. It
 is run 14 and the partition of commit bfe866f, rebuilt by `make signoff`
 from an empty build folder with both whole sign-off runs and both release
 runs at SIGNOFF PASS (record "Top level clock tree and routing", section
@@ -115,27 +121,31 @@ What is closed:
   functional nets (`flow/rip/eco.tcl`).
 
 What is open (`signoff/pending` is empty):
-- Release 1.1: `make signoff` from a clean checkout on the current flow,
-  and `signoff run --release` on that build, have not been run. Its shift
-  hold stage will differ from the build above (see Status). The target now
-  runs its sign-off and script steps side by side (`scripts/signoff_all.sh`,
-  whose order `tests/signoff_steps.sh` checks with stand-ins for the tools);
-  that order has not run on real builds, and with the third repair round
-  added, the steps one after another would take about 6 h 25 min. A trial
-  of the top from the new shift hold stage on, at 14 threads on run 15's
-  tree database, reached global route with no overflow and -11.1 ps of
-  setup at SS after repair (run 15: -5.0 ps), FF hold +2.8 ps; its detailed
-  route was still running when this was written (20,104, 4,539 and 4,472
-  violations after its first three iterations, against run 15's 19,740,
-  4,819 and 4,529), so nothing after global route is known.
-- The clock trunk still has no non-default rule.
+- Release 1.1: `make signoff` from a clean checkout, and `signoff run
+  --release` on that build. The first attempt (commit 2fe5bb9) stopped in
+  the top's first repair round (GRT-0703, see Status); the fix is in, and
+  a full run from an empty build folder has not been made with it. The
+  target's side-by-side order ran on real builds for the first time there:
+  the partition's sign-off ran beside the top's build (9 min), and when the
+  top's build failed every later step failed and said so.
+- The clock nets have no non-default rule. The closure issue asked for one
+  if the clock slew and the IR maps called for it; neither does on run 15
+  with its third repair round (clock slew 37.3 ps at TT against 60 ps; both
+  rails' IR within their shares), so none was added.
 - The partition's flow repairs hold in func only and times no shift session
-  with the clock-gate Liberty copies; its sign-off, which times shift, passes.
+  with the clock-gate Liberty copies. Its sign-off, which times shift,
+  reads shift hold +23.3 ps at SS, +18.8 ps at TT and +11.3 ps at FF, the
+  same as func, so no shift repair was added.
 - In the shift repair round's extraction session, func timed on the
   extraction held in the session found 2 endpoints within 100 ps of setup,
-  and 904 once the written SPEF was read back. The session reads the SPEF
-  back, as the top's fill stage and the partition's final stage already
-  did; the cause was not looked into.
+  and 904 once the written SPEF was read back. The cause: OpenROAD's
+  `extract_parasitics` keeps its results on the database's wires and does
+  not annotate the timer, which then times every wire as having no
+  capacitance until a SPEF is read. A session on the partition's final
+  database read `clk`'s wire capacitance as 0.00 fF and setup at SS as
+  +22.2 ps both before and after `extract_parasitics`, and 8.46 fF and
+  +5.7 ps after reading back the SPEF that it wrote. Every stage that
+  extracts reads its SPEF back.
 - Mutant 25 of an earlier top draw (`rtl/turret_vc_arb.sv` line 81, bit 0 of
   `~masked + 1` stuck at 0 in port 1's second choice) survived. It is
   equivalent: with `upper[0]` and `request[0]` set the first pick is VC 0, so
@@ -192,7 +202,7 @@ Other targets, from the repository root:
 | `make ir-rip`, `make ir-port` | IR maps of both rails at 1.25 times full load (the top's sums the partition's report, so `ir-port` runs first; the partition's reads the top's grid for its feed points) |
 | `make power`, `make power-bad` | power of the workload, idle and two-port tests from gate-level activity, both ratios, gated-flop and SLVT shares, and their bad inputs |
 | `make handoff` | the hand-off package in `build/handoff` (GDS, netlists, LEF, Liberty at SS, TT and FF, SPEF, SDC, power and IR reports, manifest) |
-| `make signoff` | every level to GDS, `signoff run` on each, then the scripts above (`scripts/signoff_all.sh`: the partition's sign-off beside the top's build, the top's beside flat timing, the simulations and power with the IR maps; each step's log in `build/signoff_logs`). Release 1.0 took 5 h 45 min with the steps one after another; the side-by-side order has not yet run on real builds |
+| `make signoff` | every level to GDS, `signoff run` on each, then the scripts above (`scripts/signoff_all.sh`: the partition's sign-off beside the top's build, the top's beside flat timing, the simulations and power with the IR maps; each step's log in `build/signoff_logs`). Release 1.0 took 5 h 45 min with the steps one after another; the side-by-side order ran once, on the first attempt at release 1.1, up to the top's first repair round (record "Top level clock tree and routing", section "Release 1.1, first attempt") |
 | `scripts/compare_builds.py A B` | compares the final views of two build folders (netlists, DEF, Liberty and LEF byte for byte, SPEF but for its date, GDS but for its dates) |
 
 `build/` holds every generated file and can be a link to a cache folder.
