@@ -58,7 +58,12 @@ its release run SIGNOFF PASS), but the top's build stopped in its first
 repair round on the routed database: the setup repair's first move, a
 buffer removal, ended the session with GRT-0703 (the global router found no
 route segment ending at the removed buffer's pin). The functional repair
-rounds now remove no buffer (`flow/rip/eco.tcl`). On a clean build the
+rounds now remove no buffer (`flow/rip/eco.tcl`). The same build folder,
+continued with that fix (not a release), got through all three rounds but
+ended at -48.7 ps of func setup at SS after the threshold swaps, on one net
+of the congestion feedback (`u_cong.cg_remote[41]` to `u_port3` and
+`u_port2`: 114 ps of wire and 343 ps of slew after its last buffer, which
+the second round had resized on placement estimates). On a clean build the
 shift hold stage after the clock tree sees the gated registers (361 hold
 buffers; -52.9 ps before and -7.2 ps after at SS, on estimates, where run
 15's stage had read +66.6 ps), so a release will not repeat run 15 exactly.
@@ -125,6 +130,8 @@ What is open (`signoff/pending` is empty):
   --release` on that build. The first attempt (commit 2fe5bb9) stopped in
   the top's first repair round (GRT-0703, see Status); the fix is in, and
   a full run from an empty build folder has not been made with it. The
+  first attempt's build folder, continued with the fix, misses func setup
+  at SS by 48.7 ps on `u_cong.cg_remote[41]`; that net needs a fix first. The
   target's side-by-side order ran on real builds for the first time there:
   the partition's sign-off ran beside the top's build (9 min), and when the
   top's build failed every later step failed and said so.
