@@ -63,7 +63,9 @@ continued with that fix (not a release), got through all three rounds but
 ended at -48.7 ps of func setup at SS after the threshold swaps, on one net
 of the congestion feedback (`u_cong.cg_remote[41]` to `u_port3` and
 `u_port2`: 114 ps of wire and 343 ps of slew after its last buffer, which
-the second round had resized on placement estimates). On a clean build the
+the second round had resized on placement estimates). Its whole top
+sign-off run: SIGNOFF FAIL, 28 checks passed, `slack` and `record` failed
+on that net alone; shift hold +11.0 ps at SS. On a clean build the
 shift hold stage after the clock tree sees the gated registers (361 hold
 buffers; -52.9 ps before and -7.2 ps after at SS, on estimates, where run
 15's stage had read +66.6 ps), so a release will not repeat run 15 exactly.
