@@ -92,6 +92,7 @@ package turret_ref_pkg;
 
     // what the test asserts about the route
     bit no_divert;
+    bit must_divert;
     int divert_level;
 
     // route of the head, worked out when the head enters the port
@@ -106,6 +107,8 @@ package turret_ref_pkg;
     int sent;
     int seen;
     int send_cycle;
+    int link_cycle[$];
+    bit late;
     int out_cycle;
     int end_cycle;
     int out_j;
@@ -135,6 +138,7 @@ package turret_ref_pkg;
     bit enable;
     logic [15:0] lfsr;
     bit lfsr_known;
+    logic [15:0] candidate_lfsr;
     int heads_since_seed;
     logic [31:0] rx_flits;
     logic [31:0] drop_full;
@@ -161,6 +165,7 @@ package turret_ref_pkg;
       enable = 0;
       lfsr = 16'hACE1;
       lfsr_known = 1;
+      candidate_lfsr = 16'hACE1;
       heads_since_seed = 0;
       rx_flits = 0;
       drop_full = 0;
@@ -213,6 +218,8 @@ package turret_ref_pkg;
     int diverted_heads;
     int max_latency;
     int latency_heads;
+    int max_wait;
+    turret_packet max_wait_packet;
     int port_flits[PORTS][OUTPUTS];
     int port_order[OUTPUTS][$];
 
@@ -299,11 +306,17 @@ package turret_ref_pkg;
       packet.may_divert = !divert && dst_group != state.my_group;
     endfunction
 
+    // Candidate group of the next head routed by port p, as the specification's LFSR gives it
+    function logic [5:0] next_candidate(int p);
+      return ports[p].candidate_lfsr[5:0];
+    endfunction
+
     // A head enters the port from the link
     function void head_sent(turret_packet packet);
       turret_port_state state;
       state = ports[packet.port];
       route(packet);
+      state.candidate_lfsr = lfsr_step(state.candidate_lfsr, 0);
       state.heads_since_seed++;
       if (state.heads_since_seed > 2) state.lfsr_known = 0;
       if (packet.drop) state.drop_route++;
@@ -316,6 +329,7 @@ package turret_ref_pkg;
         head_sent(packet);
       end
       packet.sent = index + 1;
+      packet.link_cycle.push_back(link_cycle);
       ports[packet.port].rx_flits++;
     endfunction
 
@@ -393,6 +407,9 @@ package turret_ref_pkg;
             fail($sformatf("packet %0d from port %0d VC %0d: minimal head on output %0d VC %0d port %0d, expected output %0d VC %0d port %0d",
                            packet.id, packet.port, packet.vc, out_j, out_ovc, out_bits, packet.min_out,
                            packet.min_ovc, packet.min_bits));
+          if (packet.must_divert)
+            fail($sformatf("packet %0d from port %0d VC %0d: head stayed minimal where the congestion settings force a divert",
+                           packet.id, packet.port, packet.vc));
         end else if (flit[109] && !packet.flits[0][109]) begin
           if (!divert_legal(packet, out_j, out_ovc, out_bits, flit, why))
             fail($sformatf("packet %0d from port %0d VC %0d: %s", packet.id, packet.port, packet.vc, why));
@@ -439,6 +456,10 @@ package turret_ref_pkg;
         if (flit[127:126] == 2'b10) owner[slot] = null;
       end
 
+      if (cycle - packet.link_cycle[packet.seen] > max_wait) begin
+        max_wait = cycle - packet.link_cycle[packet.seen];
+        max_wait_packet = packet;
+      end
       port_flits[packet.port][out_j]++;
       port_order[out_j].push_back(packet.port);
       packet.end_cycle = cycle;
@@ -515,6 +536,7 @@ package turret_ref_pkg;
           if (!cfg_port_mask[p]) continue;
           ports[p].lfsr = data[15:0] == 0 ? 16'h0001 : data[15:0];
           ports[p].lfsr_known = 1;
+          ports[p].candidate_lfsr = ports[p].lfsr;
           ports[p].heads_since_seed = 0;
         end
       end else if (word == ADDR_PORT_CTRL) begin

@@ -200,6 +200,8 @@ module turret_tb;
   int mac_next[PORTS * VCS];
   int mac_pointer[PORTS];
   int mac_rate[PORTS];
+  int mac_policy[PORTS];
+  bit steer[PORTS];
   bit enable_issued[PORTS];
   turret_packet rogue[PORTS];
   bit gen_on;
@@ -207,6 +209,21 @@ module turret_tb;
   int gen_min_len[PORTS * VCS];
   int gen_max_len[PORTS * VCS];
   int gen_budget[PORTS * VCS];
+
+  // MAC policies: among the VCs that hold a credit and a flit, the next from the pointer,
+  // the lowest, or one at random
+  localparam int MAC_ROUND_ROBIN = 0;
+  localparam int MAC_LOWEST = 1;
+  localparam int MAC_RANDOM = 2;
+
+  // wait of every flit from its lk_valid, held to wait_bound while it is above 0
+  int wait_bound;
+
+  // packets made while keep_made is set, with the output and output VC that each source must reach
+  bit keep_made;
+  turret_packet made[$];
+  int expect_out[PORTS * VCS];
+  int expect_ovc[PORTS * VCS];
 
   // downstream receivers
   int rx_occupancy[OUTPUTS * VCS];
@@ -272,8 +289,45 @@ module turret_tb;
     if (model.core_in_reset && reset_high_step >= 0 && cycle > reset_high_step + 2) model.core_in_reset = 0;
     clock_step();
     outputs_step(mode);
+    if (mode == 2) wait_step();
     macs_step(mode);
     axi_step();
+  endfunction
+
+  // Oldest flit that is in the DUT and not yet out, from its lk_valid
+  function automatic int oldest_wait(output turret_packet oldest);
+    turret_packet packet;
+    int age;
+    int longest;
+    longest = 0;
+    oldest = null;
+    foreach (model.source[s]) begin
+      if (model.source[s].size() == 0) continue;
+      packet = model.source[s][0];
+      if (packet.seen >= packet.sent) continue;
+      age = cycle - packet.link_cycle[packet.seen];
+      if (age > longest) begin
+        longest = age;
+        oldest = packet;
+      end
+    end
+    return longest;
+  endfunction
+
+  function automatic void wait_step();
+    turret_packet packet;
+    if (wait_bound <= 0) return;
+    foreach (model.source[s]) begin
+      if (model.source[s].size() == 0) continue;
+      packet = model.source[s][0];
+      if (packet.late || packet.seen >= packet.sent) continue;
+      if (cycle - packet.link_cycle[packet.seen] > wait_bound) begin
+        packet.late = 1;
+        model.fail($sformatf("packet %0d from port %0d VC %0d: flit %0d of %0d still waiting %0d cycles after its lk_valid, bound %0d",
+                             packet.id, packet.port, packet.vc, packet.seen, packet.flits.size(),
+                             cycle - packet.link_cycle[packet.seen], wait_bound));
+      end
+    end
   endfunction
 
   // The divider may lengthen an axi_clk period at a core reset but never shorten it
@@ -365,7 +419,20 @@ module turret_tb;
     end
     packet.no_divert = d.no_divert;
     packet.divert_level = d.level;
+    if (keep_made) made.push_back(packet);
     return packet;
+  endfunction
+
+  function automatic int mac_choice(int p);
+    int ready[$];
+    int v;
+    for (int k = 0; k < VCS; k++) begin
+      v = mac_policy[p] == MAC_ROUND_ROBIN ? (mac_pointer[p] + k) % VCS : k;
+      if (mac_credit[p * VCS + v] > 0 && mac_queue[p * VCS + v].size() > 0) ready.push_back(v);
+    end
+    if (ready.size() == 0) return -1;
+    if (mac_policy[p] == MAC_RANDOM) return ready[rng.below(ready.size())];
+    return ready[0];
   endfunction
 
   function automatic void macs_step(int mode);
@@ -393,11 +460,11 @@ module turret_tb;
           model.ports[p].drop_full++;
           rogue[p] = null;
         end else if (mac_rate[p] >= 100 || rng.chance(mac_rate[p])) begin
-          for (int k = 0; k < VCS; k++) begin
-            v = (mac_pointer[p] + k) % VCS;
+          v = mac_choice(p);
+          if (v >= 0) begin
             pv = p * VCS + v;
-            if (mac_credit[pv] == 0 || mac_queue[pv].size() == 0) continue;
             packet = mac_queue[pv][0];
+            if (steer[p] && mac_next[pv] == 0) steer_head(packet);
             lk_valid[p] = 1;
             lk_vc[p] = 3'(v);
             lk_flit[p] = packet.flits[mac_next[pv]];
@@ -409,7 +476,6 @@ module turret_tb;
               mac_next[pv] = 0;
             end
             mac_pointer[p] = (v + 1) % VCS;
-            break;
           end
         end
       end
@@ -1009,32 +1075,136 @@ module turret_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // workload: every port at full rate on all VCs, mostly to its own output, with a hot output and
-  // changing remote congestion to force diverts
+  // workload: every port at full rate with random payloads, and most heads diverted. Output 7 is
+  // held at the top congestion level by credits kept downstream, so a head of ports 0 to 6 whose
+  // minimal output is 7 diverts whenever its candidate allows it. Each of these ports has a group
+  // table of its own in which every candidate leads to one output, a permutation of outputs 0 to 6,
+  // and port 7 sends minimal traffic to output 7, so no two ports meet at an output. Each port uses
+  // input VCs 0 to 3 and no entry is a global link, so no two input VCs of a port share an output VC.
 
-  task automatic test_workload();
+  localparam int HOT_OUTPUT = 7;
+  localparam logic [5:0] HOT_GROUP = 6'd40;
+  localparam logic [15:0] BLOCKED_ROUTERS = 16'h1842;
+  localparam real LOAD_RATE_LEAST = 7.9 / 8.0;
+
+  function automatic int load_output(int p);
+    return p == HOT_OUTPUT ? HOT_OUTPUT : (3 * p + 2) % 7;
+  endfunction
+
+  function automatic logic [3:0] load_router(int g);
+    return g % 16 == int'(MY_ROUTER) ? 4'(g % 16 + 1) : 4'(g % 16);
+  endfunction
+
+  // The head's candidate is known from the LFSR, so its destination is picked at the link: the hot
+  // group where the candidate lets it divert, else a group that leads to the port's own output.
+  function automatic void steer_head(turret_packet packet);
+    turret_port_state state;
+    logic [5:0] candidate;
+    logic [5:0] group;
+    state = model.ports[packet.port];
+    candidate = model.next_candidate(packet.port);
+    packet.no_divert = 0;
+    packet.must_divert = 0;
+    if (candidate != MY_GROUP && candidate != HOT_GROUP && state.gt_valid[candidate] &&
+        rc_cong[4 * state.gt_router[candidate] +: 4] == 0) begin
+      group = HOT_GROUP;
+      packet.must_divert = 1;
+    end else begin
+      do group = 6'(rng.below(64)); while (group == MY_GROUP || group == HOT_GROUP);
+      packet.no_divert = 1;
+    end
+    packet.flits[0][125:120] = group;
+  endfunction
+
+  // Remote congestion changes every 100 cycles and keeps a divert to a blocked router out of reach
+  // even from a minimal output at level 15.
+  function automatic void load_congestion();
+    for (int r = 0; r < 16; r++) rc_cong[4 * r +: 4] = BLOCKED_ROUTERS[r] ? 4'(8 + rng.below(8)) : 4'd0;
+  endfunction
+
+  task automatic full_load(logic [7:0] active);
+    dest_t d;
     int start_count[OUTPUTS];
     int total;
+    int window;
+    int diverted;
+    real rate;
+    string spread;
     power_up(16);
     basic_checks();
-    std_config(4'd1, 60);
-    seed_ports();
+
+    // own group table of each diverting port, BIAS 0, downstream depth 7
+    reg_write(ADDR_DOWN_DEPTH, 32'd7);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(ADDR_CFG_PORT_MASK, 1 << p);
+      reg_write(ADDR_PORT_CFG, cfg_word(MY_GROUP, MY_ROUTER, 4'd0));
+      reg_write(ADDR_LFSR_SEED, 32'(16'h1357 + 16'h2111 * p));
+      if (!active[p] || p == HOT_OUTPUT) continue;
+      for (int g = 0; g < 64; g++)
+        if (g != MY_GROUP)
+          reg_write(ADDR_GROUP_TABLE + 12'(4 * g),
+                    group_word(1, {3'(g == HOT_GROUP ? HOT_OUTPUT : load_output(p)), 3'(g % 8)}, load_router(g)));
+    end
+    reg_write(ADDR_CFG_PORT_MASK, 8'hFF);
     enable_ports(8'hFF);
-    random_traffic(8'hFF, 0, 3, 90, 10, 6);
-    random_traffic(8'hFF, 4, 7, 0, 10, 6);
+    load_congestion();
+
+    // 21 credits of output 7 kept downstream on its output VCs 4 to 6
+    for (int v = 4; v < 7; v++) begin
+      rx_hold[HOT_OUTPUT * VCS + v] = 1;
+      for (int k = 0; k < 7; k++) send(HOT_OUTPUT, v, dest(MY_GROUP, MY_ROUTER, {3'(HOT_OUTPUT), 3'(k)}, 1, MY_GROUP), 1);
+    end
+    wait_delivered();
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (!active[p]) continue;
+      steer[p] = p != HOT_OUTPUT;
+      for (int v = 0; v < 4; v++)
+        for (int k = 0; k < 8; k++) begin
+          if (p == HOT_OUTPUT) d = dest_local({3'(HOT_OUTPUT), 3'(k)});
+          else d = dest(HOT_GROUP, 4'(rng.below(16)), 6'(rng.below(64)));
+          traffic(p, v, d, 1, 6);
+        end
+    end
     gen_on = 1;
+    wait_cycles(150);
+
     foreach (start_count[j]) start_count[j] = flits_on(j);
-    for (int k = 0; k < 40; k++) begin
-      for (int r = 0; r < 16; r++) rc_cong[4 * r +: 4] = rng.chance(50) ? 4'd0 : 4'(rng.below(16));
+    diverted = model.diverted_heads;
+    window = 3000;
+    for (int k = 0; k < window / 100; k++) begin
+      load_congestion();
       wait_cycles(100);
     end
     total = 0;
-    foreach (start_count[j]) total += flits_on(j) - start_count[j];
+    spread = "";
+    foreach (start_count[j]) begin
+      total += flits_on(j) - start_count[j];
+      spread = {spread, $sformatf(" %0d", flits_on(j) - start_count[j])};
+    end
+    diverted = model.diverted_heads - diverted;
+    wait_cycles(300);
+
+    // output 7 keeps its credits until every steered head is out
+    gen_on = 0;
+    wait_delivered(400);
     drain();
+    foreach (steer[p]) steer[p] = 0;
+    rc_cong = '0;
     check_counters();
-    $display("workload: %0d flits in 4000 cycles on eight outputs, %0d heads, %0d diverted", total,
-             model.heads_seen, model.diverted_heads);
-    if (model.diverted_heads == 0) model.fail("no head diverted under full load");
+
+    rate = real'(total) / real'(window);
+    $display("%s: %0d flits in %0d cycles (outputs 0 to 7:%s), %0d heads diverted in that window, %0d of %0d heads in the run",
+             test_name, total, window, spread, diverted, model.diverted_heads, model.heads_seen);
+    $display("FIGURE %s_flits_per_cycle %0.3f", test_name, rate);
+    if (rate < LOAD_RATE_LEAST * $countones(active))
+      model.fail($sformatf("%0.3f flits per cycle from %0d ports at full rate, at least %0.3f expected", rate,
+                           $countones(active), LOAD_RATE_LEAST * $countones(active)));
+    if (diverted == 0) model.fail("no head diverted under full load");
+  endtask
+
+  task automatic test_workload();
+    full_load(8'hFF);
   endtask
 
   // idle: configured and enabled, no traffic
@@ -1060,21 +1230,12 @@ module turret_tb;
     drain();
   endtask
 
-  // twoport: ports 0 and 4 at full rate, six idle
+  // twoport: ports 0 and 4 at full rate as in the workload, six idle
   task automatic test_twoport();
-    power_up(16);
-    basic_checks();
-    std_config(4'd1);
-    seed_ports();
-    enable_ports(8'hFF);
-    random_traffic(8'h11, 0, 5, 0, 30, 6);
-    gen_on = 1;
-    wait_cycles(3000);
-    drain();
-    check_counters();
+    full_load(8'h11);
   endtask
 
-  // perm: conflict-free permutation, four VCs per port
+  // perm: conflict-free traffic, permutations on four VCs per port and one port on four outputs
   task automatic test_perm();
     int permutation[PORTS];
     turret_packet pair_first[PORTS];
@@ -1130,6 +1291,7 @@ module turret_tb;
       end
     end
     check_counters();
+    port_rate_cases();
   endtask
 
   // latency: single uncontended heads
@@ -1441,7 +1603,8 @@ module turret_tb;
     check_counters();
   endtask
 
-  // contention: many to one, a starved output VC, losing follow-on bids, fairness, shared output VCs
+  // contention: many to one, a starved output VC, losing follow-on bids, fairness, shared output VCs,
+  // starvation in allocation
   function automatic void check_order(int j, int expected[7]);
     string seen;
     bit match;
@@ -1475,12 +1638,15 @@ module turret_tb;
       end
   endtask
 
-  // Port p bids VC x to output A and VC w to output B in one cycle, and loses A to port q, which was
-  // granted there less recently. Candidate 1 (w) is taken. Its next packet is then bid as candidate
-  // 0 in the cycle that the grant arrives, and x afresh two cycles later, so with S1 leaving at T the
-  // head of q leaves at T, S2 at T + 2 and the head of p at T + 4. Sweeping x over the VCs puts every
-  // VC first once, after a lone packet on VC x - 1 has moved the round-robin pointer to x. With w at
-  // x - 1 the second choice lies below the pointer and is found only by wrapping past VC 7.
+  // Port p bids VC x to output A and VC w to output B in cycle t, and loses A to port q, which was
+  // granted there less recently. Candidate 1 (S1 on w) is taken in the allocation of t + 1. In t + 1
+  // the port bids S2, routed behind the single flit S1, as a follow-on, and the top grants it in
+  // t + 2 because it granted the same port and input VC in t + 1. VC x is still covered by its bid
+  // of t, so it is bid afresh only in t + 2, when the loss is seen, and granted in t + 3. With S1
+  // leaving at T the head of q leaves at T, S2 at T + 1 and the head of p at T + 2. Sweeping x over
+  // the VCs puts every VC first once, after a lone packet on VC x - 1 has moved the round-robin
+  // pointer to x. With w at x - 1 the second choice lies below the pointer and is found only by
+  // wrapping past VC 7.
   task automatic second_candidate_case(int offset);
     turret_packet head_q[4];
     turret_packet head_p[4];
@@ -1526,8 +1692,8 @@ module turret_tb;
         t = first_s[i].out_cycle;
         if (first_s[i].seen == 0 || second_s[i].seen == 0 || head_p[i].seen == 0 || head_q[i].seen == 0)
           model.fail($sformatf("ports %0d and %0d, VCs %0d and %0d: packets not delivered", 2 * i, 2 * i + 1, x, w));
-        else if (head_q[i].out_cycle != t || second_s[i].out_cycle != t + 2 || head_p[i].out_cycle != t + 4)
-          model.fail($sformatf("port %0d VCs %0d and %0d against port %0d: the head of port %0d, S2 and the head of port %0d left %0d, %0d and %0d cycles after S1, expected 0, 2 and 4",
+        else if (head_q[i].out_cycle != t || second_s[i].out_cycle != t + 1 || head_p[i].out_cycle != t + 2)
+          model.fail($sformatf("port %0d VCs %0d and %0d against port %0d: the head of port %0d, S2 and the head of port %0d left %0d, %0d and %0d cycles after S1, expected 0, 1 and 2",
                                2 * i, x, w, 2 * i + 1, 2 * i + 1, 2 * i, head_q[i].out_cycle - t,
                                second_s[i].out_cycle - t, head_p[i].out_cycle - t));
       end
@@ -1685,9 +1851,11 @@ module turret_tb;
     second_candidate_case(4);
     second_candidate_case(7);
     check_counters();
+    alloc_wait_cases();
   endtask
 
-  // divert: three groups' settings on one block, exact outcomes where congestion is controlled
+  // divert: three groups' settings on one block, exact outcomes where congestion is controlled, and a
+  // route drop beside a stream of sends
   task automatic divert_heads(int p, int count, dest_t d, output int diverted);
     int start_count;
     start_count = model.diverted_heads;
@@ -1852,6 +2020,7 @@ module turret_tb;
     $display("divert: %0d heads diverted behind a slow receiver", model.diverted_heads - start_count);
     if (model.diverted_heads == start_count) model.fail("no head diverted while output 1 was congested by traffic");
     check_counters();
+    drop_stream_case();
   endtask
 
   // config: register file, enables, credits, full FIFO, downstream depth
@@ -2233,12 +2402,233 @@ module turret_tb;
     check_counters();
   endtask
 
+  // alloc_wait: three patterns of bids at one output, in each of which every flit must leave within
+  // WAIT_BOUND_CYCLES of its lk_valid while the other traffic goes on. Every port is in group 21 at
+  // router 6 with BIAS 15 and every head goes to that router, so the switch port is dst_port. The
+  // downstream depth is 7 and every credit comes back one cycle after its flit. A combination is a
+  // start offset (0 to 20) and a variant, which sets the MAC policy that a case leaves open
+  // (round-robin, random or lowest VC first) and the seed.
+  localparam int WAIT_BOUND_CYCLES = 400;
+
+  // A flit that starves from the late start on is held well past the bound.
+  localparam int ALLOC_TRAFFIC_CYCLES = WAIT_BOUND_CYCLES + 280;
+
+  // Six combinations of each case run by default (offset * 3 + variant); +sweep runs all 63.
+  localparam int ALLOC_PICKS_A[6] = '{0, 1, 3, 9, 11, 25};
+  localparam int ALLOC_PICKS_B[6] = '{0, 1, 3, 4, 5, 6};
+  localparam int ALLOC_PICKS_C[6] = '{0, 1, 2, 31, 32, 53};
+
+  task automatic link_setup(logic [5:0] group, logic [3:0] router);
+    reset_pulse(8, 0, null, null);
+    wait_cycles(4);
+    reg_write(ADDR_PORT_CFG, cfg_word(group, router, 4'd15));
+    reg_write(ADDR_DOWN_DEPTH, 32'd7);
+    enable_ports(8'hFF);
+    foreach (rx_delay[j]) rx_delay[j] = -1;
+  endtask
+
+  // Traffic of one input VC to output j on output VC ovc, addressed to this router
+  function automatic void case_traffic(int p, int v, int j, int ovc, int min_len, int max_len, int budget = -1);
+    traffic(p, v, dest(model.ports[p].my_group, model.ports[p].my_router, {3'(j), 3'(p)}), min_len, max_len, budget);
+    expect_out[p * VCS + v] = j;
+    expect_ovc[p * VCS + v] = ovc;
+  endfunction
+
+  function automatic void check_outputs(string what);
+    int pv;
+    foreach (made[k]) begin
+      pv = made[k].port * VCS + made[k].vc;
+      if (made[k].seen > 0 && (made[k].out_j != expect_out[pv] || made[k].out_ovc != 3'(expect_ovc[pv])))
+        model.fail($sformatf("%s: packet %0d from port %0d VC %0d left on output %0d VC %0d, expected output %0d VC %0d",
+                             what, made[k].id, made[k].port, made[k].vc, made[k].out_j, made[k].out_ovc,
+                             expect_out[pv], expect_ovc[pv]));
+    end
+    made.delete();
+  endfunction
+
+  task automatic alloc_case(int which, int offset, int variant, output int longest);
+    turret_packet oldest;
+    string what;
+    int errors;
+    link_setup(6'd21, 4'd6);
+    rng = new(1000 * (which + 1) + 10 * offset + variant);
+    foreach (mac_policy[p]) mac_policy[p] = variant == 0 ? MAC_ROUND_ROBIN : variant == 1 ? MAC_RANDOM : MAC_LOWEST;
+    keep_made = 1;
+    errors = model.errors;
+    model.max_wait = 0;
+    wait_bound = WAIT_BOUND_CYCLES;
+    case (which)
+      0: begin
+        for (int p = 1; p <= 3; p++) case_traffic(p, 0, 0, 0, 2, 2);
+        gen_on = 1;
+        wait_cycles(30 + offset);
+        mac_policy[0] = MAC_RANDOM;
+        case_traffic(0, 1, 2, 1, 1, 1);
+        case_traffic(0, 2, 3, 2, 1, 1);
+        case_traffic(0, 3, 2, 3, 1, 1);
+        case_traffic(0, 0, 0, 0, 1, 1);
+      end
+      1: begin
+        case_traffic(0, 0, 2, 0, 2, 2);
+        case_traffic(4, 0, 2, 0, 3, 3);
+        gen_on = 1;
+        wait_cycles(30 + offset);
+        case_traffic(1, 0, 2, 0, 2, 2);
+        for (int v = 1; v <= 3; v++) case_traffic(1, v, 2, v, 3, 3);
+      end
+      default: begin
+        case_traffic(1, 1, 0, 1, 1, 1);
+        case_traffic(2, 1, 0, 1, 1, 1);
+        case_traffic(3, 0, 0, 0, 2, 2);
+        case_traffic(3, 1, 0, 1, 1, 1);
+        gen_on = 1;
+        wait_cycles(offset);
+        case_traffic(0, 0, 0, 0, 2, 2);
+      end
+    endcase
+    wait_cycles(ALLOC_TRAFFIC_CYCLES);
+    longest = oldest_wait(oldest);
+    if (model.max_wait > longest) begin
+      longest = model.max_wait;
+      oldest = model.max_wait_packet;
+    end
+    wait_bound = 0;
+    what = $sformatf("alloc_wait case %s offset %0d variant %0d", which == 0 ? "A" : which == 1 ? "B" : "C", offset,
+                     variant);
+    $display("%s: longest wait %0d cycles (port %0d VC %0d), %0d errors", what, longest, oldest == null ? -1 : oldest.port,
+             oldest == null ? -1 : oldest.vc, model.errors - errors);
+    drain();
+    keep_made = 0;
+    check_outputs(what);
+    foreach (mac_policy[p]) mac_policy[p] = MAC_ROUND_ROBIN;
+  endtask
+
+  task automatic alloc_wait_cases();
+    int longest;
+    int worst;
+    int failed;
+    int runs;
+    int pick;
+    bit sweep;
+    sweep = $test$plusargs("sweep");
+    worst = 0;
+    for (int which = 0; which < 3; which++) begin
+      failed = 0;
+      runs = 0;
+      for (int k = 0; k < (sweep ? 63 : 6); k++) begin
+        pick = sweep ? k : which == 0 ? ALLOC_PICKS_A[k] : which == 1 ? ALLOC_PICKS_B[k] : ALLOC_PICKS_C[k];
+        alloc_case(which, pick / 3, pick % 3, longest);
+        runs++;
+        if (longest > WAIT_BOUND_CYCLES) failed++;
+        if (longest > worst) worst = longest;
+      end
+      $display("alloc_wait: case %s, %0d of %0d combinations over the bound of %0d cycles", which == 0 ? "A" :
+               which == 1 ? "B" : "C", failed, runs, WAIT_BOUND_CYCLES);
+    end
+    $display("FIGURE alloc_wait_max_cycles %0d", worst);
+    check_counters();
+  endtask
+
+  // drop_stream: a route drop on one VC while the port is granted in every cycle on four others.
+  // The group table keeps its reset value, so group 3 has no valid entry.
+  task automatic drop_stream_case();
+    turret_packet dropped;
+    int pv;
+    int count;
+    int credits;
+    int back;
+    link_setup(6'd7, 4'd1);
+    mac_policy[0] = MAC_LOWEST;
+    for (int v = 4; v < 8; v++) case_traffic(0, v, 0, v - 4, 1, 1, 125);
+    gen_on = 1;
+    wait_cycles(100);
+
+    count = flits_on(0);
+    wait_cycles(200);
+    count = flits_on(0) - count;
+    $display("FIGURE drop_stream_flits_in_200 %0d", count);
+    if (count != 200) model.fail($sformatf("stream of single flits from port 0: %0d flits in 200 cycles, expected 200", count));
+
+    pv = 0 * VCS + 1;
+    credits = credits_seen[pv];
+    dropped = send_tracked(0, 1, dest(6'd3, 4'd0, 6'd0), 2);
+    while (dropped.sent < 2) @(stepped);
+    back = -1;
+    for (int k = 0; k <= 100 && back < 0; k++) begin
+      if (credits_seen[pv] - credits >= 2) back = cycle - dropped.link_cycle[1];
+      else @(stepped);
+    end
+    for (int v = 4; v < 8; v++)
+      if (gen_budget[0 * VCS + v] == 0 && mac_queue[0 * VCS + v].size() == 0)
+        model.fail($sformatf("bench: stream on VC %0d ended before the drop was judged", v));
+    $display("FIGURE drop_credit_cycles %0d", back < 0 ? 999 : back);
+    if (back < 0 || back > 10)
+      model.fail($sformatf("both credits of a dropped packet on VC 1 back %s after its tail, expected within 10 cycles",
+                           back < 0 ? "not within 100 cycles" : $sformatf("%0d cycles", back)));
+    drain();
+    check_counters();
+  endtask
+
+  // port_rate: one port on four VCs to four outputs, then a permutation on four VCs per port
+  localparam int PERM_WINDOW_CYCLES = 2000;
+
+  task automatic port_rate_cases();
+    int start_count[OUTPUTS];
+    int count;
+    int idle;
+    int idle_most;
+    int slowest;
+
+    // one port, lowest VC with a credit first
+    link_setup(6'd21, 4'd6);
+    mac_policy[0] = MAC_LOWEST;
+    for (int v = 0; v < 4; v++) case_traffic(0, v, v, v, 1, 1);
+    gen_on = 1;
+    wait_cycles(100);
+    count = 0;
+    for (int j = 0; j < 4; j++) count -= flits_on(j);
+    wait_cycles(1000);
+    for (int j = 0; j < 4; j++) count += flits_on(j);
+    $display("FIGURE one_port_flits_in_1000 %0d", count);
+    if (count != 1000) model.fail($sformatf("port 0 on four VCs and four outputs: %0d flits in 1000 cycles", count));
+    drain();
+    mac_policy[0] = MAC_ROUND_ROBIN;
+
+    // every port to an output of its own, random VC with a credit first
+    foreach (mac_policy[p]) mac_policy[p] = MAC_RANDOM;
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < 4; v++) case_traffic(p, v, (p + 5) % 8, v, 1, 8);
+    gen_on = 1;
+    wait_cycles(100);
+    foreach (start_count[j]) start_count[j] = flits_on(j);
+    wait_cycles(PERM_WINDOW_CYCLES);
+    idle = 0;
+    slowest = 0;
+    idle_most = 0;
+    for (int j = 0; j < OUTPUTS; j++) begin
+      count = PERM_WINDOW_CYCLES - (flits_on(j) - start_count[j]);
+      idle += count;
+      if (count > idle_most) begin
+        idle_most = count;
+        slowest = j;
+      end
+    end
+    $display("port_rate: permutation, %0d idle output cycles in %0d cycles on eight outputs, %0d on output %0d", idle,
+             PERM_WINDOW_CYCLES, idle_most, slowest);
+    $display("FIGURE perm_idle_output_cycles %0d", idle);
+    if (idle != 0) model.fail($sformatf("%0d idle output cycles on conflict-free traffic over %0d cycles", idle,
+                                        PERM_WINDOW_CYCLES));
+    drain();
+    foreach (mac_policy[p]) mac_policy[p] = MAC_ROUND_ROBIN;
+    check_counters();
+  endtask
+
   // ---------------------------------------------------------------------------------------------
 
   initial begin : watchdog
     wait (model != null);
-    while (cycle < WATCHDOG_CYCLES) @(stepped);
-    model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    while (cycle < ($test$plusargs("sweep") ? 8 * WATCHDOG_CYCLES : WATCHDOG_CYCLES)) @(stepped);
+    model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
     $display("BENCH FAIL");
     $finish;
   end

@@ -69,7 +69,8 @@ power-sim: $(POWER_TB)
 	    $(POWER_BUILD)/$$test.saif || exit 1; \
 	done
 
-# power of each test at the corner, both levels with their parasitics
+# power of each test at the corner, both levels with their parasitics, beside
+# the flits per cycle that the run ending each window counted at the outputs
 power-ratios: power-sim clock-gating
 	@rm -f $(POWER_BUILD)/power.rpt $(addprefix $(POWER_BUILD)/power_,$(addsuffix .rpt,$(POWER_TESTS))) \
 	  $(POWER_BUILD)/instances_*.tsv
@@ -86,7 +87,7 @@ power-ratios: power-sim clock-gating
 	  echo "$$(tail -n 1 $(POWER_BUILD)/power_$$test.log), $$(($$(date +%s) - start)) s"; \
 	done
 	@python3 flow/power/summary.py ratios $(foreach test,$(POWER_TESTS),$(POWER_BUILD)/power_$(test).rpt) \
-	  $(POWER_BUILD)/power.rpt
+	  $(POWER_BUILD)/power.rpt --window-logs $(foreach test,$(POWER_TESTS),$(POWER_SIM)/$(test)_end.log)
 
 # gated-flop share and clock-gating report of each level, then the whole block
 clock-gating:
@@ -144,7 +145,8 @@ power-bad:
 	@mkdir -p $(POWER_BAD)
 	@for file in $(POWER_BUILD)/gating_port.tsv $(POWER_BUILD)/gating_rip.tsv $(POWER_BUILD)/workload.saif \
 	  $(POWER_BUILD)/power_workload.rpt $(POWER_BUILD)/power_idle.rpt $(POWER_BUILD)/power_twoport.rpt \
-	  $(POWER_SIM)/idle_start.saif $(POWER_SIM)/workload_end.saif $(POWER_BUILD)/gating_rip.rpt $(POWER_BUILD)/slvt_rip.rpt; do \
+	  $(POWER_SIM)/idle_start.saif $(POWER_SIM)/workload_end.saif $(POWER_BUILD)/gating_rip.rpt $(POWER_BUILD)/slvt_rip.rpt \
+	  $(addprefix $(POWER_SIM)/,$(addsuffix _end.log,$(POWER_TESTS))); do \
 	  test -f $$file || { echo "$$file is missing: run make power first"; exit 1; }; \
 	done
 
@@ -176,9 +178,18 @@ power-bad:
 	total=$$(sed -n 's/^summary: .* total_w \([^ ]*\) .*/\1/p' $(POWER_BUILD)/power_workload.rpt); \
 	  sed "s/ total_w [^ ]* / total_w $$total /" $(POWER_BUILD)/power_idle.rpt > $(POWER_BAD)/power_idle.rpt
 	@if python3 flow/power/summary.py ratios $(POWER_BUILD)/power_workload.rpt $(POWER_BAD)/power_idle.rpt \
-	  $(POWER_BUILD)/power_twoport.rpt $(POWER_BAD)/ratios.rpt > $(POWER_BAD)/ratios.log 2>&1; then \
+	  $(POWER_BUILD)/power_twoport.rpt $(POWER_BAD)/ratios.rpt \
+	  --window-logs $(foreach test,$(POWER_TESTS),$(POWER_SIM)/$(test)_end.log) > $(POWER_BAD)/ratios.log 2>&1; then \
 	  echo "FAIL: an idle run at full-load power passed"; exit 1; fi
 	@grep "^MISS idle/full" $(POWER_BAD)/ratios.log
+
+	@echo "window log without its flit count: the ratios must not be given"
+	grep -v "^POWER WINDOW flits" $(POWER_SIM)/workload_end.log > $(POWER_BAD)/workload_end.log
+	@if python3 flow/power/summary.py ratios $(foreach test,$(POWER_TESTS),$(POWER_BUILD)/power_$(test).rpt) \
+	  $(POWER_BAD)/uncounted.rpt --window-logs $(POWER_BAD)/workload_end.log \
+	  $(POWER_SIM)/idle_end.log $(POWER_SIM)/twoport_end.log > $(POWER_BAD)/uncounted.log 2>&1; then \
+	  echo "FAIL: ratios given without the full-load window's flit count"; exit 1; fi
+	@grep "workload_end.log: no window test name and flit count" $(POWER_BAD)/uncounted.log
 
 	@echo "partition flops moved onto the ungated clock: the gated-flop share must fail"
 	$(power_openroad) <(printf '%s\n' 'read_db $(POWER_PORT_DB)' \

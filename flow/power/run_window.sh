@@ -20,9 +20,11 @@ status=$?
 seconds=$(($(date +%s) - begin))
 
 if [ $status -ne 0 ] || ! grep -q "^POWER WINDOW bench errors 0$" "$log" \
+   || ! grep -q "^POWER WINDOW flits [0-9]* in [0-9]* cycles$" "$log" \
    || grep -q -e "%Error" -e "BENCH FAIL" -e "ERROR" "$log" || [ ! -s "$saif" ]; then
   echo "test=$test up to the window $stop: FAILED after $seconds s, see $log"
   tail -n 5 "$log"
   exit 1
 fi
-echo "test=$test up to the window $stop: $(sed -n 's/^POWER WINDOW test [a-z]*: //p' "$log"), $seconds s"
+echo "test=$test up to the window $stop: $(sed -n 's/^POWER WINDOW test [a-z]*: //p' "$log"), \
+$(sed -n 's/^POWER WINDOW flits /flits /p' "$log"), $seconds s"

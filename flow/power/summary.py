@@ -85,6 +85,26 @@ def slvt(arguments):
     return lines, failed
 
 
+def window_rates(paths):
+    """Flits per cycle at the crossbar outputs over each test's window, from its gate-level run."""
+    rates = {}
+    for path in paths:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            sys.exit(f"ERROR {error}")
+        test = re.findall(r"^POWER WINDOW test (\S+):", text, re.M)
+        flits = re.findall(r"^POWER WINDOW flits (\d+) in (\d+) cycles$", text, re.M)
+        if len(test) != 1 or len(flits) != 1:
+            sys.exit(f"ERROR {path}: no window test name and flit count")
+        count, cycles = (int(value) for value in flits[0])
+        if cycles <= 0:
+            sys.exit(f"ERROR {path}: window of {cycles} cycles")
+        rates[test[0]] = count / cycles
+    return rates
+
+
 def ratios(arguments):
     powers = {}
     for name, path in (("workload", arguments.workload), ("idle", arguments.idle), ("twoport", arguments.twoport)):
@@ -92,16 +112,20 @@ def ratios(arguments):
         if workload != name:
             sys.exit(f"ERROR {path}: report of test={workload} given as test={name}")
         powers[name] = (total, annotated)
+    rates = window_rates(arguments.window_logs)
+    missing = [name for name in powers if name not in rates]
+    if missing:
+        sys.exit(f"ERROR no window flit count for test={', test='.join(missing)}")
     full = powers["workload"][0]
     if full <= 0:
         sys.exit(f"ERROR {arguments.workload}: full-load power {full} W")
-    lines = [f"{'test':<10} {'power mW':>10} {'of full load':>13} {'target':>8} {'annotated':>10}"]
+    lines = [f"{'test':<10} {'power mW':>10} {'of full load':>13} {'target':>8} {'annotated':>10} {'flits/cycle':>12}"]
     failed = []
     for name, target in (("workload", None), ("idle", IDLE_PCT), ("twoport", TWOPORT_PCT)):
         total, annotated = powers[name]
         ratio = 100.0 * total / full
         limit = f"{target:.0f}%" if target else ""
-        lines.append(f"{name:<10} {total * 1e3:10.3f} {ratio:12.2f}% {limit:>8} {annotated:9.2f}%")
+        lines.append(f"{name:<10} {total * 1e3:10.3f} {ratio:12.2f}% {limit:>8} {annotated:9.2f}% {rates[name]:12.3f}")
         if target and ratio > target:
             failed.append(f"{name}/full {ratio:.2f}%, at most {target:.0f}% allowed")
     return lines, failed
@@ -120,6 +144,8 @@ def main():
     command.add_argument("idle")
     command.add_argument("twoport")
     command.add_argument("output")
+    command.add_argument("--window-logs", nargs="+", required=True,
+                         help="logs of the runs that end each window, with their flit counts")
     arguments = parser.parse_args()
 
     lines, failed = {"gating": gating, "slvt": slvt, "ratios": ratios}[arguments.command](arguments)

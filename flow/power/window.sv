@@ -6,6 +6,7 @@ module power_window;
   string saif;
   int enabled_cycle;
   int stop_cycle;
+  int flits;
   bit all_enabled;
 
   initial begin
@@ -26,11 +27,19 @@ module power_window;
     end while (!all_enabled);
     enabled_cycle = turret_tb.cycle;
     stop_cycle = enabled_cycle + start_after + (stop_at == "end" ? length : 0);
-    while (turret_tb.cycle < stop_cycle) @(turret_tb.stepped);
+
+    // flits at the crossbar outputs in the cycles that the SAIF difference covers
+    flits = 0;
+    while (turret_tb.cycle < stop_cycle) begin
+      @(turret_tb.stepped);
+      if (turret_tb.cycle > enabled_cycle + start_after)
+        foreach (turret_tb.xo_valid[j]) flits += int'(turret_tb.xo_valid[j] === 1'b1);
+    end
 
     $display("POWER WINDOW test %s: every port enabled at cycle %0d, window cycles %0d to %0d, stopped at %0d (%0t)",
              turret_tb.test_name, enabled_cycle, enabled_cycle + start_after, enabled_cycle + start_after + length,
              stop_cycle, $time);
+    $display("POWER WINDOW flits %0d in %0d cycles", flits, stop_cycle - enabled_cycle - start_after);
     $display("POWER WINDOW bench errors %0d", turret_tb.model.errors);
     $finish;
   end
