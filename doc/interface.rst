@@ -176,7 +176,9 @@ The slave serves one transfer at a time. A write is taken when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and ``s_axi_awready`` and
 ``s_axi_wready`` are then high together for one ``axi_clk`` cycle. A read is
 taken when ``s_axi_arvalid`` is high. If a write and a read are both pending
-when the slave is idle, the write is taken first. Addresses are byte addresses;
+when the slave is idle, the write is taken first. A write is pending once
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high. A read that arrives while
+only one of them is high is taken first. Addresses are byte addresses;
 bits [1:0] are ignored. A write with ``s_axi_wstrb`` other than 4'b1111 is not
 performed and is answered SLVERR.
 
@@ -185,6 +187,8 @@ a partial strobe and for a core-domain or port address while the core is in
 reset (``rst_n`` low or its reset registers still set), or when the core
 reset starts while the access is in flight. A read answered SLVERR returns
 zero data. Unmapped addresses read as zero, ignore writes and answer OKAY.
+While the core is in reset, unmapped addresses from 0x100 to 0x1FF and from
+0x800 to 0xFFF answer SLVERR like the registers of those ranges.
 
 Register map
 ============
@@ -273,9 +277,9 @@ Register map
    * - 0xC04
      - ``LFSR_SEED``
      - port
-     - WO
+     - RW
      - 0xACE1
-     - [15:0] loads the candidate LFSR (0 loads 1); reads the LFSR
+     - [15:0] a write loads the candidate LFSR (0 loads 1), a read returns it
    * - 0xC08
      - ``PORT_CTRL``
      - port
@@ -312,7 +316,8 @@ reads come from the port named by ``CFG_READ_PORT``. A write of 1 to bit p of
 ``PORT_ENABLE`` sets port p's enable (``PORT_CTRL`` [0]) whatever the mask.
 ``PORT_ENABLE`` reads a copy kept at the top, which follows the same writes
 (to 0x100, and to ``PORT_CTRL`` through the mask) and the same reset. Fields
-not listed read as zero.
+not listed read as zero. A write to a read-only register or field is ignored
+and answered OKAY.
 
 Meeting requests
 ================
@@ -341,12 +346,16 @@ Meeting requests
    * - credit for a counter already at ``DOWN_DEPTH``
      - the credit is ignored and ``CREDIT_ERR`` [j] is set
    * - two ports bid one output in one cycle
-     - the least recently granted port wins
+     - an urgent bid wins over the others; among urgent bids the port least
+       recently granted an urgent bid wins, among the others the least
+       recently granted port
    * - two outputs choose one port in one cycle
      - the port takes candidate 0, and the other output sends nothing in
        that cycle
-   * - FIFO read for a send and for a packet drop in one cycle
-     - the send reads; the drop waits a cycle
+   * - FIFO reads for a send and for a packet drop in one cycle
+     - both read, always on different VCs, since no flit of a dropped
+       packet is bid; the pending-credit counts take both, and the credits
+       leave one per cycle
    * - ``rst_n`` during an AXI access to a core or port address
      - the access ends with SLVERR
    * - ``s_axi_aresetn`` during an AXI access
@@ -383,6 +392,11 @@ Partition ports
      - 2
      - spine
      - candidate b is a follow-on bid
+   * - ``bid_urgent``
+     - out
+     - 1
+     - spine
+     - candidate 0 is the port's urgent VC
    * - ``bid_port``
      - out
      - 12

@@ -23,7 +23,9 @@ Throughput and latency
 Every port can move one flit per cycle on conflict-free traffic, which is
 8 x 128 bits at 1 GHz, or 1.024 Tb/s for the block. A head flit that meets no
 contention is visible at its crossbar output seven cycles after the cycle in
-which ``lk<i>_valid`` was high. The limit is eight.
+which ``lk<i>_valid`` was high. The limit is eight. A body or tail flit needs
+no route stage. If its VC holds no earlier flit, it can be visible at its
+output six cycles after ``lk<i>_valid``.
 
 .. list-table:: Pipeline of one flit
    :header-rows: 1
@@ -228,7 +230,10 @@ Congestion
 The top registers ``rc_cong`` every cycle and passes it to every port as
 ``cg_remote``. The level of output ``j`` is the number of its credits in use,
 summed over its eight VCs (``DOWN_DEPTH`` minus each counter), saturating at
-15. It is registered and fed to every port as ``cg_level``.
+15. It is registered and fed to every port as ``cg_level``. The adaptive check
+of a head whose ``lk<i>_valid`` was high in cycle a uses the levels after the
+credits presented up to cycle a and the grants of allocation cycles up to
+a-1, and ``rc_cong`` as presented in cycle a+1.
 
 Bids and allocation
 ===================
@@ -248,20 +253,63 @@ whose output VC has no credit left by the top's hint (``cg_credit``) are
 skipped. The port registers the hint before use, so it can be up to two cycles
 stale. The top's own availability is exact.
 
-A port bids a VC again in the cycle after bidding it when the VC holds a later
-flit of the same packet (the earlier bid was not a tail). This follow-on bid is
-marked with ``bid_spec``. The top grants a follow-on bid only if it granted the
-same port and input VC in the cycle before. Otherwise the port's FIFO head
-would not be the flit whose type the top acted on. A port that sees that its
-earlier bid lost treats its follow-on bid as void and bids the VC afresh.
+A bid made in cycle t is allocated in t+1, and the port sees its grant in t+2.
+In t+1 the port may already bid the VC's next flit as a follow-on, marked with
+``bid_spec``: a body or tail behind a head or body, or the next packet's head
+behind a tail or single flit once that head is routed. The top grants a
+follow-on bid only if it granted the same port and input VC in the cycle
+before, because otherwise the port's FIFO head would not be the flit that the
+top acted on. A port that sees that the earlier bid lost treats its follow-on
+as void and bids the VC's front flit afresh. A fresh bid made after a loss
+stays live, even though the void follow-on beside it also comes back without a
+grant. A bid without ``bid_spec`` is masked when the top granted the same port
+and input VC in the cycle before. That rule never masks a fresh bid, and it
+lets an urgent head be bid again in t+1, in case the bid of t loses.
 
-Only a follow-on bid is voided by the loss of the bid before it. A fresh bid
-made after a loss stays live, even though the void follow-on beside it also
-comes back without a grant. A VC with an unresolved tail or single-flit bid
-gets no fresh bid: the next packet's head is bid only once the grant of the
-tail has been seen, because a fresh bid behind a tail that lost would be
-granted against the tail. Follow-on bids have no priority in the candidate
-order.
+Starvation
+----------
+
+The least-recently-granted order at an output is fair among the bids that it
+sees, but a bid can miss its turns for three reasons. It can be masked in
+exactly the cycles in which its output VC is free, because a VC bids at most
+every other cycle while its bids are unresolved. Its port's other VCs can be
+granted at the same output, which puts the port last there. Or the port can
+offer another VC of its own in the cycles in which the output would choose it.
+Each port therefore watches one VC at a time. The watch stays on a VC while
+its front flit is ready to bid and counts the cycles in which that flit has a
+credit hint. It moves to the next VC when the flit is read, or at once when
+the VC has no ready flit. When the count reaches ``URGENT_WAIT`` (256), the
+watched VC becomes urgent, and it stays urgent until its front flit is read.
+
+The urgent VC is the port's first candidate whenever it is eligible, and
+``bid_urgent`` marks it. An urgent head is bid in every cycle in which it has
+a credit hint (its second bid stands only if the first lost), so it cannot
+fall out of step with the free cycles of its output VC. A body or tail needs
+no second bid,
+because its output VC is its own and a credit, once back, waits for it. Behind
+an urgent first candidate the second candidate may be a body or tail for the
+same output, so that the packets which hold output VCs there keep moving while
+the urgent head waits for one of them.
+
+Each output serves unmasked urgent bids ahead of all others. Among them it
+keeps a second least-recently-granted order over the ports, which only urgent
+grants move, so the port's other grants at that output do not put its urgent
+bid back. An urgent bid is always the port's first candidate, so it is
+accepted whenever it wins. The bound that follows, which the allocation model
+checks, is this: once a VC is urgent and holds a credit hint, its front flit
+is granted in the first cycle in which its bid is unmasked after at most seven
+urgent grants to other ports at its output. The bid is unmasked while a
+credit is left and the output VC is free (head) or its own (body, tail). An
+output VC that is owned by another packet becomes free after that packet's
+tail, and the urgent head then takes it ahead of every head without urgency.
+
+A waiting VC is watched after the VCs before it in the watch order have had
+their flits read or have become urgent and been served, so with downstream
+credits returning every flit that holds a legal bid is granted in bounded
+time. While the watched VC's flit has no credit hint the count stands still,
+so a VC whose downstream holds its credits also holds the watch. The
+testbench's run ``contention`` holds every flit of its starvation cases to
+400 cycles from its arrival to its crossbar output.
 
 The bid carries the input VC (``bid_vc``) and the output VC (``bid_ovc``). The
 top uses the input VC for ownership and for the follow-on check, and the
@@ -276,17 +324,21 @@ The allocator is separable, output first, in one cycle:
    left after every earlier grant, and the output VC is free (head or single)
    or owned by the bidding port and input VC (body or tail). A follow-on bid is
    also masked unless the same port and input VC were granted in the cycle
-   before.
+   before, and any other bid is masked if they were.
    The availability register holds, for each output VC, whether at least one
    and whether at least two credits are left, counting the credit returned
    in the same cycle but not that cycle's grants, and the owner before those
    grants. In the next cycle a grant in the grant register selects the
    two-credit bit and applies the granted head or tail to the owner.
-2. Each output chooses among the unmasked bids by least-recently-granted order
-   over the eight ports. Only a port whose grant is accepted moves to last
-   place, so a port that could not bid in some cycle keeps its place.
+2. Each output chooses among the unmasked urgent bids, if there are any, by
+   their own least-recently-granted order, and otherwise among all unmasked
+   bids by least-recently-granted order over the eight ports. Only a port
+   whose grant is accepted moves to last place, so a port that could not bid
+   in some cycle keeps its place. An accepted urgent grant moves the port to
+   last place in both orders.
 3. Each port accepts at most one of the (at most two) outputs that chose it:
-   candidate 0 if it won, else candidate 1.
+   candidate 0 if it won, else candidate 1. When both candidates aim at one
+   output, that output's grant takes candidate 0 if it is unmasked.
 
 The grant is registered and sent to the port as ``gnt_valid`` and ``gnt_sel``
 (the accepted candidate). The top keeps the granted output, output VC, switch
@@ -296,6 +348,9 @@ that chooses the port is loaded with zero in the cycle after an output's last
 grant (and in reset), so an output without a flit keeps its multiplexer and
 its run to the output registers at zero rather than following the bus of the
 port it last took a flit from.
+
+Route drops read one flit per cycle, lowest VC first, beside a send from
+another VC. The pending-credit counts take both reads.
 
 Read and send
 -------------
@@ -351,17 +406,18 @@ downstream receivers of the crossbar outputs), because a peer that kept its
 credits would overfill the buffers. It is registered once at the top and again
 in each partition. Its minimum length is 8 ``clk`` cycles, which covers the two
 reset registers, the four-cycle handshake with the AXI domain and the clock
-gates, which are held open during reset. While it is asserted (and for the two
-cycles of the reset registers after it):
+gates, which are held open during reset. Its effects are:
 
-* no link credit is returned and the pending-credit counts, enable bits,
-  tables, counters and ownership are cleared, and the downstream counters are
-  set to ``FIFO_DEPTH``;
-* no flit is sent on any ``xo<j>`` output and credits on ``xo<j>_cr_*`` are
-  ignored;
-* an AXI access to a core-domain register is answered SLVERR, and an access
-  in flight when it starts ends with SLVERR. Registers of the AXI domain
-  still answer normally.
+* the pending-credit counts, enable bits, tables, counters and ownership are
+  cleared, and the downstream counters are set to ``FIFO_DEPTH``;
+* no flit leaves on ``xo<j>`` from the third cycle in which ``rst_n`` is low,
+  and no link credit from the fourth;
+* credits on ``xo<j>_cr_*`` are ignored while ``rst_n`` is low and in the
+  cycle after it;
+* core and port addresses answer SLVERR while ``rst_n`` is low and for two
+  cycles after, and an access in flight when it starts ends with SLVERR.
+  Registers of the AXI domain still answer normally and keep their values
+  (``SCRATCH``).
 
 ``s_axi_aresetn`` resets the AXI domain alone. It is sampled on ``axi_clk``
 and registered once. Its minimum length is 2 ``axi_clk`` cycles. While it is
@@ -436,22 +492,34 @@ Sizes and margins
      - 2,048 flops
      - 8 VCs x 2 entries x 128 bits
    * - link credit loop
-     - 7 cycles
-     - flit at cycle 0, credit seen at cycle 6, next flit at cycle 7
+     - 7 cycles, 9 after a lost bid
+     - flit at cycle 0, bid in cycle 3, read in cycle 5, credit seen at cycle
+       6, next flit at cycle 7. A follow-on bid keeps the VC's next flit, of
+       the same packet or the next, on that schedule. A bid that loses, or
+       wins at an output that the port does not take, is bid again when its
+       grant is seen, two cycles later.
    * - entries needed per VC for full rate
      - 2 with four busy VCs
-     - 4 x 2 / 7 > 1 flit per cycle
+     - 4 x 2 = 8 credits cover a loop of 8 cycles, so the port keeps one
+       flit per cycle while its flits lose on average at most one bid in
+       two. The testbench's run ``perm`` measures it: one port with four
+       busy VCs carries 1,000 flits in 1,000 cycles, and no output of a
+       permutation with random packet lengths is idle in 2,000 cycles.
    * - crossbar output credit loop
-     - 6 cycles with a downstream latency of 2
+     - 8 cycles (L + 6) with a downstream latency L of 2
      - credit taken by the allocation in cycle 4, returned in cycle 9,
-       available to the allocation in cycle 10
+       available to the allocation in cycle 10 and to the port's registered
+       hint in cycle 11, so a bid that needs it is allocated in cycle 12
    * - cells per partition
-     - about 22,400 synthesized
-     - ``FIFO_DEPTH`` of 2, the nearest depth to the first estimate of 23,000
+     - about 23,800 synthesized
+     - ``FIFO_DEPTH`` of 2, the nearest depth to the first estimate of
+       23,000, and about 1,400 for the starvation watch, the urgent head's
+       second bids and the head follow-on
    * - cells at the top
-     - about 27,400 synthesized
+     - about 29,600 synthesized
      - the allocator alone takes about 10,000 and the crossbar about 8,300,
-       against a first estimate of 17,000 for the whole top
+       against a first estimate of 17,000 for the whole top, and the urgent
+       requests with their own order at each output about 2,600 more
 
 Floorplan
 =========
@@ -462,8 +530,8 @@ Partition
 A partition is twice as wide (x) as it is high (y) and is filled to 60% after
 placement. From the planned 23,000 cells, about 3,300 um2 with scan flops, it
 comes to about 110 x 55 um. The flow computes the outline from the
-synthesized area and allows for 8% to 24% growth up to routing. The pins sit
-by the data flow:
+synthesized area with scan flops and the 4% that placement adds to it. The
+pins sit by the data flow:
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,8 @@
 // Each bid is first masked unless its output VC has a credit left and is free (head)
 // or held by the same port and input VC (body, tail), where the stored state is
 // corrected with the grants still in the grant register. Each output then picks a
-// port by least-recently-granted order, and each port takes candidate 0 if it won,
-// else candidate 1.
+// port by least-recently-granted order, urgent bids ahead of the others, and each
+// port takes candidate 0 if it won, else candidate 1.
 module turret_alloc (
   input  logic                  clk,
   input  logic                  reset,
@@ -16,6 +16,7 @@ module turret_alloc (
   input  logic [7:0][5:0]       bid_ovc,
   input  logic [7:0][1:0]       bid_head,
   input  logic [7:0][1:0]       bid_tail,
+  input  logic [7:0]            bid_urgent,
 
   input  logic [7:0][7:0]       credit_one,
   input  logic [7:0][7:0]       credit_two,
@@ -56,10 +57,12 @@ module turret_alloc (
 
   logic [7:0][7:0][1:0]  aimed;
   logic [7:0][7:0]       output_request;
+  logic [7:0][7:0]       output_urgent;
   logic [7:0][7:0]       output_grant;
   logic [7:0][1:0]       won;
 
   logic [7:0]            next_grant_valid;
+  logic [7:0]            grant_urgent;
   logic [7:0][2:0]       next_grant_port;
   logic [7:0][2:0]       next_grant_ovc;
   logic [7:0][2:0]       next_grant_switch_port;
@@ -86,8 +89,10 @@ module turret_alloc (
 
   // bid fields, follow-on check and owner check
   // The slot held by an input VC is corrected from this port's own grant register,
-  // which is also what the follow-on check compares against. Reset masks every bid,
-  // which clears the grant register while the gate is held open.
+  // which is also what the follow-on check compares against. A bid that is not a
+  // follow-on is masked when that register holds the same input VC, because it
+  // then repeats a flit that has just been granted. Reset masks every bid, which
+  // clears the grant register while the gate is held open.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       for (int cand = 0; cand < 2; cand++) begin
@@ -102,7 +107,7 @@ module turret_alloc (
         output_onehot[port][cand] = 8'd1 << candidate_output[port][cand];
         ovc_onehot[port][cand] = 8'd1 << candidate_ovc[port][cand];
         same_vc = gnt_valid[port] & (granted_vc[port] == candidate_ivc[port][cand]);
-        follow_ok = bid_valid[port][cand] & ~reset & (~bid_spec[port][cand] | same_vc);
+        follow_ok = bid_valid[port][cand] & ~reset & (bid_spec[port][cand] ~^ same_vc);
         if (same_vc) begin
           held = ~granted_tail[port];
           held_slot = {granted_output[port], granted_ovc[port]};
@@ -131,6 +136,7 @@ module turret_alloc (
                                  & ((eligible_head[port][cand] & new_ok) | (eligible_body[port][cand] & credit_ok));
         end
         output_request[out][port] = |aimed[out][port];
+        output_urgent[out][port] = aimed[out][port][0] & bid_urgent[port];
       end
     end
   end
@@ -142,7 +148,9 @@ module turret_alloc (
       .reset(reset),
       .scan_en(scan_en),
       .request(output_request[out]),
+      .urgent(output_urgent[out]),
       .update_valid(grant_valid[out]),
+      .update_urgent(grant_urgent[out]),
       .update_port(grant_port[out]),
       .grant(output_grant[out])
     );
@@ -202,12 +210,16 @@ module turret_alloc (
     if (reset) begin
       gnt_valid <= '0;
       grant_valid <= '0;
+      grant_urgent <= '0;
     end
     else begin
       for (int port = 0; port < PORTS; port++) begin
         gnt_valid[port] <= won[port][0] | won[port][1];
       end
       grant_valid <= next_grant_valid;
+      for (int out = 0; out < OUTPUTS; out++) begin
+        grant_urgent[out] <= |output_urgent[out];
+      end
     end
   end
 

@@ -152,6 +152,7 @@ module turret_rip (
   logic [7:0][5:0]       bid_ovc;
   logic [7:0][1:0]       bid_head;
   logic [7:0][1:0]       bid_tail;
+  logic [7:0]            bid_urgent;
   logic [7:0]            gnt_valid;
   logic [7:0]            gnt_sel;
   logic [7:0][127:0]     xd_flit;
@@ -339,6 +340,7 @@ module turret_rip (
     .bid_ovc(bid_ovc[0]),
     .bid_head(bid_head[0]),
     .bid_tail(bid_tail[0]),
+    .bid_urgent(bid_urgent[0]),
     .gnt_valid(gnt_valid[0]),
     .gnt_sel(gnt_sel[0]),
     .xd_flit(xd_flit[0]),
@@ -372,6 +374,7 @@ module turret_rip (
     .bid_ovc(bid_ovc[1]),
     .bid_head(bid_head[1]),
     .bid_tail(bid_tail[1]),
+    .bid_urgent(bid_urgent[1]),
     .gnt_valid(gnt_valid[1]),
     .gnt_sel(gnt_sel[1]),
     .xd_flit(xd_flit[1]),
@@ -405,6 +408,7 @@ module turret_rip (
     .bid_ovc(bid_ovc[2]),
     .bid_head(bid_head[2]),
     .bid_tail(bid_tail[2]),
+    .bid_urgent(bid_urgent[2]),
     .gnt_valid(gnt_valid[2]),
     .gnt_sel(gnt_sel[2]),
     .xd_flit(xd_flit[2]),
@@ -438,6 +442,7 @@ module turret_rip (
     .bid_ovc(bid_ovc[3]),
     .bid_head(bid_head[3]),
     .bid_tail(bid_tail[3]),
+    .bid_urgent(bid_urgent[3]),
     .gnt_valid(gnt_valid[3]),
     .gnt_sel(gnt_sel[3]),
     .xd_flit(xd_flit[3]),
@@ -471,6 +476,7 @@ module turret_rip (
     .bid_ovc(bid_ovc[4]),
     .bid_head(bid_head[4]),
     .bid_tail(bid_tail[4]),
+    .bid_urgent(bid_urgent[4]),
     .gnt_valid(gnt_valid[4]),
     .gnt_sel(gnt_sel[4]),
     .xd_flit(xd_flit[4]),
@@ -504,6 +510,7 @@ module turret_rip (
     .bid_ovc(bid_ovc[5]),
     .bid_head(bid_head[5]),
     .bid_tail(bid_tail[5]),
+    .bid_urgent(bid_urgent[5]),
     .gnt_valid(gnt_valid[5]),
     .gnt_sel(gnt_sel[5]),
     .xd_flit(xd_flit[5]),
@@ -537,6 +544,7 @@ module turret_rip (
     .bid_ovc(bid_ovc[6]),
     .bid_head(bid_head[6]),
     .bid_tail(bid_tail[6]),
+    .bid_urgent(bid_urgent[6]),
     .gnt_valid(gnt_valid[6]),
     .gnt_sel(gnt_sel[6]),
     .xd_flit(xd_flit[6]),
@@ -570,6 +578,7 @@ module turret_rip (
     .bid_ovc(bid_ovc[7]),
     .bid_head(bid_head[7]),
     .bid_tail(bid_tail[7]),
+    .bid_urgent(bid_urgent[7]),
     .gnt_valid(gnt_valid[7]),
     .gnt_sel(gnt_sel[7]),
     .xd_flit(xd_flit[7]),
@@ -596,6 +605,7 @@ module turret_rip (
     .bid_ovc(bid_ovc),
     .bid_head(bid_head),
     .bid_tail(bid_tail),
+    .bid_urgent(bid_urgent),
     .credit_one(credit_one),
     .credit_two(credit_two),
     .slot_free(slot_free),

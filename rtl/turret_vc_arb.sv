@@ -1,10 +1,13 @@
 // VC arbiter: picks up to two VCs with different crossbar outputs each cycle
-// and registers them as the partition's bids. A bid registered at the end of
+// (behind an urgent VC, a body may share its output) and registers them as
+// the partition's bids. A bid registered at the end of
 // cycle t is allocated by the top in t+1 and its grant arrives in t+2, when
-// bid_prev still names it. A VC already in bid_q may bid its next flit as a
-// follow-on; if the grant shows that the earlier bid lost, the follow-on is
-// void and the VC bids its front flit afresh. Every per-VC decision is made
-// for both outcomes of the grant, which only selects at the end.
+// prev_select still names it. A VC already in bid_q may bid its next flit as a
+// follow-on, which stands only if the earlier bid wins, and an urgent head is
+// bid again, which stands only if the earlier bid loses. One VC at a time is
+// watched, and if its front flit waits URGENT_WAIT cycles it becomes urgent:
+// it is bid first and the top serves it ahead of other bids. Every per-VC
+// decision is made for both outcomes of the grant, which only selects at the end.
 module turret_vc_arb
   import turret_pkg::*;
 (
@@ -32,6 +35,7 @@ module turret_vc_arb
   output logic [5:0]  bid_ovc,
   output logic [1:0]  bid_head,
   output logic [1:0]  bid_tail,
+  output logic        bid_urgent,
 
   output logic [1:0][NUM_VCS-1:0] prev_select,
   output logic [NUM_VCS-1:0]      send_pop,
@@ -53,6 +57,17 @@ module turret_vc_arb
   logic [NUM_VCS-1:0] popping;
   logic [1:0] bid_credit;
 
+  // starvation watch
+  localparam int URGENT_WAIT = 256;
+  localparam int WAIT_W = $clog2(URGENT_WAIT);
+  logic [2:0] watch;
+  logic [WAIT_W-1:0] watch_count;
+  logic urgent_on;
+  logic [NUM_VCS-1:0] urgent;
+  logic [NUM_VCS-1:0] front_ready;
+  logic [NUM_VCS-1:0] front_credit;
+  logic [NUM_VCS-1:0] held_upper;
+
   // per VC, both alternatives: index 0 when the VC is not popped, 1 when it is
   logic [1:0][NUM_VCS-1:0] alt_eligible;
   logic [1:0][NUM_VCS-1:0] alt_spec;
@@ -68,6 +83,7 @@ module turret_vc_arb
   logic [2:0][5:0] next_ovc;
   logic [2:0][1:0] next_head;
   logic [2:0][1:0] next_tail;
+  logic [2:0] next_urgent;
   logic [2:0][1:0][NUM_VCS-1:0] next_select;
   logic [2:0][NUM_VCS-1:0] next_upper;
   logic [1:0] outcome;
@@ -96,6 +112,7 @@ module turret_vc_arb
     logic [5:0] packet_port;
     logic [2:0] packet_ovc;
     logic packet_clk;
+    logic front_head;
     logic follow_credit;
     logic packet_credit;
     logic [1:0] alt_credit;
@@ -112,42 +129,82 @@ module turret_vc_arb
     assign packet_credit = credit_hint[{packet_port[5:3], packet_ovc}];
 
     for (genvar p = 0; p < 2; p++) begin : g_alt
-      logic in_bid;
-      logic follow_present;
-      logic [1:0] follow_type;
+      logic stand;
+      logic later_present;
+      logic [1:0] later_type;
+      logic later_ready;
+      logic later_credit;
+      logic [5:0] later_port;
+      logic [2:0] later_ovc;
+      logic follow_body;
+      logic follow_head;
+      logic again;
       logic fresh_head;
       logic fresh_ready;
-      logic follow;
 
       if (p + 1 < FIFO_DEPTH) begin : g_next
-        assign follow_present = slot_valid[v][p + 1];
-        assign follow_type = slot_type[v][p + 1];
+        assign later_present = slot_valid[v][p + 1];
+        assign later_type = slot_type[v][p + 1];
+        assign later_ready = slot_routed[v][p + 1] && !slot_drop[v][p + 1];
+        assign later_credit = slot_credit[v][p + 1];
+        assign later_port = slot_port[v][p + 1];
+        assign later_ovc = slot_ovc[v][p + 1];
       end else begin : g_none
-        assign follow_present = 1'b0;
-        assign follow_type = 2'b00;
+        assign later_present = 1'b0;
+        assign later_type = 2'b00;
+        assign later_ready = 1'b0;
+        assign later_credit = 1'b0;
+        assign later_port = '0;
+        assign later_ovc = '0;
       end
 
-      // A follow-on in bid_q only stands if its predecessor is popped now.
-      assign in_bid = in_bid_q && (p == 1 || !spec_q);
-      assign follow = in_bid && !tail_q && follow_present;
+      // A follow-on in bid_q stands only if its predecessor is popped now,
+      // any other bid only if its VC is not.
+      assign stand = in_bid_q && (spec_q == (p == 1));
+
+      // The next packet's head may follow a tail, with its own route.
+      assign follow_body = stand && !tail_q && later_present;
+      assign follow_head = stand && tail_q && later_present && later_type[0] && later_ready;
+      assign again = stand && urgent[v] && p == 0 && fresh_head;
       assign fresh_head = slot_type[v][p][0];
       assign fresh_ready = !fresh_head || (slot_routed[v][p] && !slot_drop[v][p]);
 
-      assign alt_credit[p] = follow ? follow_credit : (fresh_head ? slot_credit[v][p] : packet_credit);
-      assign alt_eligible[p][v] = alt_credit[p] && (follow || (!in_bid && !dropping[v] && slot_valid[v][p] && fresh_ready));
-      assign alt_spec[p][v] = follow;
-      assign alt_type[p][v] = follow ? follow_type : slot_type[v][p];
-      assign alt_port[p][v] = follow ? bid_port_q : (fresh_head ? slot_port[v][p] : packet_port);
-      assign alt_ovc[p][v] = follow ? bid_ovc_q : (fresh_head ? slot_ovc[v][p] : packet_ovc);
+      // An urgent head bid again and a body follow-on use the bid_q entry's
+      // route.
+      always_comb begin
+        alt_spec[p][v] = !again && (follow_head || follow_body);
+        alt_type[p][v] = again || !(follow_head || follow_body) ? slot_type[v][p] : later_type;
+        if (again || follow_body) begin
+          alt_credit[p] = follow_credit;
+          alt_eligible[p][v] = follow_credit;
+          alt_port[p][v] = bid_port_q;
+          alt_ovc[p][v] = bid_ovc_q;
+        end else if (follow_head) begin
+          alt_credit[p] = later_credit;
+          alt_eligible[p][v] = later_credit;
+          alt_port[p][v] = later_port;
+          alt_ovc[p][v] = later_ovc;
+        end else begin
+          alt_credit[p] = fresh_head ? slot_credit[v][p] : packet_credit;
+          alt_eligible[p][v] = alt_credit[p] && !stand && !dropping[v] && slot_valid[v][p] && fresh_ready;
+          alt_port[p][v] = fresh_head ? slot_port[v][p] : packet_port;
+          alt_ovc[p][v] = fresh_head ? slot_ovc[v][p] : packet_ovc;
+        end
+      end
     end
 
     assign popping[v] = gnt_valid && (gnt_sel ? prev_select[1][v] : prev_select[0][v]);
     assign wake_request[v] = alt_eligible[0][v];
 
-    // packet route, taken from a head bid in bid_q
+    // Packet route, taken from the head while it is the front flit. Every
+    // body flit reaches the front after its head did, and the register is not
+    // touched by bids, which may be void. A body bid in the cycle in which its
+    // head is read still sees the last packet's route and is masked.
+    assign front_head = slot_valid[v][0] && slot_type[v][0][0] && slot_routed[v][0];
+
     turret_icg u_packet_gate (
       .clk(clk),
-      .enable(reset || (bid_select[0][v] && bid_head[0]) || (bid_select[1][v] && bid_head[1])),
+      .enable(reset || front_head),
       .test_enable(scan_en),
       .gclk(packet_clk)
     );
@@ -157,10 +214,14 @@ module turret_vc_arb
         packet_port <= '0;
         packet_ovc <= '0;
       end else begin
-        packet_port <= bid_port_q;
-        packet_ovc <= bid_ovc_q;
+        packet_port <= slot_port[v][0];
+        packet_ovc <= slot_ovc[v][0];
       end
     end
+
+    // front flit waiting to be read
+    assign front_ready[v] = slot_valid[v][0] && !dropping[v] && (!slot_type[v][0][0] || (slot_routed[v][0] && !slot_drop[v][0]));
+    assign front_credit[v] = slot_type[v][0][0] ? slot_credit[v][0] : packet_credit;
 
     // route drops
     assign drop_request[v] = slot_valid[v][0] && (dropping[v] || (slot_type[v][0][0] && slot_routed[v][0] && slot_drop[v][0]));
@@ -173,6 +234,32 @@ module turret_vc_arb
       end
     end
   end
+
+  // starvation watch
+  // The watch stays on a VC while its front flit waits and counts the cycles
+  // with a credit hint. It moves to the next VC when that flit is read or
+  // there is none ready, and a VC that is urgent stays so until its flit is read.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      watch <= '0;
+      watch_count <= '0;
+      urgent_on <= 1'b0;
+    end else if (popping[watch] || !front_ready[watch]) begin
+      watch <= watch + 1'b1;
+      watch_count <= '0;
+      urgent_on <= 1'b0;
+    end else if (front_credit[watch] && !urgent_on) begin
+      watch_count <= watch_count + 1'b1;
+      urgent_on <= watch_count == WAIT_W'(URGENT_WAIT - 1);
+    end
+  end
+
+  assign urgent = urgent_on ? NUM_VCS'(1) << watch : '0;
+
+  // The pointer moves past a fresh first pick. Behind an urgent first pick it
+  // moves past the second one a cycle late, from bid_q, which keeps the
+  // second pick out of the pointer's path.
+  assign held_upper = bid_urgent && bid_valid[1] && !bid_spec[1] ? ~((bid_select[1] << 1) - 1'b1) : upper;
 
   assign send_pop = popping;
 
@@ -187,6 +274,7 @@ module turret_vc_arb
     logic [5:0] cand_port [NUM_VCS];
     logic [2:0] cand_ovc [NUM_VCS];
     logic [NUM_VCS-1:0] second_if [NUM_VCS];
+    logic [NUM_VCS-1:0] urgent_request;
     logic [NUM_VCS-1:0] first;
     logic [NUM_VCS-1:0] second;
     logic [1:0] pick_spec;
@@ -209,8 +297,12 @@ module turret_vc_arb
       assign cand_ovc[v] = popped[v] ? alt_ovc[1][v] : alt_ovc[0][v];
     end
 
-    // The second pick is found for every possible first pick in parallel.
-    assign first = round_robin(request, upper);
+    // The urgent VC goes first. The second pick is found for every possible
+    // first pick in parallel. Behind an urgent first pick a body or tail may
+    // aim at the same output, because the urgent bid can stay masked for long
+    // and must not hold back the packets that own output VCs there.
+    assign urgent_request = request & urgent & ~popped;
+    assign first = urgent_request != '0 ? urgent_request : round_robin(request, upper);
 
     for (genvar f = 0; f < NUM_VCS; f++) begin : g_second
       logic [NUM_VCS-1:0] allowed;
@@ -219,7 +311,7 @@ module turret_vc_arb
         if (v == f) begin : g_self
           assign allowed[v] = 1'b0;
         end else begin : g_other
-          assign allowed[v] = request[v] && cand_port[v][5:3] != cand_port[f][5:3];
+          assign allowed[v] = request[v] && (cand_port[v][5:3] != cand_port[f][5:3] || urgent[f] && !cand_type[v][0]);
         end
       end
 
@@ -268,11 +360,11 @@ module turret_vc_arb
     assign next_head[o] = {pick_type[1][0], pick_type[0][0]};
     assign next_tail[o] = {pick_type[1][1], pick_type[0][1]};
     assign next_select[o] = {second, first};
-    // The pointer moves past a fresh first pick only. A follow-on bid leaves
-    // it alone, because void follow-on bids moving it every other cycle can
-    // keep a port first at an output that it never accepts and starve other
-    // ports there.
-    assign next_upper[o] = first != '0 && !pick_spec[0] ? ~((first << 1) - 1'b1) : upper;
+    assign next_urgent[o] = urgent_request != '0;
+    // A follow-on bid leaves the pointer alone, because void follow-on bids
+    // moving it every other cycle can keep a port first at an output that it
+    // never accepts and starve other ports there.
+    assign next_upper[o] = urgent_request == '0 && first != '0 && !pick_spec[0] ? ~((first << 1) - 1'b1) : held_upper;
   end
 
   assign outcome = !gnt_valid ? 2'd0 : (gnt_sel ? 2'd2 : 2'd1);
@@ -287,6 +379,7 @@ module turret_vc_arb
       bid_ovc <= '0;
       bid_head <= '0;
       bid_tail <= '0;
+      bid_urgent <= 1'b0;
       bid_select <= '0;
       prev_select <= '0;
       upper <= '1;
@@ -298,18 +391,19 @@ module turret_vc_arb
       bid_ovc <= next_ovc[outcome];
       bid_head <= next_head[outcome];
       bid_tail <= next_tail[outcome];
+      bid_urgent <= next_urgent[outcome];
       bid_select <= next_select[outcome];
       prev_select <= bid_select;
       upper <= next_upper[outcome];
     end
   end
 
-  // Route drops read one flit per cycle, lowest VC first, and only in a
-  // cycle without a send read, so the FIFO and the link credits see at most
-  // one read. The open gate is required because the credit counts are not
+  // Route drops read one flit per cycle, lowest VC first, beside a send.
+  // The send is always from another VC, because no flit of a dropped packet
+  // is ever bid. The open gate is required because the credit counts are not
   // gated and must not count a pop that the FIFO misses.
   assign drop_select = drop_request & (~drop_request + 1'b1);
-  assign drop_pop = gnt_valid || !main_open ? '0 : drop_select;
+  assign drop_pop = main_open ? drop_select : '0;
 
   // gate control
   assign active = (|next_valid[outcome]) || (|bid_valid) || (|drop_request);

@@ -25,10 +25,12 @@ foreach inst [$block getInsts] {
 
 # core size
 # The core is sized for 60% utilization once placement has added its repair
-# buffers, taken as 8% of the scan netlist's area. The die is twice as wide
-# as it is high, with a 1.08 um margin (4 rows, 20 sites) round the core.
+# buffers, taken as 4% of the scan netlist's area (placement added 3.6% on
+# the partition of the wider grid and 3.7% with the urgent VC). The die is
+# twice as wide as it is high, with a 0.81 um margin (3 rows, 15 sites)
+# round the core.
 set utilization 0.60
-set growth 1.08
+set growth 1.04
 set target [expr {double($cell_area + $scan_area) * $growth / $utilization}]
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
@@ -36,7 +38,7 @@ foreach lib [$db getLibs] {
 }
 set row_height [$site getHeight]
 set site_width [$site getWidth]
-set margin [expr {4 * $row_height}]
+set margin [expr {3 * $row_height}]
 set rows 1
 while 1 {
   set die_height [expr {$rows * $row_height + 2 * $margin}]

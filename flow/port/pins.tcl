@@ -75,7 +75,7 @@ place_column $link 0 $link_first $link_step
 # Bids and the clock take the middle, nearest the allocator at the spine's
 # centre. Grants and the congestion feed lie north of them, the flit south.
 set spine_upper [port_names {cg_level* cg_remote* cg_credit* gnt_valid gnt_sel}]
-set spine_middle [port_names {bid_valid* bid_spec* bid_port* bid_vc* bid_ovc* bid_head* bid_tail*}]
+set spine_middle [port_names {bid_valid* bid_spec* bid_urgent bid_port* bid_vc* bid_ovc* bid_head* bid_tail*}]
 set spine_middle [linsert $spine_middle [expr {[llength $spine_middle] / 2}] clk]
 set spine_lower [port_names {xd_flit*}]
 set spine [concat $spine_upper $spine_middle $spine_lower]
