@@ -160,17 +160,20 @@ The partition's views are read from ``build/port/views``, which alone has a
 TT view. The top's run-time copies in ``build/rip/views`` differ only in the
 clock tree path, and on the top of 14:07 they gave a byte-identical SS model.
 
-Note that the AXI4-Lite pins (``s_axi_*`` except ``s_axi_aclken``) have no
-timing arcs, nor has a scan input whose chain starts at an AXI register
-(``scan_in[34]`` on run 15: the chains are stitched by placement). They belong to ``axi_clk``, which is generated inside the block
-at the divider's clock gate, and ``write_timing_model`` makes arcs only for
-clocks defined on ports. The chip times them with the budgets in the
-integration notes (section "Timing at the pins"). ``test_mode`` and
-``scan_en`` have no arcs either, since they are constants in ``func``. A
-pin outside the AXI4-Lite group passes without an arc only if every path
-through it is timed against ``axi_clk`` alone (a session on run 15's top
-reads ``scan_in[34]`` and ``s_axi_wdata[0]`` so, and ``lk0_flit[0]`` and
-``scan_in[0]`` not). The script stops if any other pin lacks an arc. Scan shift is not modelled.
+The views are written from ``flow/handoff/views.sdc`` rather than the
+functional constraints, because ``write_timing_model`` makes arcs only for
+clocks defined on ports and ``axi_clk`` is generated inside the block at the
+divider's clock gate. That file names the AXI registers through ``axi_clk``,
+then removes it, so ``clk`` reaches them through the gate, and it times every
+AXI4-Lite pin against ``clk`` with the two-cycle relation of the integration
+notes (section "Timing at the pins"). A scan input whose chain starts at an
+AXI register gets its arcs the same way. The script then reads the written
+Liberty and stops on any pin without an arc that ``flow/handoff/pin_arcs.tcl``
+does not list by name with its reason: ``test_mode`` and ``scan_en``
+(constants in ``func``), ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` (not
+connected), ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` (tied to 0) and the
+supplies. It also stops on a listed pin that has an arc or does not exist.
+The package carries ``views.sdc`` beside the Liberty. Scan shift is not modelled.
 
 On the earlier top each session took about 50 s and at most 1.3 GB with two
 threads, and the whole target, had its inputs been current, would take about

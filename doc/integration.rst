@@ -54,18 +54,20 @@ Link peers
 
 Each MAC sends at most one flit per cycle and only against a credit. The
 downstream receiver of output j returns one credit per flit on
-``xo<j>_cr_valid`` and ``xo<j>_cr_vc``. Full rate on a crossbar output needs
-the downstream credit latency (from the cycle in which a flit is seen at
-``xo<j>`` to the cycle in which its credit is presented) times the number of
-busy output VCs to stay below their total credits. The block's own testbench
-assumes a latency of 2 cycles.
+``xo<j>_cr_valid`` and ``xo<j>_cr_vc``. For full rate on a crossbar output,
+the credits of its busy output VCs must together cover its credit loop of
+about L + 6 cycles, where L is the downstream credit latency (from the cycle
+in which a flit is seen at ``xo<j>`` to the cycle in which its credit is
+presented). The loop follows from the pipeline (specification, section
+"Sizes and margins"). The block's own testbench assumes a latency of 2 cycles.
 
 Timing at the pins
 ==================
 
-All inputs are sampled and all outputs are launched by registers near the
-pins, clocked by the tree that ``clk`` feeds. The budgets below count from the
-mean clock arrival at those registers.
+Every pin is timed against ``clk``. The budgets below count from the mean
+clock arrival at the top's registers, and those of the AXI4-Lite pins from
+the mean arrival at the AXI registers, which ``clk`` reaches through the
+divider's gate.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +82,10 @@ mean clock arrival at those registers.
      - 500 ps
    * - ``rc_cong``
      - 550 ps
-   * - ``s_axi_*`` (on ``axi_clk``)
+   * - ``s_axi_*`` but ``s_axi_aclken``, in two ``clk`` cycles
      - 800 ps in and out
+   * - ``s_axi_aclken``
+     - 800 ps
    * - every other pin
      - 500 ps
    * - every pin in scan shift
@@ -89,6 +93,36 @@ mean clock arrival at those registers.
 
 Minimum delays are 0. Each pin is assumed driven by a ``BUFx4`` and loaded
 with 10 fF.
+
+The AXI4-Lite registers run on ``axi_clk``, whose rising edges fall exactly
+on the ``clk`` edges that end a cycle with ``s_axi_aclken`` high, because
+``s_axi_aclken`` is the enable of the divider's gate (specification, section
+"Clocks"). The master must change its AXI outputs, ``s_axi_aresetn`` among
+them, and sample the block's only at those edges. Every path between the
+master and the AXI4-Lite pins therefore has two ``clk`` cycles for setup,
+and its hold is checked at the launch edge. ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are
+masked with the ``s_axi_aresetn`` pin itself, so a path runs through the
+block from that pin to them without a register. It gets the same two cycles,
+of which the chip takes 800 ps before the input and 800 ps after the output.
+
+The top's Liberty carries setup and hold arcs against ``clk`` at every AXI
+input, delay arcs from ``clk`` at every AXI output and the combinational
+arcs from ``s_axi_aresetn``. The two-cycle relation is not in the Liberty
+and must be set by the chip, for example for an instance ``u_rip``:
+
+.. code-block:: tcl
+
+   set axi_pins [get_pins -filter "name != s_axi_aclken" u_rip/s_axi_*]
+   set_multicycle_path -setup 2 -through $axi_pins
+   set_multicycle_path -hold 1 -through $axi_pins
+
+The hand-off package holds the constraints that the Liberty was written from
+as ``turret_rip/views.sdc``, with the same relation at the block's ports. Only
+``test_mode`` and ``scan_en`` (constant in functional mode), the byte address
+bits ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` (not connected),
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` (tied to 0) and the supplies have
+no arc.
 
 Scan
 ====
@@ -98,9 +132,10 @@ The block has 36 scan chains of ``SDFH`` flops: chain k of partition p between
 flops on bits 32 to 35. Shift with ``test_mode`` and ``scan_en`` high and
 ``clk`` at up to 100 MHz. Every clock gate is open while ``scan_en`` is high.
 The flops store inverted data, so a pattern arrives inverted once per stage.
-Chain 34 starts at an AXI register (the top's chains are stitched by
-placement, run 15), so ``scan_in[34]`` is timed against ``axi_clk`` in func
-and has no arc in the top's Liberty; in shift every chain runs on ``clk``.
+A chain of the top may start at an AXI register, since the top's chains are
+stitched by placement. Its scan input then has arcs against ``clk`` in the
+top's Liberty like the AXI4-Lite pins, and in shift every chain runs on
+``clk``.
 
 Floorplan hand-off
 ==================
@@ -203,8 +238,10 @@ Timing budgets at the ports
 The budgets of the table in "Timing at the pins" are the input and output
 delays of ``flow/rip/func.sdc``. Each counts from the register whose clock
 arrival is nearest the mean (``at_mean_arrival``), so the chip's paths are
-timed against the same reference as the block's. ``s_axi_*`` are constrained
-against ``axi_clk``, and ``s_axi_aclken`` against ``clk``.
+timed against the same reference as the block's. In the block's own sign-off
+``s_axi_*`` are constrained against ``axi_clk`` and ``s_axi_aclken`` against
+``clk``. The top's Liberty is written from ``flow/handoff/views.sdc``, which
+times the AXI4-Lite pins against ``clk`` in two cycles instead.
 
 The link ports go straight to the partitions, with only the top's buffer and
 wire between. Each partition is constrained with 500 ps outside its link pins,

@@ -214,6 +214,37 @@ else
   echo "ok   handoff_changed_view: the hand-off stopped on the changed view"
 fi
 
+# hand-off views: a pin of the top's Liberty without an arc and not listed
+cat > "$work/bare_pin.lib" <<'LIB'
+library (bare_pin) {
+  cell (turret_rip) {
+    pin("clk") {
+      direction : input;
+      clock : true;
+    }
+    pin("s_axi_wvalid") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+      }
+    }
+    pin("s_axi_wdata[0]") {
+      direction : input;
+    }
+  }
+}
+LIB
+expect_failure views_bare_pin "1 pins without a timing arc and not listed: s_axi_wdata" "
+source flow/handoff/pin_arcs.tcl
+check_pin_arcs $work/bare_pin.lib \$pins_without_arcs"
+
+# hand-off views: a pin listed as without an arc that has one
+sed 's/s_axi_wvalid/scan_en/; /s_axi_wdata/,+2d' "$work/bare_pin.lib" > "$work/listed_pin.lib"
+expect_failure views_listed_pin "scan_en has an arc" "
+source flow/handoff/pin_arcs.tcl
+check_pin_arcs $work/listed_pin.lib \$pins_without_arcs"
+
 # shift sessions' Liberty copies: a library without the clock gates' arc
 expect_failure liberty_no_clock_gate "no clock gate arc with the condition on ENA and SE" "
 source flow/common/liberty.tcl

@@ -9,6 +9,9 @@ HANDOFF_PORT_VIEWS ?= $(HANDOFF_PORT)/views
 HANDOFF_RIP ?= $(BUILD)/rip
 HANDOFF_POWER ?= $(BUILD)/power
 HANDOFF_IR ?= $(BUILD)/ir
+HANDOFF_RIP_DB ?= $(HANDOFF_RIP)/6_final.odb
+HANDOFF_RIP_SPEF ?= $(HANDOFF_RIP)/6_final.spef
+HANDOFF_SDC ?= flow/handoff/views.sdc
 HANDOFF_THREADS := 2
 
 handoff_files = HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_PORT=$(HANDOFF_PORT) HANDOFF_PORT_VIEWS=$(HANDOFF_PORT_VIEWS) \
@@ -23,13 +26,15 @@ handoff-inputs:
 # from the slow session. The partition's views come from its own folder,
 # the only one with a TT view. The top's run-time copies in build/rip/views
 # differ from them only in the clock tree path, which the model does not use.
+# The Liberty is written on views.sdc, which times the AXI4-Lite pins on
+# clk in two cycles, and that file goes into the package with it.
 define handoff_rip_views
 @mkdir -p $(HANDOFF_BUILD)/turret_rip $(HANDOFF_BUILD)/logs
 @for corner in SS TT FF; do \
   log=$(HANDOFF_BUILD)/logs/rip_views_$$corner; \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RIP_BUILD=$(HANDOFF_RIP) PORT_VIEWS=$(HANDOFF_PORT_VIEWS) \
     HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_BUILD)/turret_rip \
-    HANDOFF_RIP_DB=$(HANDOFF_RIP)/6_final.odb HANDOFF_RIP_SPEF=$(HANDOFF_RIP)/6_final.spef \
+    HANDOFF_RIP_DB=$(HANDOFF_RIP_DB) HANDOFF_RIP_SPEF=$(HANDOFF_RIP_SPEF) HANDOFF_SDC=$(HANDOFF_SDC) \
     /usr/bin/time -f "turret_rip views at $$corner: %e s, %M kB" -o $$log.time \
     openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff/rip_views.tcl > $$log.log 2>&1 \
     || { grep -E '^\[ERROR|^Error' $$log.log || tail -n 5 $$log.log; \
@@ -37,6 +42,7 @@ define handoff_rip_views
   grep "^turret_rip_" $$log.log; \
   cat $$log.time; \
 done
+@cp $(HANDOFF_SDC) $(HANDOFF_BUILD)/turret_rip/views.sdc
 endef
 
 handoff-rip-views:
