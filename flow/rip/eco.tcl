@@ -102,6 +102,7 @@ if {$step eq "repair"} {
   set ::clock_tree_built 1
   source flow/rip/load.tcl
   set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
   set partition [[ord::get_db] findMaster turret_port]
   set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -168,8 +169,10 @@ if {$step eq "repair"} {
   }
 
   # Edits of the functional rounds: clock nets routed again, clock buffers
-  # moved or split, slew repeaters and clock-gate enable delays. The shift
-  # round repairs hold alone.
+  # moved or split and clock-gate enable delays. Slew repeaters go in every
+  # round, the shift round included, because a net that the second round
+  # changes is routed again and can come back far longer than its estimate
+  # with no functional round left to see it.
   set reroute {}
   if {$mode eq "func"} {
     # The worst slew at SS over a net's input pins (clock pins only if
@@ -209,7 +212,6 @@ if {$step eq "repair"} {
     # and stands more than 15 um from the centre of its sinks is moved to
     # that centre; the legalization and the route below follow. The trunk's
     # buffers and the tree's inner buffers stay.
-    set microns [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
       if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_partition_* [$inst getName]]} continue
       set output [$inst findITerm Y]
@@ -308,100 +310,102 @@ if {$step eq "repair"} {
       append_report [format "clock split: %s drives %d clock pins (worst slew %.1f ps at SS) and %d other loads; the clock pins go to %s at their centre, %.1f um away" \
         [$net getName] [llength $clock_pins] $worst $others [$buffer getName] $distance]
     }
+  }
 
-    # data nets over the slew limit on their extracted wires
-    # repair_design below times the nets on the placement's estimate, which
-    # follows the pins' bounding box; run 13 kept 6 pins over the 320 ps limit
-    # at SS (worst 369.9 ps at u_xbar.g_output[7].flit_q[119] D) on nets from
-    # the spine to the south strip that the router had taken round the strip's
-    # crowd, where the estimate saw a short net. Here the loads of a data net
-    # that see more than 280 ps at SS on the extracted wires get a repeater
-    # halfway between the net's driver and their centre, so that each half
-    # has about half the wire. The limit is read with the design's limit
-    # lowered for the query and lifted again after it, so the library's own
-    # limit holds for the rest of the session.
-    set slew_repeater_cell BUFx4f_ASAP7_75t_L
-    set_max_transition 280 [current_design]
-    with_output_to_variable slew_text { report_check_types -max_slew -corner SS -violators }
-    set_max_transition 100000 [current_design]
-    # The database's objects are taken from the timer's, since the names of
-    # the hierarchy's nets are escaped differently in the two.
-    set slow_loads [dict create]
-    set db_nets [dict create]
-    foreach line [split $slew_text \n] {
-      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
-      set pin [get_pins $name]
-      if {[get_property $pin direction] ne "input"} continue
-      set net [get_nets -of_objects $pin]
-      set db_net [sta::sta_to_db_net $net]
-      if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} {
-        error "slew repeater: pin $name is not an instance pin in the database"
-      }
-      # A partition's pins keep the limit of its own view, which the
-      # design's lowered limit would override here.
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
-      set net_name [get_full_name $net]
-      dict set db_nets $net_name $db_net
-      dict lappend slow_loads $net_name [list $name $iterm $slew]
+  # data nets over the slew limit on their extracted wires
+  # repair_design below times the nets on the placement's estimate, which
+  # follows the pins' bounding box; run 13 kept 6 pins over the 320 ps limit
+  # at SS (worst 369.9 ps at u_xbar.g_output[7].flit_q[119] D) on nets from
+  # the spine to the south strip that the router had taken round the strip's
+  # crowd, where the estimate saw a short net. Here the loads of a data net
+  # that see more than 280 ps at SS on the extracted wires get a repeater
+  # halfway between the net's driver and their centre, so that each half
+  # has about half the wire. The limit is read with the design's limit
+  # lowered for the query and lifted again after it, so the library's own
+  # limit holds for the rest of the session.
+  set slew_repeater_cell BUFx4f_ASAP7_75t_L
+  set_max_transition 280 [current_design]
+  with_output_to_variable slew_text { report_check_types -max_slew -corner SS -violators }
+  set_max_transition 100000 [current_design]
+  # The database's objects are taken from the timer's, since the names of
+  # the hierarchy's nets are escaped differently in the two.
+  set slow_loads [dict create]
+  set db_nets [dict create]
+  foreach line [split $slew_text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      error "slew repeater: pin $name is not an instance pin in the database"
     }
-    dict for {net_name loads} $slow_loads {
-      set net [dict get $db_nets $net_name]
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-      }
-      if {$driver eq "NULL"} {
-        set bterms [$net getBTerms]
-        if {[llength $bterms] == 0} {
-          error "slew repeater: net $net_name has no driver"
-        }
-        set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
-        set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-      } else {
-        lassign [$driver getAvgXY] ok driver_x driver_y
-      }
-      set sum_x 0.0
-      set sum_y 0.0
-      set load_pins {}
-      set worst 0.0
-      foreach load $loads {
-        lassign $load name iterm slew
-        lassign [$iterm getAvgXY] ok x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend load_pins $name
-        set worst [expr {max($worst, $slew)}]
-      }
-      set centre_x [expr {$sum_x / [llength $load_pins]}]
-      set centre_y [expr {$sum_y / [llength $load_pins]}]
-      # A net that the resizer refuses is reported and left to the repair
-      # below and to the sign-off's slew check.
-      if {[catch {insert_buffer -load_pins $load_pins -buffer_cell $slew_repeater_cell \
-        -buffer_name eco_slew_repeater -net_name eco_slew_repeater_net} buffer]} {
-        append_report [format "slew repeater: %s has %d loads over 280 ps at SS (worst %.1f ps); no repeater: %s" \
-          $net_name [llength $load_pins] $worst $buffer]
-        continue
-      }
-      set buffer [$block findInst [get_full_name $buffer]]
-      if {$buffer eq "NULL"} {
-        error "slew repeater: the buffer inserted for $net_name is not in the database"
-      }
-      set x [expr {($driver_x + $centre_x) / 2.0}]
-      set y [expr {($driver_y + $centre_y) / 2.0}]
-      set box [$buffer getBBox]
-      $buffer setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
-      $buffer setPlacementStatus PLACED
-      global_connect
-      # Not marked do-not-touch: repair_design stops (RSZ-3006) on a net
-      # whose load is a do-not-touch cell (run 14's first round).
-      append_report [format "slew repeater: %s has %d loads over 280 ps at SS (worst %.1f ps); %s stands halfway to their centre, %.1f um from the driver" \
-        $net_name [llength $load_pins] $worst [$buffer getName] \
-        [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / 2.0 / $microns}]]
+    # A partition's pins keep the limit of its own view, which the
+    # design's lowered limit would override here.
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set net_name [get_full_name $net]
+    dict set db_nets $net_name $db_net
+    dict lappend slow_loads $net_name [list $name $iterm $slew]
+  }
+  dict for {net_name loads} $slow_loads {
+    set net [dict get $db_nets $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
     }
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 0} {
+        error "slew repeater: net $net_name has no driver"
+      }
+      set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    } else {
+      lassign [$driver getAvgXY] ok driver_x driver_y
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set load_pins {}
+    set worst 0.0
+    foreach load $loads {
+      lassign $load name iterm slew
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend load_pins $name
+      set worst [expr {max($worst, $slew)}]
+    }
+    set centre_x [expr {$sum_x / [llength $load_pins]}]
+    set centre_y [expr {$sum_y / [llength $load_pins]}]
+    # A net that the resizer refuses is reported and left to the repair
+    # below and to the sign-off's slew check.
+    if {[catch {insert_buffer -load_pins $load_pins -buffer_cell $slew_repeater_cell \
+      -buffer_name eco_slew_repeater -net_name eco_slew_repeater_net} buffer]} {
+      append_report [format "slew repeater: %s has %d loads over 280 ps at SS (worst %.1f ps); no repeater: %s" \
+        $net_name [llength $load_pins] $worst $buffer]
+      continue
+    }
+    set buffer [$block findInst [get_full_name $buffer]]
+    if {$buffer eq "NULL"} {
+      error "slew repeater: the buffer inserted for $net_name is not in the database"
+    }
+    set x [expr {($driver_x + $centre_x) / 2.0}]
+    set y [expr {($driver_y + $centre_y) / 2.0}]
+    set box [$buffer getBBox]
+    $buffer setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    global_connect
+    # Not marked do-not-touch: repair_design stops (RSZ-3006) on a net
+    # whose load is a do-not-touch cell (run 14's first round).
+    append_report [format "slew repeater: %s has %d loads over 280 ps at SS (worst %.1f ps); %s stands halfway to their centre, %.1f um from the driver" \
+      $net_name [llength $load_pins] $worst [$buffer getName] \
+      [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / 2.0 / $microns}]]
+  }
 
+  if {$mode eq "func"} {
     # clock gates whose enable misses setup
     source flow/rip/gate_delay.tcl
     foreach line [delay_early_gates {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} 20] {
@@ -444,16 +448,19 @@ if {$step eq "repair"} {
     append_report [timing_summary "after setup and hold repair (changed nets on global routes)"]
   } else {
     # The nets of functional paths near their setup limit are held from
-    # the repair (listed by the extraction above), and a change to one of
-    # them stops the stage.
+    # the hold repair (listed by the extraction above), and a change to one
+    # of them stops the stage. A slew repeater above may have split one, so
+    # they are compared with their pins from here on.
     set file [open $protected_file]
     set protected [lsearch -all -inline -not -exact [split [read $file] \n] {}]
     close $file
+    set protected_pins [dict create]
     foreach name $protected {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         error "$protected_file: net $name is not in the database"
       }
+      dict set protected_pins $name [net_pins $net]
       $net setDoNotTouch 1
     }
     append_report "functional nets left alone: [llength $protected] (setup under $func_guard ps at SS)"
@@ -468,7 +475,7 @@ if {$step eq "repair"} {
     append_report [timing_summary "after hold repair in shift (changed nets on global routes)"]
     foreach name $protected {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [net_pins $net] ne [dict get $nets_before $name]} {
+      if {$net eq "NULL" || [net_pins $net] ne [dict get $protected_pins $name]} {
         error "shift hold repair changed the functional net $name"
       }
       $net setDoNotTouch 0
