@@ -25,7 +25,11 @@ Every port can move one flit per cycle on conflict-free traffic, which is
 contention is visible at its crossbar output seven cycles after the cycle in
 which ``lk<i>_valid`` was high. The limit is eight. A body or tail flit needs
 no route stage. If its VC holds no earlier flit, it can be visible at its
-output six cycles after ``lk<i>_valid``.
+output six cycles after ``lk<i>_valid``. Under contention an output VC that
+only single-flit packets use, from ports with one input VC each, carries one
+flit every cycle, because each port bids its next single flit as a follow-on
+behind the last one (testbench run ``contention``: four and eight ports,
+1,000 flits in 1,000 cycles).
 
 .. list-table:: Pipeline of one flit
    :header-rows: 1

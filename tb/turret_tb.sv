@@ -1604,7 +1604,7 @@ module turret_tb;
   endtask
 
   // contention: many to one, a starved output VC, losing follow-on bids, fairness, shared output VCs,
-  // starvation in allocation
+  // starvation in allocation, single-flit streams
   function automatic void check_order(int j, int expected[7]);
     string seen;
     bit match;
@@ -1852,6 +1852,9 @@ module turret_tb;
     second_candidate_case(7);
     check_counters();
     alloc_wait_cases();
+    single_flit_case(8'h0F);
+    single_flit_case(8'hFF);
+    check_counters();
   endtask
 
   // divert: three groups' settings on one block, exact outcomes where congestion is controlled, and a
@@ -2621,6 +2624,32 @@ module turret_tb;
     drain();
     foreach (mac_policy[p]) mac_policy[p] = MAC_ROUND_ROBIN;
     check_counters();
+  endtask
+
+  // single_flit: single-flit packets from each port in ports on input VC 2, all to output 5 VC 2. A
+  // port bids its next single flit as a follow-on behind the last one, so output 5 is never idle.
+  localparam int SINGLE_WINDOW_CYCLES = 1000;
+
+  task automatic single_flit_case(logic [7:0] ports);
+    string what;
+    int count;
+    what = $sformatf("single flits from %0d ports to output 5", $countones(ports));
+    link_setup(6'd21, 4'd6);
+    keep_made = 1;
+    for (int p = 0; p < PORTS; p++) if (ports[p]) case_traffic(p, 2, 5, 2, 1, 1);
+    gen_on = 1;
+    wait_cycles(100);
+
+    count = flits_on(5);
+    wait_cycles(SINGLE_WINDOW_CYCLES);
+    count = flits_on(5) - count;
+    $display("%s: %0d flits in %0d cycles", what, count, SINGLE_WINDOW_CYCLES);
+    $display("FIGURE single_flit_%0d_ports_in_1000 %0d", $countones(ports), count);
+    if (count != SINGLE_WINDOW_CYCLES)
+      model.fail($sformatf("%s: %0d flits in %0d cycles, expected one per cycle", what, count, SINGLE_WINDOW_CYCLES));
+    drain();
+    keep_made = 0;
+    check_outputs(what);
   endtask
 
   // ---------------------------------------------------------------------------------------------
