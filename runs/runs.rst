@@ -285,6 +285,28 @@ each run.
      - 0 left by the router; 893 checker markers, none added by fill
      - 4,782
      - Top level clock tree and routing
+   * - ``turret_port``
+     - trial of the allocation repair (scratch build)
+     - RTL of commit 11fe818
+     - detailed placement, placement checks
+     - +4.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 3,528.0
+     - Repaired allocation: size and placement
+   * - ``turret_rip``
+     - trial of the allocation repair (scratch build, partition's early views)
+     - RTL of commit 11fe818
+     - detailed placement, ``rip-timing``
+     - -8.8
+     - -40.6
+     - +21.0
+     - not routed
+     - not routed
+     - 4,618.7
+     - Repaired allocation: size and placement
 
 A trial global route of top run 4 was stopped after about 50 minutes in its
 overflow iterations, so the top's routability is not known.
