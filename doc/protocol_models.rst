@@ -6,8 +6,9 @@ Two small Murphi models check the flow control and the allocation pipeline
 of TURRET-RIP against the TURRET-RIP specification (sections Flow control and
 Bids and allocation). The first follows the messages of one credit link and
 the output side of the top. The second follows the bid, grant and credit
-pipeline cycle by cycle for two ports. Both are explicit-state models checked
-by Rumur, and each is kept at the smallest size at which requests collide.
+pipeline cycle by cycle for two ports, with the starvation rules. Both are
+explicit-state models checked by Rumur, and each is kept at the smallest size
+at which requests collide.
 
 ``make model`` generates each verifier with ``rumur --threads 4``, compiles it
 with ``cc -O2 -mcx16`` and runs it in ``/var/cache/turret-rip/build/model``.
@@ -63,19 +64,51 @@ Allocation pipeline model
 
 ``model/alloc_pipeline.m`` advances the whole pipeline by one clock cycle per
 rule. It holds every register that the specification names between VC
-arbitration and the crossbar output: ``bid_q`` and ``bid_prev`` in each
-port, the grant register (``gnt_valid``, ``gnt_sel``), ``out_q``, the delayed
-grant that selects the crossbar, the credit counter and owner of each output
-VC, the availability register with its correction by the grant register, the
-least-recently-granted order of each output and the VC pointer of each port.
-The inputs of a cycle are one flit written into each port and one credit
-returned on each output, both chosen freely.
+arbitration and the crossbar output: ``bid_q``, ``bid_urgent`` and
+``bid_prev`` in each port, the port's urgent VC, the grant register
+(``gnt_valid``, ``gnt_sel``), ``out_q``, the delayed grant that selects the
+crossbar, the credit counter and owner of each output VC, the availability
+register with its correction by the grant register, both
+least-recently-granted orders of each output and the VC pointer of each port.
+The inputs of a cycle are one flit written into each port, one credit
+returned on each output and the VC that each port makes urgent, all chosen
+freely.
 
-Input VC v of every port goes to output v, output VC 0. Port 0 uses both
-input VCs and port 1 only VC 0, so the ports meet on output 0, and port 0 can
-win both outputs in one cycle and accept only one. To keep the run short,
-port 1 sends packets of one or two flits and port 0 sends single-flit packets
-on VC 1. Port 0 VC 0 sends packets of any length.
+The starvation watch is not modelled. A port without an urgent VC may
+instead make any VC urgent whose front flit is in its FIFO and is not read in
+that cycle, which covers every watch order and every value of
+``URGENT_WAIT`` at once. The credit
+hint is not modelled either, so an urgent VC always holds one.
+
+Input VC 0 of both ports goes to output 0, and every output has one output
+VC. Port 1 uses VC 0 only and sends packets of one or two flits, and port 0
+sends single-flit packets on VC 1. A model with urgent VCs, port 0 VC 1 at
+either output and long packets on port 0 VC 0 passed 3 million states in
+five minutes on 2 threads without finishing, so the model runs in two
+configurations, selected by the constant ``CONFIG``:
+
+.. list-table:: Configurations of the allocation pipeline model
+   :header-rows: 1
+
+   * - ``CONFIG``
+     - port 0 VC 1
+     - port 0 VC 0
+     - urgent VCs
+     - what it adds
+   * - 0, pipeline
+     - output 1
+     - packets of any length
+     - none
+     - port 0 can win both outputs in one cycle and accept only one
+   * - 1, starvation
+     - output 0
+     - packets of one or two flits
+     - any ready VC
+     - the packet of one of port 0's VCs can hold the output VC that the
+       other VC's urgent flit waits for
+
+The pipeline configuration stands for the RTL as long as no VC has waited
+``URGENT_WAIT`` cycles.
 
 .. list-table:: Properties of the allocation pipeline model
    :header-rows: 1
@@ -84,19 +117,37 @@ on VC 1. Port 0 VC 0 sends packets of any length.
      - check
    * - ownership
      - the flit that a port reads for a grant has the type (head, body, tail
-       or single) that the top acted on; no head is granted on an owned
-       output VC; the receiver checks the packet order on each output VC as
-       in the credit link model
+       or single) and output that the top acted on; no head is granted on an
+       owned output VC; the receiver checks the packet order on each output
+       VC as in the credit link model
    * - credits
      - a counter is never lowered below zero or raised above ``DOWN_DEPTH``;
        counter, flits in flight and downstream entries sum to ``DOWN_DEPTH``
    * - fairness
-     - a bid of port 1 at output 0 that passes the mask loses at most 4
-       evaluations in a row (``FAIR_BOUND``)
+     - in the pipeline configuration, a bid of port 1 at output 0 that
+       passes the mask loses at most 4 evaluations in a row (``FAIR_BOUND``)
+   * - urgent bid
+     - an unmasked urgent bid for the urgent VC's front flit is refused only
+       when the output grants another port's urgent bid, and at most
+       ``URGENT_LOSSES`` times (``PORTS`` - 1, so 1) while the VC is urgent
+   * - urgent flit in step
+     - while a VC is urgent, there is at most ``URGENT_MISSES`` cycle (1) in
+       which the output VC is available to its front flit (a credit left,
+       the output VC free for a head or its own for a body or tail) but the
+       flit has no urgent bid at the top and is not granted
+   * - urgent VC
+     - an urgent VC always holds a flit
    * - deadlock
      - from every reachable state, a run in which the sources only close
-       their open packets and the receivers return every credit at once
-       empties the pipeline within 32 cycles (``DRAIN_CYCLES``)
+       their open packets, no VC becomes urgent and the receivers return
+       every credit at once empties the pipeline within 32 cycles
+       (``DRAIN_CYCLES``)
+
+Together the two urgent checks give the specification's bound for two
+ports. The one cycle allowed without an urgent bid comes at the start of an
+urgency, before the VC's first urgent bid reaches the top. With
+``URGENT_MISSES`` 0 the starvation configuration fails there, and with
+``URGENT_LOSSES`` 0 it fails on a loss to the other port's urgent bid.
 
 The deadlock check is a rule that runs this drain on a copy of the state and
 then restores it. Rumur's own ``liveness`` check was tried first and did not
@@ -105,9 +156,9 @@ finish within ten minutes on this model.
 Results
 =======
 
-Both runs used 4 threads on the shared build machine (``make model``, check
-part, 53 s in all). The allocation model's figures are from the run with the
-pointer rule as built, described in decision 1.
+The allocation runs used 4 threads on the shared build machine
+(``run_model.sh`` in check mode, 4 min 35 s in all with the credit link model
+and the builds).
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -126,12 +177,19 @@ pointer rule as built, described in decision 1.
      - 6,329,754
      - 14 s
      - no error
-   * - allocation pipeline
+   * - allocation pipeline, ``CONFIG`` 0
      - 2
      - 2
-     - 298,378
-     - 3,899,297
-     - 33 s
+     - 617,306
+     - 6,835,427
+     - 99 s
+     - no error
+   * - allocation pipeline, ``CONFIG`` 1
+     - 2
+     - 2
+     - 619,885
+     - 8,227,073
+     - 132 s
      - no error
 
 What the models leave out
@@ -144,19 +202,29 @@ the routing tables or the congestion inputs. The port returns credits for any
 VC with a nonzero count, which covers the round-robin order. A flit for a
 full FIFO is treated as an error, so the ``DROP_FULL`` path is not exercised.
 
-The allocation model was cut down until it finished in under five minutes.
-It leaves out:
+The allocation model was cut down until each configuration finished in about
+two minutes. It leaves out:
 
 * the credit hint ``cg_credit``, so the port bids as if every output VC had a
   credit and the top masks the bid;
+* the starvation watch, so the time until a VC becomes urgent and the order
+  in which the watch visits the VCs are not checked;
 * route stages, link credits and drops, since a flit may be written into any
-  FIFO that is not full in any cycle;
+  FIFO that is not full in any cycle, so a drop read beside a send is not
+  covered;
 * a third port, a second input VC on port 1 and a second output VC on each
   output, so ownership by {port, input VC} is not exercised here (the credit
-  link model covers it);
+  link model covers it). An urgent order that every accepted grant moves
+  was also tried and passes the starvation configuration, because with one
+  output VC per output no other grant of the urgent bid's port at its
+  output can fall between two losses of that bid;
+* urgent VCs in the pipeline configuration, and port 0 at two outputs or
+  packets of more than two flits in the starvation configuration;
 * packets of more than two flits from port 1 and on port 0 VC 1;
 * ``FIFO_DEPTH`` 3, so a follow-on bid is never followed by another follow-on
-  bid on the same VC, and one VC never streams at one flit per cycle;
+  bid on the same VC, one VC never streams at one flit per cycle, and the
+  next packet's head is bid as a follow-on only behind a fresh bid of the
+  tail;
 * reset and register writes.
 
 Decisions the specification does not state
@@ -165,34 +233,25 @@ Decisions the specification does not state
 We had to fix the following points to write the models. Each one should be
 added to the TURRET-RIP specification (Bids and allocation).
 
-1. The port's VC pointer moves past the first choice only when that is a
-   fresh bid. With the pointer moving past every first choice, follow-on
-   bids included, the allocation model starves port 1 (scenario A3 below),
-   because a void follow-on bid moves port 0's pointer past VC 0 in every
-   other cycle. A first version of the fix moved the pointer past the
-   granted VC only. It passed this model, but in the testbench a port whose
-   first choice was always refused then shut out its other VCs for the same
-   output, so the rule as built keeps moving on fresh choices.
-2. Only a follow-on bid is voided by the loss of the bid before it. A fresh
-   bid that a port makes after seeing a loss stays live, although the void
-   follow-on beside it also comes back without a grant. Treating that second
-   non-grant as another loss bids the same flit twice, and the second grant
-   reads the next flit. Our first version of the model did this and the
-   check on the flit type failed.
-3. A VC with an unresolved bid gets no fresh bid. After a tail or
-   single-flit bid, the next packet's head is bid only once the grant of the
-   tail has been seen. A fresh bid made behind an outstanding tail would be
-   granted against the tail if the tail lost.
-4. Follow-on bids have no priority in the candidate order. The two
-   candidates are taken from the VC pointer like any other bids.
-5. The availability register holds, for each output VC, whether at least one
-   and whether at least two credits are left, counting the credit returned
-   in the same cycle but not that cycle's grants, and the owner before those
-   grants. In the next cycle a grant in the grant register selects the
-   two-credit bit and applies the granted head or tail to the owner.
-6. A flit that the top masks or does not choose does not count as a loss for
+1. Follow-on bids have no priority in the candidate order. The two
+   candidates are taken from the VC pointer like any other bids, after the
+   urgent VC.
+2. A flit that the top masks or does not choose does not count as a loss for
    ``FAIR_BOUND``. Only a bid that passed the mask and was not accepted
    counts.
+3. The bound of an urgent VC is checked as the two counts above. A count of
+   all urgent grants to other ports at the output, as the specification
+   words the bound, would not hold, because the bodies and tails of another
+   port's packet can be urgent too and are granted while the urgent head
+   waits for that packet's output VC.
+4. A watched VC whose front flit is read in a cycle does not become urgent
+   in that cycle, even if its count reaches ``URGENT_WAIT`` then. Otherwise
+   it would be urgent for its next flit or with an empty FIFO, and it would
+   hold the port's urgent VC until a flit of it is read (variant 10).
+5. Behind an urgent first candidate the VC pointer moves past a fresh second
+   candidate one cycle late, taken from ``bid_q``, in a cycle in which the
+   new first candidate is not a fresh bid without urgency (which moves the
+   pointer past itself).
 
 Ownership kept per port alone, in place of {port, input VC}, was also tried
 in the credit link model and found no error there, because a head always
@@ -202,7 +261,9 @@ Broken variants and testbench scenarios
 =======================================
 
 Each model has a constant ``VARIANT``. ``make model`` runs each nonzero value
-and expects an error. The state counts of the variants are those explored
+and expects an error. Variants 1 to 4 of the allocation model run in its
+pipeline configuration and variants 5 to 10 in its starvation configuration.
+The state counts of the variants are those explored
 before the first error and change a little from run to run, because the
 threads race to it. The counterexamples are written below as testbench
 scenarios. Cycle numbers follow the specification's pipeline (bid registered
@@ -235,17 +296,55 @@ in cycle 3 of a flit, allocation in cycle 4, FIFO read in cycle 5).
      - 1
      - a follow-on bid is granted without the grant of the cycle before
      - flit sent differs from the flit granted
-     - 3,883
+     - 172
    * - allocation pipeline
      - 2
      - availability is not corrected by the grant register
      - head granted on an owned output VC
-     - 70
+     - 108
    * - allocation pipeline
      - 3
      - the VC pointer moves past the first choice of every bid
      - available bid lost too often
-     - 255,712
+     - 513,370
+   * - allocation pipeline
+     - 4
+     - the next packet's head is bid behind an unresolved tail without
+       ``bid_spec``
+     - flit sent differs from the flit granted
+     - 935
+   * - allocation pipeline
+     - 5
+     - a bid without ``bid_spec`` is not masked after a grant of the same
+       port and input VC
+     - grant for an empty FIFO
+     - 781
+   * - allocation pipeline
+     - 6
+     - the urgent VC is not put first but taken and passed by the VC
+       pointer like any other
+     - urgent flit missed its output VC
+     - 26,785
+   * - allocation pipeline
+     - 7
+     - an urgent head with an unresolved bid is not bid again
+     - urgent flit missed its output VC
+     - 5,010
+   * - allocation pipeline
+     - 8
+     - no second candidate for the output of an urgent first candidate
+     - traffic does not drain
+     - 6,620
+   * - allocation pipeline
+     - 9
+     - the outputs give urgent bids no priority
+     - unmasked urgent bid lost to a bid without urgency
+     - 14,325
+   * - allocation pipeline
+     - 10
+     - a watched VC whose front flit is read in the cycle can become urgent
+     - urgent VC without a flit
+     - 1,459
 
 L1, single-flit packet and ownership
 ------------------------------------
@@ -326,17 +425,91 @@ VC 0 for output 0 and streams single-flit packets on VC 1 to output 1. Port
 1 holds a packet of a head and a tail on VC 0 for output 0. Output 0's
 least-recently-granted order has port 0 first.
 
-With the pointer moving past the first choice (variant 3, and the
-specification as written), the pattern repeats every two cycles: port 0 bids
-the VC 1 single as candidate 0 and its VC 0 head as candidate 1, output 0
-chooses port 0, port 0 accepts output 1 and keeps its place at output 0, and
-port 1 loses. In the cycle between, port 0 bids only the follow-on for B,
-which moves its pointer past VC 0 again. Output 0 stays idle and port 1 never
-sends. In the model port 1's available bid lost 4 times in a row, with the same
-two-cycle pattern each time.
+With the pointer moving past the first choice (variant 3), the pattern
+repeats every two cycles: port 0 bids the VC 1 single as candidate 0 and its
+VC 0 head as candidate 1, output 0 chooses port 0, port 0 accepts output 1
+and keeps its place at output 0, and port 1 loses. In the cycle between,
+port 0 bids only the follow-on for B, which moves its pointer past VC 0
+again. Output 0 stays idle and port 1 does not send until its head becomes
+urgent. In the model port 1's available bid lost 4 times in a row, with the
+same two-cycle pattern each time.
 
-Expected with the pointer rule as built: port 1's bid at output
-0 loses at most 4 evaluations in a row. Port 1 bids every other cycle here,
+Expected: port 1's bid at output 0 loses at most 4 evaluations in a row.
+Port 1 bids every other cycle here,
 so its head appears on ``xo0`` no later than 11 cycles after its first bid
 reaches the top, and output 0 does not stay idle while either port holds a
 flit for it.
+
+A4, next packet's head behind a tail
+------------------------------------
+
+Port 1 holds output 0 VC 0 with a packet of a head and a tail. Port 0 writes
+a single-flit packet S and then a head H on VC 0 for output 0, so that S is
+first bid in the cycle in which port 1's tail is granted. Expected: S is
+masked in that cycle, the bid for H that follows it carries ``bid_spec`` and
+is refused, port 0 bids S afresh, and output 0 carries port 1's tail, S and H
+in that order. With variant 4 H is bid without ``bid_spec`` and granted
+against S, and port 0 reads S for a grant that the top took as a head.
+
+A5, second bid of an urgent head
+--------------------------------
+
+Port 1 VC 0 holds one single-flit packet S for output 0 and is urgent (S has
+waited ``URGENT_WAIT`` cycles, for instance behind another port's packet on
+output 0 VC 0), and output 0 VC 0 becomes free with credits left. Expected:
+S is granted on its first bid there, the bid for S that port 1 has made
+again in the same cycle is masked in the next, because the grant register
+holds port 1 VC 0, and S appears once on ``xo0``. With variant 5 the second
+bid is granted too, and port 1 reads its empty FIFO.
+
+A6, urgent VC behind the VC pointer
+-----------------------------------
+
+Port 0 holds a single-flit packet on VC 0 for output 0 that becomes urgent
+while its VC pointer is at VC 1, and VC 1 holds a single-flit packet for
+output 0 as well. Expected: in the cycle after VC 0 becomes urgent, port 0
+bids it as candidate 0 with ``bid_urgent``, and the flit is granted in the
+first cycle in which output 0 has a credit for it. With variant 6 port 0
+bids VC 1 first, and VC 0's flit misses a cycle in which output 0 had a
+credit for it.
+
+A7, urgent head out of step with its output VC
+----------------------------------------------
+
+Port 1 holds a head H1 on VC 0 for output 0, which becomes urgent. Port 0
+sends single-flit packets and packets of a head and a tail on VC 0 to output
+0. The downstream returns a credit in every cycle in which it holds a flit
+of output 0. Expected: H1 is bid in every cycle and is granted in the first
+cycle in which output 0 VC 0 is free with a credit left. With variant 7 H1
+is bid only every other cycle. Its bids reach the top while port 0's packet
+owns output 0 VC 0 or while no credit is left, and port 0's flits take the
+free cycles between them. In the model, with ``URGENT_MISSES`` raised to 4
+to show the pattern, H1 missed 5 of the 12 cycles after it became urgent.
+
+A8, packet that holds the urgent head's output VC
+-------------------------------------------------
+
+Port 0 sends a head H on VC 0 to output 0. Once H is granted, a single-flit
+packet S on port 0 VC 1 to output 0 becomes urgent, and the tail of H's
+packet arrives on VC 0 after that. Expected: S is bid as candidate 0 with
+``bid_urgent`` and masked while H's packet owns output 0 VC 0, the tail is
+bid beside it as candidate 1 for the same output and granted, and S follows
+the tail on ``xo0``. With variant 8 the tail is never bid and port 0 stops
+(the drain fails in the model).
+
+A9, urgent bid against the least-recently-granted order
+-------------------------------------------------------
+
+Port 0's single-flit packet on VC 1 to output 0 is urgent. Port 1 bids a
+single-flit packet to output 0 in the same cycle, without urgency, and is
+ahead of port 0 in output 0's least-recently-granted order. Expected: output
+0 grants port 0's urgent bid. With variant 9 it grants port 1's.
+
+A10, watched flit read as its count runs out
+--------------------------------------------
+
+Port 1's watched VC 0 holds one single-flit packet S, whose count would
+reach ``URGENT_WAIT`` in the cycle in which S is read after a grant by the
+normal order. Expected: VC 0 does not become urgent and the watch moves on.
+With variant 10 VC 0 becomes urgent with an empty FIFO and holds port 1's
+urgent VC until another flit of VC 0 is read.

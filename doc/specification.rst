@@ -250,7 +250,8 @@ an outstanding bid and, for a head, whose route is done and not a drop. The
 port chooses up to two eligible VCs with different crossbar outputs, starting
 from a round-robin pointer over the VCs. The pointer moves past the first
 choice when that is a fresh bid, and stays where it is when the first choice is
-a follow-on bid. Void follow-on bids that moved it every other cycle could keep
+a follow-on bid. Behind an urgent first choice (see Starvation) it moves past
+the second choice if that is fresh, a cycle late, from the bid register. Void follow-on bids that moved it every other cycle could keep
 a port first at an output that it never accepts, which starved the other ports
 there (protocol models, scenario A3). VCs
 whose output VC has no credit left by the top's hint (``cg_credit``) are
@@ -300,12 +301,14 @@ keeps a second least-recently-granted order over the ports, which only urgent
 grants move, so the port's other grants at that output do not put its urgent
 bid back. An urgent bid is always the port's first candidate, so it is
 accepted whenever it wins. The bound that follows, which the allocation model
-checks, is this: once a VC is urgent and holds a credit hint, its front flit
-is granted in the first cycle in which its bid is unmasked after at most seven
-urgent grants to other ports at its output. The bid is unmasked while a
-credit is left and the output VC is free (head) or its own (body, tail). An
-output VC that is owned by another packet becomes free after that packet's
-tail, and the urgent head then takes it ahead of every head without urgency.
+checks, is this: once a VC is urgent, its bid loses in a cycle in which it is
+unmasked only to another port's urgent bid, and at most seven times, since
+each port that wins moves behind it in the urgent order. The bid is unmasked
+while a credit is left and the output VC is free (head) or its own (body,
+tail). An output VC that is owned by another packet becomes free after that
+packet's tail, and the urgent head then takes it ahead of every head without
+urgency. Only in the first cycles of urgency, before its bids reach the top,
+can a head without urgency still take it.
 
 A waiting VC is watched after the VCs before it in the watch order have had
 their flits read or have become urgent and been served, so with downstream

@@ -10,12 +10,30 @@ const
   -- evaluations in a row that an available bid may lose
   FAIR_BOUND: 4;
 
+  -- evaluations that an unmasked urgent bid may lose, one for each other port
+  URGENT_LOSSES: PORTS - 1;
+
+  -- cycles in which an urgent flit could pass the mask but has no urgent bid
+  URGENT_MISSES: 1;
+
   -- cycles allowed for the pipeline to empty
   DRAIN_CYCLES: 32;
 
-  -- 0 correct, 1 follow-on granted without the previous grant, 2 availability
-  -- not corrected by the grant register, 3 VC pointer moved past the first
-  -- choice of every bid, follow-on bids included
+  -- 0 pipeline: port 0 VC 1 goes to output 1 and no VC becomes urgent
+  -- 1 starvation: port 0 VC 1 goes to output 0 and a VC may become urgent
+  CONFIG: 0;
+
+  -- 0 correct
+  -- 1 follow-on granted without the previous grant
+  -- 2 availability not corrected by the grant register
+  -- 3 VC pointer moved past the first choice of every bid, follow-on bids included
+  -- 4 next packet's head bid behind an unresolved tail without bid_spec
+  -- 5 bid without bid_spec not masked after a grant of the same VC
+  -- 6 urgent VC taken and passed by the VC pointer like any other
+  -- 7 urgent head not bid again while its bid is unresolved
+  -- 8 no second candidate at the urgent first candidate's output
+  -- 9 no priority for urgent bids at the outputs
+  -- 10 a VC whose front flit is read in this cycle may become urgent
   VARIANT: 0;
 
 type
@@ -27,11 +45,14 @@ type
   fifo_index_t: 0..FIFO_DEPTH - 1;
   down_count_t: 0..DOWN_DEPTH;
   wait_t: 0..FAIR_BOUND;
+  loss_t: 0..URGENT_LOSSES;
+  miss_t: 0..URGENT_MISSES;
 
   kind_t: enum { BODY, HEAD, TAIL, SINGLE };
 
   flit_t: record
     kind: kind_t;
+    out: output_t;
   end;
 
   fifo_t: record
@@ -44,6 +65,7 @@ type
     spec: boolean;
     vc: vc_t;
     kind: kind_t;
+    out: output_t;
   end;
 
   bids_t: array [cand_t] of bid_t;
@@ -69,15 +91,22 @@ type
     port: port_t;
   end;
 
+  urgent_t: record
+    valid: boolean;
+    vc: vc_t;
+  end;
+
 var
   -- sources and ports
   source_in_packet: array [port_t] of array [vc_t] of boolean;
   fifo: array [port_t] of array [vc_t] of fifo_t;
   bid_q: array [port_t] of bids_t;
+  bid_urgent: array [port_t] of boolean;
   bid_prev: array [port_t] of bids_t;
   gnt: array [port_t] of grant_t;
   out_q: array [port_t] of out_t;
   vc_pointer: array [port_t] of vc_t;
+  urgent: array [port_t] of urgent_t;
 
   -- top
   credit: array [output_t] of down_count_t;
@@ -86,21 +115,32 @@ var
   avail_two_q: array [output_t] of boolean;
   avail_owner_q: array [output_t] of owner_t;
   first_port: array [output_t] of port_t;
+  urgent_first: array [output_t] of port_t;
   grant_delayed: array [output_t] of delayed_t;
 
   -- downstream receiver and checkers
   down_held: array [output_t] of down_count_t;
   receiver: array [output_t] of owner_t;
   lost_count: wait_t;
+  urgent_lost: array [port_t] of loss_t;
+  urgent_missed: array [port_t] of miss_t;
 
--- Input VC v is routed to output v, output VC 0. Port 0 uses both input
--- VCs and port 1 only VC 0, so the ports meet on output 0, and port 0 can
--- win both outputs in one cycle and accept only one. To keep the state
--- count down, port 1 sends packets of one or two flits and port 0 sends
--- single-flit packets on VC 1.
-function output_of(v: vc_t): output_t;
+-- Port 0 sends packets on VC 0 to output 0 and single-flit packets on VC 1.
+-- Port 1 sends packets of one or two flits on VC 0 to output 0. Every output
+-- has one output VC. In the pipeline configuration port 0 VC 1 goes to
+-- output 1, so port 0 can win both outputs in one cycle and accept only one,
+-- and port 0 VC 0 sends packets of any length. In the starvation
+-- configuration port 0 VC 1 goes to output 0, where the packet of one of
+-- port 0's VCs can hold the output VC that the other VC's urgent head waits
+-- for, and port 0 VC 0 sends packets of one or two flits.
+function vc1_output(): output_t;
 begin
-  return v;
+  return CONFIG = 0 ? 1 : 0;
+end;
+
+function short_packets(p: port_t): boolean;
+begin
+  return p = 1 | CONFIG = 1;
 end;
 
 function opens_packet(kind: kind_t): boolean;
@@ -119,6 +159,7 @@ begin
   undefine bid.spec;
   undefine bid.vc;
   undefine bid.kind;
+  undefine bid.out;
 end;
 
 -- port p granted on input VC v in the cycle before
@@ -130,30 +171,9 @@ begin
   return bid_prev[p][gnt[p].sel].vc = v;
 end;
 
-function bid_q_of(p: port_t; v: vc_t): bid_t;
-var
-  result: bid_t;
+function is_urgent(p: port_t; v: vc_t): boolean;
 begin
-  clear_bid(result);
-  for c: cand_t do
-    if bid_q[p][c].valid & bid_q[p][c].vc = v then
-      result := bid_q[p][c];
-    end;
-  end;
-  return result;
-end;
-
--- output j granted in the cycle before, seen at the top
-function grant_on(j: output_t; var port: port_t; var kind: kind_t): boolean;
-begin
-  for p: port_t do
-    if gnt[p].valid & output_of(bid_prev[p][gnt[p].sel].vc) = j then
-      port := p;
-      kind := bid_prev[p][gnt[p].sel].kind;
-      return true;
-    end;
-  end;
-  return false;
+  return urgent[p].valid & urgent[p].vc = v;
 end;
 
 startstate
@@ -168,12 +188,17 @@ begin
       clear_bid(bid_q[p][c]);
       clear_bid(bid_prev[p][c]);
     end;
+    bid_urgent[p] := false;
     gnt[p].valid := false;
     undefine gnt[p].sel;
     out_q[p].valid := false;
     undefine out_q[p].vc;
     undefine out_q[p].flit;
     vc_pointer[p] := 0;
+    urgent[p].valid := false;
+    undefine urgent[p].vc;
+    urgent_lost[p] := 0;
+    urgent_missed[p] := 0;
   end;
   lost_count := 0;
 
@@ -186,6 +211,7 @@ begin
     avail_owner_q[j].busy := false;
     undefine avail_owner_q[j].port;
     first_port[j] := 0;
+    urgent_first[j] := 0;
     grant_delayed[j].valid := false;
     undefine grant_delayed[j].port;
     down_held[j] := 0;
@@ -194,29 +220,52 @@ begin
   end;
 end;
 
-procedure clock(arrive0: 0..VCS; last0: boolean; arrive1: 0..VCS; last1: boolean;
+procedure clock(arrive0: 0..VCS; last0: boolean;
+                arrive1: 0..VCS; last1: boolean;
+                starve0: 0..VCS; starve1: boolean;
                 return0: boolean; return1: boolean);
 var
   new_bid: array [port_t] of bids_t;
+  new_bid_urgent: array [port_t] of boolean;
   new_pointer: array [port_t] of vc_t;
+  new_urgent: array [port_t] of urgent_t;
+  new_lost: array [port_t] of loss_t;
+  new_missed: array [port_t] of miss_t;
   new_gnt: array [port_t] of grant_t;
   new_out: array [port_t] of out_t;
   new_delayed: array [output_t] of delayed_t;
   new_credit: array [output_t] of down_count_t;
   new_owner: array [output_t] of owner_t;
+  last_grant: array [port_t] of bid_t;
+  popped: array [port_t] of array [vc_t] of boolean;
+  grant_seen: array [output_t] of boolean;
+  grant_port: array [output_t] of port_t;
+  grant_kind: array [output_t] of kind_t;
   returned: array [output_t] of boolean;
   credit_ok: array [output_t] of boolean;
   owner_now: array [output_t] of owner_t;
   unmasked: array [port_t] of array [cand_t] of boolean;
   chosen: array [output_t] of delayed_t;
+  chosen_urgent: array [output_t] of boolean;
+  accepted: array [output_t] of boolean;
   request: array [port_t] of boolean;
+  urgent_request: array [port_t] of boolean;
+  any_urgent: boolean;
+  start: port_t;
   bid: bid_t;
-  queued: bid_t;
+  queued: 0..2;
+  stand: boolean;
   eligible: array [vc_t] of boolean;
   wanted: array [vc_t] of bid_t;
   position: fifo_count_t;
+  count: fifo_count_t;
+  found: boolean;
+  first: vc_t;
+  second: vc_t;
+  granted: boolean;
+  urgent_bid: boolean;
+  available: boolean;
   last_port: port_t;
-  last_kind: kind_t;
   j: output_t;
   v: vc_t;
   arrive: 0..VCS;
@@ -226,24 +275,65 @@ begin
   returned[0] := return0;
   returned[1] := return1;
 
+  -- grant register, seen by the ports and the top
+  for o: output_t do
+    grant_seen[o] := false;
+  end;
+  for p: port_t do
+    last_grant[p].valid := false;
+    for u: vc_t do
+      popped[p][u] := false;
+    end;
+    if gnt[p].valid then
+      last_grant[p] := bid_prev[p][gnt[p].sel];
+      popped[p][last_grant[p].vc] := true;
+      j := last_grant[p].out;
+      grant_seen[j] := true;
+      grant_port[j] := p;
+      grant_kind[j] := last_grant[p].kind;
+    end;
+  end;
+
   -- cycle 3: VC arbitration into bid_q
   for p: port_t do
     for u: vc_t do
-      eligible[u] := false;
-      clear_bid(wanted[u]);
-      position := granted_last(p, u) ? 1 : 0;
+      position := popped[p][u] ? 1 : 0;
+      count := fifo[p][u].count;
 
-      queued := bid_q_of(p, u);
-      if queued.valid & !(queued.spec & !granted_last(p, u)) then
-        -- live bid: follow-on for the next flit unless it was a tail
-        if !closes_packet(queued.kind) & fifo[p][u].count > position + 1 then
-          eligible[u] := true;
-          wanted[u].spec := true;
-          position := position + 1;
+      -- A follow-on in bid_q stands only if its VC is read now, any other
+      -- bid only if it is not.
+      queued := 2;
+      for c: cand_t do
+        if bid_q[p][c].valid then
+          if bid_q[p][c].vc = u then
+            queued := c;
+          end;
         end;
-      else
-        -- no bid, or a follow-on made void by a loss: bid afresh
-        if fifo[p][u].count > position then
+      end;
+      stand := false;
+      if queued < 2 then
+        stand := bid_q[p][queued].spec = popped[p][u];
+      end;
+
+      eligible[u] := false;
+      if stand & !popped[p][u] & VARIANT != 7 then
+        -- urgent head bid again, which stands only if its last bid lost
+        if is_urgent(p, u) then
+          if opens_packet(fifo[p][u].entry[0].kind) then
+            eligible[u] := true;
+            wanted[u].spec := false;
+          end;
+        end;
+      end;
+      if !eligible[u] then
+        if stand then
+          -- follow-on: next flit of the packet or the next packet's head
+          if count > position + 1 then
+            eligible[u] := true;
+            wanted[u].spec := !(VARIANT = 4 & closes_packet(bid_q[p][queued].kind));
+            position := position + 1;
+          end;
+        elsif count > position then
           eligible[u] := true;
           wanted[u].spec := false;
         end;
@@ -253,38 +343,89 @@ begin
         wanted[u].valid := true;
         wanted[u].vc := u;
         wanted[u].kind := fifo[p][u].entry[position].kind;
+        wanted[u].out := fifo[p][u].entry[position].out;
       else
         clear_bid(wanted[u]);
       end;
     end;
 
+    -- the urgent VC first, else the VC pointer
     clear_bid(new_bid[p][0]);
     clear_bid(new_bid[p][1]);
-    new_pointer[p] := vc_pointer[p];
-    v := vc_pointer[p];
-    if !eligible[v] then
-      v := (v + 1) % VCS;
+    new_bid_urgent[p] := false;
+    found := false;
+    if urgent[p].valid & VARIANT != 6 then
+      if eligible[urgent[p].vc] & !popped[p][urgent[p].vc] then
+        first := urgent[p].vc;
+        found := true;
+        new_bid_urgent[p] := true;
+      end;
     end;
-    if eligible[v] then
-      new_bid[p][0] := wanted[v];
+    if !found then
+      first := vc_pointer[p];
+      if !eligible[first] then
+        first := (first + 1) % VCS;
+      end;
+      found := eligible[first];
+      if found & VARIANT = 6 then
+        new_bid_urgent[p] := is_urgent(p, first) & !popped[p][first];
+      end;
+    end;
+
+    -- Behind the urgent VC a body or tail may aim at the same output, so
+    -- that the packet holding it there keeps moving.
+    if found then
+      new_bid[p][0] := wanted[first];
+      second := (first + 1) % VCS;
+      if eligible[second] then
+        if wanted[second].out != wanted[first].out
+           | is_urgent(p, first) & !opens_packet(wanted[second].kind) & VARIANT != 8 then
+          new_bid[p][1] := wanted[second];
+        end;
+      end;
+    end;
+
+    -- The pointer moves past a fresh first pick without urgency. Behind an
+    -- urgent first pick it moves past a fresh second pick a cycle late, from
+    -- bid_q, unless the new first pick moves it.
+    new_pointer[p] := vc_pointer[p];
+    if bid_urgent[p] & VARIANT != 6 then
+      if bid_q[p][1].valid then
+        if !bid_q[p][1].spec then
+          new_pointer[p] := (bid_q[p][1].vc + 1) % VCS;
+        end;
+      end;
+    end;
+    if found & (!new_bid_urgent[p] | VARIANT = 6) then
       if VARIANT = 3 | !new_bid[p][0].spec then
-        new_pointer[p] := (v + 1) % VCS;
+        new_pointer[p] := (first + 1) % VCS;
       end;
-      v := (v + 1) % VCS;
-      if eligible[v] & output_of(v) != output_of(new_bid[p][0].vc) then
-        new_bid[p][1] := wanted[v];
+    end;
+
+    -- one urgent VC, held until its front flit is read
+    new_urgent[p] := urgent[p];
+    if urgent[p].valid then
+      if popped[p][urgent[p].vc] then
+        new_urgent[p].valid := false;
+        undefine new_urgent[p].vc;
       end;
+    elsif p = 0 & starve0 < VCS then
+      new_urgent[p].valid := true;
+      new_urgent[p].vc := starve0;
+    elsif p = 1 & starve1 then
+      new_urgent[p].valid := true;
+      new_urgent[p].vc := 0;
     end;
   end;
 
   -- cycle 4: availability corrected by the grant register
   for o: output_t do
-    if grant_on(o, last_port, last_kind) & VARIANT != 2 then
+    if grant_seen[o] & VARIANT != 2 then
       credit_ok[o] := avail_two_q[o];
-      if last_kind = HEAD then
+      if grant_kind[o] = HEAD then
         owner_now[o].busy := true;
-        owner_now[o].port := last_port;
-      elsif last_kind = TAIL then
+        owner_now[o].port := grant_port[o];
+      elsif grant_kind[o] = TAIL then
         owner_now[o].busy := false;
         undefine owner_now[o].port;
       else
@@ -302,7 +443,7 @@ begin
       bid := bid_q[p][c];
       unmasked[p][c] := false;
       if bid.valid then
-        j := output_of(bid.vc);
+        j := bid.out;
         unmasked[p][c] := credit_ok[j];
         if opens_packet(bid.kind) then
           if owner_now[j].busy then
@@ -315,28 +456,52 @@ begin
             unmasked[p][c] := false;
           end;
         end;
-        if bid.spec & !granted_last(p, bid.vc) & VARIANT != 1 then
+        if bid.spec & !popped[p][bid.vc] & VARIANT != 1 then
+          unmasked[p][c] := false;
+        end;
+        if !bid.spec & popped[p][bid.vc] & VARIANT != 5 then
           unmasked[p][c] := false;
         end;
       end;
     end;
   end;
 
-  -- cycle 4: choice at each output
+  -- cycle 4: choice at each output, unmasked urgent bids first
   for o: output_t do
+    any_urgent := false;
     for p: port_t do
-      request[p] := exists c: cand_t do
-        unmasked[p][c] & output_of(bid_q[p][c].vc) = o
+      request[p] := false;
+      for c: cand_t do
+        if unmasked[p][c] then
+          if bid_q[p][c].out = o then
+            request[p] := true;
+          end;
+        end;
+      end;
+      urgent_request[p] := bid_urgent[p] & unmasked[p][0] & VARIANT != 9;
+      if urgent_request[p] then
+        urgent_request[p] := bid_q[p][0].out = o;
+      end;
+      if urgent_request[p] then
+        any_urgent := true;
       end;
     end;
+    if any_urgent then
+      request := urgent_request;
+      start := urgent_first[o];
+    else
+      start := first_port[o];
+    end;
+
     chosen[o].valid := false;
     undefine chosen[o].port;
-    if request[first_port[o]] then
+    chosen_urgent[o] := any_urgent;
+    if request[start] then
       chosen[o].valid := true;
-      chosen[o].port := first_port[o];
-    elsif request[(first_port[o] + 1) % PORTS] then
+      chosen[o].port := start;
+    elsif request[(start + 1) % PORTS] then
       chosen[o].valid := true;
-      chosen[o].port := (first_port[o] + 1) % PORTS;
+      chosen[o].port := (start + 1) % PORTS;
     end;
   end;
 
@@ -351,8 +516,8 @@ begin
     for c: cand_t do
       bid := bid_q[p][c];
       if !new_gnt[p].valid & unmasked[p][c] then
-        j := output_of(bid.vc);
-        if chosen[j].port = p then
+        j := bid.out;
+        if chosen[j].valid & chosen[j].port = p then
           new_gnt[p].valid := true;
           new_gnt[p].sel := c;
 
@@ -371,24 +536,80 @@ begin
     end;
   end;
 
-  -- least-recently-granted order moves on an accepted grant only
+  -- Both orders move on an accepted grant only, the urgent order on an
+  -- urgent one.
   for o: output_t do
+    accepted[o] := false;
     if chosen[o].valid then
       if new_gnt[chosen[o].port].valid then
-        if output_of(bid_q[chosen[o].port][new_gnt[chosen[o].port].sel].vc) = o then
-          first_port[o] := (chosen[o].port + 1) % PORTS;
-        end;
+        accepted[o] := bid_q[chosen[o].port][new_gnt[chosen[o].port].sel].out = o;
+      end;
+    end;
+    if accepted[o] then
+      first_port[o] := (chosen[o].port + 1) % PORTS;
+      if chosen_urgent[o] then
+        urgent_first[o] := (chosen[o].port + 1) % PORTS;
       end;
     end;
   end;
 
-  -- bounded wait of port 1 at output 0
-  if unmasked[1][0] then
+  -- bounded wait of port 1 at output 0 in the least-recently-granted order
+  if CONFIG = 0 & unmasked[1][0] then
     if new_gnt[1].valid then
       lost_count := 0;
-    else
+    elsif !chosen_urgent[0] then
       assert lost_count < FAIR_BOUND "available bid lost too often";
       lost_count := lost_count + 1;
+    end;
+  end;
+
+  -- Bound of the urgent flit. Its unmasked urgent bid loses only to an
+  -- urgent grant of another port, at most once per other port, and it has an
+  -- urgent bid whenever its output VC is available to it, after a start.
+  for p: port_t do
+    new_lost[p] := urgent_lost[p];
+    new_missed[p] := urgent_missed[p];
+    if urgent[p].valid then
+      v := urgent[p].vc;
+      if !popped[p][v] & fifo[p][v].count > 0 then
+        flit := fifo[p][v].entry[0];
+        j := flit.out;
+
+        granted := false;
+        if new_gnt[p].valid then
+          granted := bid_q[p][new_gnt[p].sel].vc = v;
+        end;
+        urgent_bid := false;
+        if bid_urgent[p] then
+          urgent_bid := bid_q[p][0].vc = v & !bid_q[p][0].spec & unmasked[p][0];
+        end;
+        available := credit_ok[j];
+        if opens_packet(flit.kind) then
+          if owner_now[j].busy then
+            available := false;
+          end;
+        elsif !owner_now[j].busy then
+          available := false;
+        elsif owner_now[j].port != p then
+          available := false;
+        end;
+
+        if !granted then
+          if urgent_bid then
+            assert chosen_urgent[j] & accepted[j] & chosen[j].port != p
+              "unmasked urgent bid lost to a bid without urgency";
+            assert urgent_lost[p] < URGENT_LOSSES "unmasked urgent bid lost too often";
+            new_lost[p] := urgent_lost[p] + 1;
+          elsif available then
+            assert urgent_missed[p] < URGENT_MISSES "urgent flit missed its output VC";
+            new_missed[p] := urgent_missed[p] + 1;
+          end;
+        end;
+      end;
+    end;
+    if !new_urgent[p].valid then
+      new_lost[p] := 0;
+      new_missed[p] := 0;
     end;
   end;
 
@@ -407,9 +628,8 @@ begin
   for o: output_t do
     if grant_delayed[o].valid then
       assert out_q[grant_delayed[o].port].valid "crossbar selects an empty out_q";
-      assert output_of(out_q[grant_delayed[o].port].vc) = o "flit on the wrong output";
       flit := out_q[grant_delayed[o].port].flit;
-      v := out_q[grant_delayed[o].port].vc;
+      assert flit.out = o "flit on the wrong output";
       last_port := grant_delayed[o].port;
 
       assert down_held[o] < DOWN_DEPTH "flit for a full downstream buffer";
@@ -432,9 +652,9 @@ begin
       down_held[o] := down_held[o] - 1;
     end;
 
-    new_delayed[o].valid := grant_on(o, last_port, last_kind);
-    if new_delayed[o].valid then
-      new_delayed[o].port := last_port;
+    new_delayed[o].valid := grant_seen[o];
+    if grant_seen[o] then
+      new_delayed[o].port := grant_port[o];
     else
       undefine new_delayed[o].port;
     end;
@@ -446,11 +666,11 @@ begin
     undefine new_out[p].vc;
     undefine new_out[p].flit;
     if gnt[p].valid then
-      bid := bid_prev[p][gnt[p].sel];
+      bid := last_grant[p];
       v := bid.vc;
       assert fifo[p][v].count > 0 "grant for an empty FIFO";
       flit := fifo[p][v].entry[0];
-      assert flit.kind = bid.kind "flit sent differs from the flit granted";
+      assert flit.kind = bid.kind & flit.out = bid.out "flit sent differs from the flit granted";
       new_out[p].valid := true;
       new_out[p].vc := v;
       new_out[p].flit := flit;
@@ -472,10 +692,11 @@ begin
     if arrive < VCS then
       v := arrive;
       if source_in_packet[p][v] then
-        flit.kind := last | p = 1 ? TAIL : BODY;
+        flit.kind := last | short_packets(p) ? TAIL : BODY;
       else
         flit.kind := last | v = 1 ? SINGLE : HEAD;
       end;
+      flit.out := p = 0 & v = 1 ? vc1_output() : 0;
       source_in_packet[p][v] := flit.kind = HEAD | flit.kind = BODY;
       fifo[p][v].entry[fifo[p][v].count] := flit;
       fifo[p][v].count := fifo[p][v].count + 1;
@@ -485,7 +706,11 @@ begin
   -- registers
   bid_prev := bid_q;
   bid_q := new_bid;
+  bid_urgent := new_bid_urgent;
   vc_pointer := new_pointer;
+  urgent := new_urgent;
+  urgent_lost := new_lost;
+  urgent_missed := new_missed;
   gnt := new_gnt;
   out_q := new_out;
   grant_delayed := new_delayed;
@@ -496,7 +721,7 @@ end;
 function drained(): boolean;
 begin
   return (forall p: port_t do
-            !gnt[p].valid & !out_q[p].valid
+            !gnt[p].valid & !out_q[p].valid & !urgent[p].valid
             & (forall c: cand_t do !bid_q[p][c].valid end)
             & (forall v: vc_t do fifo[p][v].count = 0 & !source_in_packet[p][v] end)
           end)
@@ -505,8 +730,8 @@ begin
             end);
 end;
 
--- A cycle in which the sources only finish open packets and every held
--- downstream entry returns its credit.
+-- A cycle in which the sources only finish open packets, no VC becomes
+-- urgent and every held downstream entry returns its credit.
 procedure drain_cycle();
 var
   arrive: array [port_t] of 0..VCS;
@@ -519,25 +744,35 @@ begin
       end;
     end;
   end;
-  clock(arrive[0], true, arrive[1], true, down_held[0] > 0, down_held[1] > 0);
+  clock(arrive[0], true, arrive[1], true, VCS, false, down_held[0] > 0, down_held[1] > 0);
 end;
 
--- One rule is one clock cycle. The inputs of the cycle are a flit written
--- into each port (arrive = VCS for none, last picks tail over body or single
--- over head) and a credit returned on each output.
-ruleset arrive0: 0..VCS; last0: boolean; arrive1: 0..VCS; last1: boolean;
+-- One rule is one clock cycle. The inputs of the cycle are the VC that each
+-- port makes urgent (starve0 = VCS for none, starve1 for port 1 VC 0), a
+-- flit written into each port and a credit returned on each output. The flit
+-- of port 0 is none (0), one that keeps a packet on VC 0 open (1), one that
+-- closes it (2) or a single flit on VC 1 (3), and that of port 1 is none (0),
+-- open (1) or close (2). A VC may become urgent whenever the port has no
+-- urgent VC and the VC's front flit is ready and not read in that cycle,
+-- which covers every value of URGENT_WAIT.
+ruleset starve0: 0..VCS; starve1: boolean; flit0: 0..3; flit1: 0..2;
         return0: boolean; return1: boolean do
   rule "clock"
-    (arrive0 < VCS | !last0) & (arrive1 < VCS | !last1)
-    & (arrive0 = VCS | fifo[0][arrive0].count < FIFO_DEPTH)
-    & (arrive1 = VCS | arrive1 = 0 & fifo[1][0].count < FIFO_DEPTH)
-    & (!last1 | !source_in_packet[1][0])
-    & (last0 | arrive0 != 1)
+    (starve0 = VCS | CONFIG = 1 & !urgent[0].valid & fifo[0][starve0].count > 0
+                     & (!granted_last(0, starve0) | VARIANT = 10))
+    & (!starve1 | CONFIG = 1 & !urgent[1].valid & fifo[1][0].count > 0
+                  & (!granted_last(1, 0) | VARIANT = 10))
+    & (flit0 = 0 | fifo[0][flit0 = 3 ? 1 : 0].count < FIFO_DEPTH)
+    & (flit1 = 0 | fifo[1][0].count < FIFO_DEPTH)
+    & (flit0 != 2 | !short_packets(0) | !source_in_packet[0][0])
+    & (flit1 != 2 | !source_in_packet[1][0])
     & (!return0 | down_held[0] > 0)
     & (!return1 | down_held[1] > 0)
   ==>
   begin
-    clock(arrive0, last0, arrive1, last1, return0, return1);
+    clock(flit0 = 0 ? VCS : (flit0 = 3 ? 1 : 0), flit0 >= 2,
+          flit1 = 0 ? VCS : 0, flit1 = 2,
+          starve0, starve1, return0, return1);
   end;
 end;
 
@@ -545,10 +780,15 @@ invariant "credits conserved"
   forall o: output_t do
     credit[o] + down_held[o]
       + ((exists p: port_t do
-           gnt[p].valid & output_of(bid_prev[p][gnt[p].sel].vc) = o
+           gnt[p].valid & bid_prev[p][gnt[p].sel].out = o
          end) ? 1 : 0)
       + (grant_delayed[o].valid ? 1 : 0)
       = DOWN_DEPTH
+  end;
+
+invariant "urgent VC holds a flit"
+  forall p: port_t do
+    urgent[p].valid -> fifo[p][urgent[p].vc].count > 0
   end;
 
 -- Deadlock freedom: from every reachable state a cooperative environment
@@ -561,39 +801,49 @@ var
   saved_source: array [port_t] of array [vc_t] of boolean;
   saved_fifo: array [port_t] of array [vc_t] of fifo_t;
   saved_bid_q: array [port_t] of bids_t;
+  saved_bid_urgent: array [port_t] of boolean;
   saved_bid_prev: array [port_t] of bids_t;
   saved_gnt: array [port_t] of grant_t;
   saved_out: array [port_t] of out_t;
   saved_pointer: array [port_t] of vc_t;
+  saved_urgent: array [port_t] of urgent_t;
   saved_credit: array [output_t] of down_count_t;
   saved_owner: array [output_t] of owner_t;
   saved_one: array [output_t] of boolean;
   saved_two: array [output_t] of boolean;
   saved_avail_owner: array [output_t] of owner_t;
   saved_first: array [output_t] of port_t;
+  saved_urgent_first: array [output_t] of port_t;
   saved_delayed: array [output_t] of delayed_t;
   saved_held: array [output_t] of down_count_t;
   saved_receiver: array [output_t] of owner_t;
   saved_lost: wait_t;
+  saved_urgent_lost: array [port_t] of loss_t;
+  saved_urgent_missed: array [port_t] of miss_t;
   cycles: 0..DRAIN_CYCLES;
 begin
   saved_source := source_in_packet;
   saved_fifo := fifo;
   saved_bid_q := bid_q;
+  saved_bid_urgent := bid_urgent;
   saved_bid_prev := bid_prev;
   saved_gnt := gnt;
   saved_out := out_q;
   saved_pointer := vc_pointer;
+  saved_urgent := urgent;
   saved_credit := credit;
   saved_owner := owner;
   saved_one := avail_one_q;
   saved_two := avail_two_q;
   saved_avail_owner := avail_owner_q;
   saved_first := first_port;
+  saved_urgent_first := urgent_first;
   saved_delayed := grant_delayed;
   saved_held := down_held;
   saved_receiver := receiver;
   saved_lost := lost_count;
+  saved_urgent_lost := urgent_lost;
+  saved_urgent_missed := urgent_missed;
 
   cycles := 0;
   while !drained() & cycles < DRAIN_CYCLES do
@@ -605,18 +855,23 @@ begin
   source_in_packet := saved_source;
   fifo := saved_fifo;
   bid_q := saved_bid_q;
+  bid_urgent := saved_bid_urgent;
   bid_prev := saved_bid_prev;
   gnt := saved_gnt;
   out_q := saved_out;
   vc_pointer := saved_pointer;
+  urgent := saved_urgent;
   credit := saved_credit;
   owner := saved_owner;
   avail_one_q := saved_one;
   avail_two_q := saved_two;
   avail_owner_q := saved_avail_owner;
   first_port := saved_first;
+  urgent_first := saved_urgent_first;
   grant_delayed := saved_delayed;
   down_held := saved_held;
   receiver := saved_receiver;
   lost_count := saved_lost;
+  urgent_lost := saved_urgent_lost;
+  urgent_missed := saved_urgent_missed;
 end;

@@ -13,15 +13,23 @@ command -v rumur >/dev/null || { echo "rumur not found" >&2; exit 1; }
 command -v cc >/dev/null || { echo "cc not found" >&2; exit 1; }
 mkdir -p "$build"
 
-# run one model with VARIANT set; expect pass or fail
+# run one model with VARIANT (and CONFIG, if given) set; expect pass or fail
 run() {
     model=$1
     variant=$2
     expect=$3
+    config=${4:-}
     name=${model}_v${variant}
+    if [ -n "$config" ]; then
+        name=${model}_c${config}_v${variant}
+    fi
 
-    sed "s/^  VARIANT: 0;/  VARIANT: ${variant};/" "$here/$model.m" > "$build/$name.m"
+    sed -e "s/^  VARIANT: 0;/  VARIANT: ${variant};/" \
+        -e "s/^  CONFIG: 0;/  CONFIG: ${config:-0};/" "$here/$model.m" > "$build/$name.m"
     grep -q "^  VARIANT: ${variant};" "$build/$name.m" || { echo "$name: VARIANT not set" >&2; exit 1; }
+    if [ -n "$config" ]; then
+        grep -q "^  CONFIG: ${config};" "$build/$name.m" || { echo "$name: CONFIG not set" >&2; exit 1; }
+    fi
     rumur --threads "$threads" --output "$build/$name.c" "$build/$name.m"
     cc $cflags -o "$build/$name" "$build/$name.c" -lpthread
 
@@ -36,27 +44,34 @@ run() {
             echo "FAIL $name: error found, see $build/$name.log"
             exit 1
         fi
+        echo "ok   $name (pass, $states, ${seconds} s)"
     else
         if [ $status -eq 0 ] || ! grep -q 'error trace for' "$build/$name.log"; then
             echo "FAIL $name: broken variant passed, see $build/$name.log"
             exit 1
         fi
+        error=$(grep -A 2 'error trace for' "$build/$name.log" | sed -n '3s/^[[:space:]]*//p' \
+            | sed 's/^Assertion failed: [^ ]* //')
+        echo "ok   $name (fail, $states, ${seconds} s: $error)"
     fi
-    echo "ok   $name ($expect, $states, ${seconds} s)"
 }
 
 case $mode in
     check)
         run credit_link 0 pass
-        run alloc_pipeline 0 pass
+        run alloc_pipeline 0 pass 0
+        run alloc_pipeline 0 pass 1
         ;;
     variants)
         run credit_link 1 fail
         run credit_link 2 fail
         run credit_link 3 fail
-        run alloc_pipeline 1 fail
-        run alloc_pipeline 2 fail
-        run alloc_pipeline 3 fail
+        for variant in 1 2 3 4; do
+            run alloc_pipeline $variant fail 0
+        done
+        for variant in 5 6 7 8 9 10; do
+            run alloc_pipeline $variant fail 1
+        done
         ;;
     *)
         echo "unknown mode $mode" >&2
