@@ -182,8 +182,8 @@ module turret_tb;
   turret_model model;
   turret_rng rng;
 
-  // core reset windows: outputs are ignored up to two cycles after rst_n falls, and must be quiet
-  // from then until two cycles after it rises
+  // core reset windows: link credits are ignored up to two cycles after rst_n falls and crossbar outputs
+  // up to one, and both must be quiet from then until two cycles after it rises
   int reset_low_step;
   int reset_high_step;
 
@@ -201,6 +201,7 @@ module turret_tb;
   int mac_pointer[PORTS];
   int mac_rate[PORTS];
   int mac_policy[PORTS];
+  int mac_pause_at[PORTS * VCS];
   bit steer[PORTS];
   bit enable_issued[PORTS];
   turret_packet rogue[PORTS];
@@ -211,7 +212,8 @@ module turret_tb;
   int gen_budget[PORTS * VCS];
 
   // MAC policies: among the VCs that hold a credit and a flit, the next from the pointer,
-  // the lowest, or one at random
+  // the lowest, or one at random. A VC whose front packet's next flit is at mac_pause_at sends
+  // nothing (-1: no pause).
   localparam int MAC_ROUND_ROBIN = 0;
   localparam int MAC_LOWEST = 1;
   localparam int MAC_RANDOM = 2;
@@ -283,12 +285,18 @@ module turret_tb;
     return 2;
   endfunction
 
+  // Crossbar outputs settle one cycle ahead of the link credits, from the third cycle of rst_n low
+  function automatic int output_mode();
+    if (cycle == reset_low_step + 2) return 1;
+    return judge_mode();
+  endfunction
+
   function automatic void bench_step();
     int mode;
     mode = judge_mode();
     if (model.core_in_reset && reset_high_step >= 0 && cycle > reset_high_step + 2) model.core_in_reset = 0;
     clock_step();
-    outputs_step(mode);
+    outputs_step(output_mode());
     if (mode == 2) wait_step();
     macs_step(mode);
     axi_step();
@@ -426,9 +434,11 @@ module turret_tb;
   function automatic int mac_choice(int p);
     int ready[$];
     int v;
+    int pv;
     for (int k = 0; k < VCS; k++) begin
       v = mac_policy[p] == MAC_ROUND_ROBIN ? (mac_pointer[p] + k) % VCS : k;
-      if (mac_credit[p * VCS + v] > 0 && mac_queue[p * VCS + v].size() > 0) ready.push_back(v);
+      pv = p * VCS + v;
+      if (mac_credit[pv] > 0 && mac_queue[pv].size() > 0 && mac_next[pv] != mac_pause_at[pv]) ready.push_back(v);
     end
     if (ready.size() == 0) return -1;
     if (mac_policy[p] == MAC_RANDOM) return ready[rng.below(ready.size())];
@@ -658,6 +668,7 @@ module turret_tb;
     foreach (mac_queue[pv]) begin
       mac_queue[pv].delete();
       mac_next[pv] = 0;
+      mac_pause_at[pv] = -1;
       mac_credit[pv] = 0;
       credits_seen[pv] = 0;
     end
@@ -1207,7 +1218,50 @@ module turret_tb;
     full_load(8'hFF);
   endtask
 
-  // idle: configured and enabled, no traffic
+  // idle: configured and enabled, no traffic, then flits that wait for credits while their ports idle
+
+  // Port p holds one flit for each of VCs 1 to 3 of output p, whose credits the receiver keeps, until
+  // its clock stops. It then sends a flit on VC 0 to output p + 1, and one held credit comes back 2 to
+  // 4 cycles after that flit's lk_valid. The port's clock runs in the cycle in which its registered
+  // hint turns on, the last of these cycles only by the wake term of the flit being read, so the
+  // waiting flit is visible 6 cycles after its credit, as on a busy port.
+  localparam int CREDIT_LOOP_CYCLES = 6;
+
+  task automatic wake_case();
+    turret_packet waiting[PORTS][3];
+    turret_packet probe;
+    turret_packet held;
+    int returned;
+    for (int j = 0; j < OUTPUTS; j++)
+      for (int v = 1; v <= 3; v++) rx_hold[j * VCS + v] = 1;
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 1; v <= 3; v++)
+        for (int k = 0; k <= int'(model.down_depth); k++)
+          waiting[p][v - 1] = send_tracked(p, v, dest_local({3'(p), 3'(k)}), 1);
+    wait_cycles(100);
+    foreach (waiting[p, i])
+      if (waiting[p][i].seen != 0)
+        model.fail($sformatf("port %0d: flit sent to output %0d VC %0d with no credit left", p, p, i + 1));
+
+    for (int d = 2; d <= 4; d++) begin
+      for (int p = 0; p < PORTS; p++) probe = send_tracked(p, 0, dest_local({3'((p + 1) % 8), 3'd0}), 1);
+      while (probe.sent == 0) @(stepped);
+      wait_cycles(d - 1);
+      for (int j = 0; j < OUTPUTS; j++) rx_hold[j * VCS + d - 1] = 0;
+      returned = cycle + 1;
+      wait_delivered(40);
+      for (int p = 0; p < PORTS; p++) begin
+        held = waiting[p][d - 2];
+        if (held.seen == 0)
+          model.fail($sformatf("port %0d: flit for output %0d VC %0d not sent 40 cycles after its credit", p, p, d - 1));
+        else if (held.out_cycle - returned > CREDIT_LOOP_CYCLES)
+          model.fail($sformatf("port %0d: flit for output %0d VC %0d visible %0d cycles after its credit, which came %0d cycles after the port's last lk_valid, expected %0d",
+                               p, p, d - 1, held.out_cycle - returned, d, CREDIT_LOOP_CYCLES));
+      end
+      wait_cycles(30);
+    end
+  endtask
+
   task automatic test_idle();
     power_up(16);
     basic_checks();
@@ -1219,6 +1273,7 @@ module turret_tb;
       if (credits_seen[pv] != DEPTH)
         model.fail($sformatf("port %0d VC %0d: %0d link credits while idle, expected %0d", pv / VCS, pv % VCS,
                              credits_seen[pv], DEPTH));
+    wake_case();
     for (int p = 0; p < PORTS; p++) begin
       port_check(p, ADDR_PORT_CFG);
       reg_check(ADDR_LFSR_SEED);
@@ -1327,6 +1382,24 @@ module turret_tb;
   endtask
 
   // reset_core: rst_n alone
+
+  // Every port sends a single flit on output VC 3 to an output of its own, with nonzero port bits, and
+  // rst_n falls 3 to 6 cycles after their lk_valid, so it meets the allocation or the crossbar stage.
+  // The output registers must still read VC 0 and port 0 from the third cycle of the reset on.
+  task automatic grant_reset_case();
+    turret_packet probe;
+    for (int k = 3; k <= 6; k++) begin
+      for (int p = 0; p < PORTS; p++) probe = send_tracked(p, 3, dest_local({3'((p + k) % 8), 3'(p % 7 + 1)}), 1);
+      while (probe.sent == 0) @(stepped);
+      while (cycle < probe.link_cycle[0] + k) @(stepped);
+      reset_pulse(8, 0, null, null);
+      wait_cycles(4);
+      reg_write(ADDR_PORT_CFG, cfg_word(MY_GROUP, MY_ROUTER, 4'd1));
+      enable_ports(8'hFF);
+    end
+    drain();
+  endtask
+
   task automatic test_reset_core();
     turret_axi_op op;
     turret_axi_op first;
@@ -1463,6 +1536,7 @@ module turret_tb;
     wait_cycles(200);
     drain();
     check_counters();
+    grant_reset_case();
   endtask
 
   // reset_axi: s_axi_aresetn alone, traffic unaffected
@@ -1604,7 +1678,7 @@ module turret_tb;
   endtask
 
   // contention: many to one, a starved output VC, losing follow-on bids, fairness, shared output VCs,
-  // starvation in allocation, single-flit streams
+  // starvation in allocation, single-flit streams, owned output VCs, urgent order
   function automatic void check_order(int j, int expected[7]);
     string seen;
     bit match;
@@ -1699,6 +1773,94 @@ module turret_tb;
       end
       drain();
     end
+  endtask
+
+  // A head for switch port {j, bits} of this router that leaves on output VC v when sent from input
+  // VC v or v ^ 4. For VCs 4 to 7 it carries the divert bit, with this group as the intermediate group.
+  function automatic dest_t dest_ovc(int p, int j, int v, logic [2:0] bits);
+    return dest(model.ports[p].my_group, model.ports[p].my_router, {3'(j), bits}, v >= 4, model.ports[p].my_group);
+  endfunction
+
+  // An output VC belongs to its packet from head to tail. For every output VC v, port p opens a
+  // packet on output p VC v and its MAC holds back the rest, while port p + 1 offers a single flit
+  // for the same output VC on its other input VC that maps to v. The single flit must wait for the
+  // tail, and port p's next single flit follows the tail on the same input VC.
+  task automatic owned_vc_case();
+    turret_packet open[PORTS];
+    turret_packet waiting[PORTS];
+    int q;
+    for (int v = 0; v < VCS; v++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        mac_pause_at[p * VCS + v] = 1;
+        open[p] = send_tracked(p, v, dest_ovc(p, p, v, 3'd1), 3);
+        send(p, v, dest_ovc(p, p, v, 3'd2), 1);
+      end
+      wait_cycles(20);
+      for (int p = 0; p < PORTS; p++) waiting[p] = send_tracked(p, v ^ 4, dest_ovc(p, (p + 7) % 8, v, 3'd3), 1);
+      wait_cycles(30);
+      for (int p = 0; p < PORTS; p++) mac_pause_at[p * VCS + v] = -1;
+      wait_delivered();
+      for (int p = 0; p < PORTS; p++) begin
+        q = (p + 1) % 8;
+        if (open[p].seen != 3 || waiting[q].seen != 1)
+          model.fail($sformatf("output %0d VC %0d: packets of ports %0d and %0d not delivered", p, v, p, q));
+        else if (waiting[q].out_cycle < open[p].end_cycle)
+          model.fail($sformatf("output %0d VC %0d: single flit of port %0d left %0d cycles after the head of port %0d, before its tail",
+                               p, v, q, waiting[q].out_cycle - open[p].out_cycle, p));
+      end
+    end
+    drain();
+  endtask
+
+  // Urgent order, four outputs at a time. At output j = 4 * batch + i, ports i and 4 + (i + batch) % 4
+  // offer single flits for VC 1 while the second port holds that output VC with a packet from its
+  // input VC 5. They wait longer than URGENT_WAIT, so both are urgent when the tail frees the output
+  // VC. The tail is a grant of the second port at that output, which must not put its urgent bid
+  // back. Every urgent grant puts its port last in the urgent order, so of two urgent ports the one
+  // that was alone urgent in the round before leads.
+  localparam int URGENT_HOLD_CYCLES = 290;
+
+  task automatic urgent_round(int batch, bit first_bids, bit second_bids, int leader);
+    turret_packet tail_owner[4];
+    turret_packet single[4][2];
+    int ports[4][2];
+    int j;
+    for (int i = 0; i < 4; i++) begin
+      j = 4 * batch + i;
+      ports[i] = '{i, 4 + (i + batch) % 4};
+      mac_pause_at[ports[i][1] * VCS + 5] = 1;
+      tail_owner[i] = send_tracked(ports[i][1], 5, dest_ovc(ports[i][1], j, 1, 3'd0), 2);
+    end
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      j = 4 * batch + i;
+      for (int k = 0; k < 2; k++)
+        if (k == 0 ? first_bids : second_bids)
+          single[i][k] = send_tracked(ports[i][k], 1, dest_ovc(ports[i][k], j, 1, 3'(k + 1)), 1);
+    end
+    wait_cycles(URGENT_HOLD_CYCLES);
+    for (int i = 0; i < 4; i++) mac_pause_at[ports[i][1] * VCS + 5] = -1;
+    wait_delivered();
+    if (!(first_bids && second_bids)) return;
+    for (int i = 0; i < 4; i++) begin
+      j = 4 * batch + i;
+      if (single[i][0].seen == 0 || single[i][1].seen == 0)
+        model.fail($sformatf("output %0d: urgent flits of ports %0d and %0d not delivered", j, ports[i][0], ports[i][1]));
+      else if (single[i][leader].out_cycle > single[i][1 - leader].out_cycle)
+        model.fail($sformatf("output %0d: urgent flit of port %0d left %0d cycles after that of port %0d, which was granted urgently more recently",
+                             j, ports[i][leader], single[i][leader].out_cycle - single[i][1 - leader].out_cycle,
+                             ports[i][1 - leader]));
+    end
+  endtask
+
+  task automatic urgent_order_case();
+    for (int batch = 0; batch < 2; batch++) begin
+      urgent_round(batch, 1, 0, 0);
+      urgent_round(batch, 1, 1, 1);
+      urgent_round(batch, 0, 1, 0);
+      urgent_round(batch, 1, 1, 0);
+    end
+    drain();
   endtask
 
   task automatic test_contention();
@@ -1854,6 +2016,8 @@ module turret_tb;
     alloc_wait_cases();
     single_flit_case(8'h0F);
     single_flit_case(8'hFF);
+    owned_vc_case();
+    urgent_order_case();
     check_counters();
   endtask
 
