@@ -1812,22 +1812,22 @@ module turret_tb;
     drain();
   endtask
 
-  // Urgent order, four outputs at a time. At output j = 4 * batch + i, ports i and 4 + (i + batch) % 4
-  // offer single flits for VC 1 while the second port holds that output VC with a packet from its
-  // input VC 5. They wait longer than URGENT_WAIT, so both are urgent when the tail frees the output
+  // Urgent order, four outputs at a time. At output j = 4 * batch + i, port i (batch 0) or 4 + i
+  // (batch 1) and a port of the other column, rotated over all four, offer single flits for VC 1
+  // while the second port holds that output VC with a packet from its input VC 5. They wait longer than URGENT_WAIT, so both are urgent when the tail frees the output
   // VC. The tail is a grant of the second port at that output, which must not put its urgent bid
   // back. Every urgent grant puts its port last in the urgent order, so of two urgent ports the one
   // that was alone urgent in the round before leads.
   localparam int URGENT_HOLD_CYCLES = 290;
 
-  task automatic urgent_round(int batch, bit first_bids, bit second_bids, int leader);
+  task automatic urgent_round(int batch, int rotation, bit first_bids, bit second_bids, int leader);
     turret_packet tail_owner[4];
     turret_packet single[4][2];
     int ports[4][2];
     int j;
     for (int i = 0; i < 4; i++) begin
       j = 4 * batch + i;
-      ports[i] = '{i, 4 + (i + batch) % 4};
+      ports[i] = batch == 0 ? '{i, 4 + (i + rotation) % 4} : '{4 + i, (i + rotation) % 4};
       mac_pause_at[ports[i][1] * VCS + 5] = 1;
       tail_owner[i] = send_tracked(ports[i][1], 5, dest_ovc(ports[i][1], j, 1, 3'd0), 2);
     end
@@ -1854,12 +1854,13 @@ module turret_tb;
   endtask
 
   task automatic urgent_order_case();
-    for (int batch = 0; batch < 2; batch++) begin
-      urgent_round(batch, 1, 0, 0);
-      urgent_round(batch, 1, 1, 1);
-      urgent_round(batch, 0, 1, 0);
-      urgent_round(batch, 1, 1, 0);
-    end
+    for (int batch = 0; batch < 2; batch++)
+      for (int rotation = 0; rotation < 4; rotation++) begin
+        urgent_round(batch, rotation, 1, 0, 0);
+        urgent_round(batch, rotation, 1, 1, 1);
+        urgent_round(batch, rotation, 0, 1, 0);
+        urgent_round(batch, rotation, 1, 1, 0);
+      end
     drain();
   endtask
 
