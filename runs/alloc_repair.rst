@@ -107,7 +107,31 @@ um2), most of it in the allocator's urgent order and choice. Its placement
 ends level with the build before the repair. The partition keeps 14 ps less
 setup slack at placement, on its output registers' runs to the spine edge.
 
-Not run: clock tree, routing and sign-off of either level with the repaired
-RTL. The rows "before the repair" are from a scratch build of the RTL of
+Partition through routing
+=========================
+
+The same scratch build then ran ``make port-views`` on the partition, with
+eight threads, beside the session's other work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (SS)
+     - hold
+   * - clock tree and hold repair (estimates)
+     - +9.5 ps before, +7.9 ps after (TNS 0)
+     - -41.6 ps before, +9.9 ps after
+   * - global route, before and after its repair (global-route parasitics)
+     - -107.8 ps, then -5.1 ps (TNS -8.9 ps)
+     - +2.9 ps, then +15.0 ps
+
+Detailed routing was still in its optimization iterations (2,288 violations
+left at the third) when the session had to stop, about 75 minutes in on a
+shared machine; the partition's routed timing and sign-off with the repaired
+RTL are not known.
+
+Not run: the top's clock tree and routing, and sign-off of either level with
+the repaired RTL. The rows "before the repair" are from a scratch build of the RTL of
 commit f96c2d2 on the same machine (partition early views and top
 placement), not from the signed-off builds.

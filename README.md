@@ -66,7 +66,7 @@ third repair round); the others are of this commit.
 | starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | longest wait 293 cycles in the starvation cases, against the testbench's 400 | `test=contention`, RTL |
 | testbench runs | all pass | 12 of 12 on the RTL at both levels; netlists not run (no layout of this RTL) | `signoff`, in CI |
 | coverage | 90% of lines and branches | partition 100% (347 lines, 152 branches); top 100% (705 lines, 260 branches) | `signoff`, in CI |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 16 of 20 in control (80%), top's draw; survivors below | `signoff`, in CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 in control (95%), top's draw, on commit 54d8ba5 (27 and 16 on commit 11fe818 before the added checks) | `signoff`, in CI |
 | cells per partition | about 23,800 synthesized (specification, sizes) | 23,822 synthesized, 24,677 placed (scratch build, record "Repaired allocation: size and placement") | `make port-floorplan` |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
 | die areas | partition at most 6,300 um2, top at most 82,000 um2 | 6,187 um2 and 81,600 um2 (scratch build's floorplans) | `make port-floorplan`, `make rip-place` |
@@ -110,7 +110,10 @@ been judged yet):
   had resized its buffer on estimates). No build has run that round yet.
 - The partition keeps 14 ps less setup slack after placement than before
   the repair (+4.9 ps against +18.6 ps in the scratch builds), on its
-  output registers' runs to the spine edge.
+  output registers' runs to the spine edge. In the scratch build it read
+  -5.1 ps at SS after the global route's repair, and its detailed route had
+  not finished when the session stopped (record "Repaired allocation: size
+  and placement").
 - The clock nets have no non-default rule. The closure issue asked for one
   if the clock slew and the IR maps called for it; neither did on the
   previous RTL's top (clock slew 37.3 ps at TT against 60 ps; both rails'
@@ -124,11 +127,30 @@ been judged yet):
   no capacitance until a SPEF is read (partition's final database: `clk`'s
   wire 0.00 fF and setup +22.2 ps before reading the SPEF back, 8.46 fF and
   +5.7 ps after). Every stage that extracts reads its SPEF back.
-- Mutant 25 of an earlier top draw (`rtl/turret_vc_arb.sv`, bit 0 of
-  `~masked + 1` stuck at 0 in port 1's second choice) survived and is
-  equivalent: with `upper[0]` and `request[0]` set the first pick is VC 0, so
-  the stuck bit never reaches the second choice; a SAT miter in Yosys found
-  no difference, and sign-off's own proof timed out.
+- The top's mutant draw on commit 11fe818 left seven survivors. Checks
+  added in commits aea2eaf and 54d8ba5 catch five of them (7, the urgent
+  order of ports 0 and 7 at output 7; 9, an output register's VC field not
+  reset; 90, an output VC's free bit never written; 105 and 109, a port's
+  wake term stuck at 0), in sign-off's own run on commit 54d8ba5. Two stay:
+  - 102 (an output VC's free bit written for body and single-flit grants
+    as for heads and tails): a body is granted only to the holder, so the
+    bit already reads owned, and a single flit only when the output VC is
+    free or a tail in the grant register frees it, so writing free changes
+    nothing. This is a hand argument, not a proof.
+  - 26 (`rtl/turret_vc_arb.sv`, bit 0 of `~masked + 1` stuck at 0 in a
+    second choice), equivalent as in earlier draws: with `upper[0]` and
+    `request[0]` set the first pick is VC 0, so the stuck bit never reaches
+    the second choice; a SAT miter in Yosys found no difference on an
+    earlier draw.
+- With a port's clock stopped, a returned credit reaches the output 7
+  cycles after it is presented, not the 6 of the credit loop, because the
+  wake term reads the registered credit hint. The specification's clock
+  gating section ("set by `cg_credit`") can be read either way; neither was
+  changed.
+- On the RTL before the repair, a port whose input VCs share an output VC
+  on one output fell to 0.58 to 0.97 flits a cycle there, because the
+  blocked VC kept the port's only bid at that output. The repaired RTL was
+  not measured on that case.
 
 ## Layout of the repository
 
