@@ -1346,7 +1346,57 @@ module turret_tb;
       end
     end
     check_counters();
+    second_pick_cases();
     port_rate_cases();
+  endtask
+
+  // Second pick
+
+  // Port p sends a two-flit packet on VC v to output p and its MAC holds back the tail, after
+  // which a lone flit on VC x - 1 moves the round-robin pointer to x. A single flit on VC x for
+  // output p goes on the link one cycle ahead of the tail, so both reach VC arbitration in the
+  // same cycle (a body needs no route stage). The single flit is the first pick and is not
+  // urgent, so the tail may not be the second pick at its output. It is bid alone in the next
+  // cycle and leaves right behind the single flit. Taken as the second pick, it would stay
+  // covered by that bid for two cycles and leave one cycle later.
+  task automatic same_output_case();
+    turret_packet owner[PORTS];
+    turret_packet single[PORTS];
+    for (int x = 0; x < VCS; x++) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (v == x) continue;
+        for (int p = 0; p < PORTS; p++) begin
+          mac_pause_at[p * VCS + v] = 1;
+          owner[p] = send_tracked(p, v, dest_ovc(p, p, v, 3'd1), 2);
+        end
+        wait_cycles(20);
+        if ((x + 7) % VCS != v) begin
+          for (int p = 0; p < PORTS; p++) send(p, (x + 7) % VCS, dest_ovc(p, p, (x + 7) % VCS, 3'd3), 1);
+          wait_cycles(20);
+        end
+        for (int p = 0; p < PORTS; p++) single[p] = send_tracked(p, x, dest_ovc(p, p, x, 3'd2), 1);
+        wait_cycles(1);
+        for (int p = 0; p < PORTS; p++) mac_pause_at[p * VCS + v] = -1;
+        wait_delivered();
+        for (int p = 0; p < PORTS; p++) begin
+          if (owner[p].seen != 2 || single[p].seen != 1)
+            model.fail($sformatf("port %0d, VCs %0d and %0d: packets not delivered", p, x, v));
+          else if (owner[p].end_cycle != single[p].out_cycle + 1)
+            model.fail($sformatf("port %0d: tail on VC %0d left %0d cycles after the single flit on VC %0d at output %0d, expected 1 (second pick at the first pick's output)",
+                                 p, v, owner[p].end_cycle - single[p].out_cycle, x, p));
+        end
+      end
+      drain();
+    end
+  endtask
+
+  // Run contention takes the second pick 4 and 7 VCs after the first, and these offsets complete
+  // every pair of VCs. They run before port_rate_cases, which moves the ports to another group.
+  task automatic second_pick_cases();
+    same_output_case();
+    for (int offset = 1; offset < 7; offset++)
+      if (offset != 4) second_candidate_case(offset);
+    check_counters();
   endtask
 
   // latency: single uncontended heads
