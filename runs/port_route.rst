@@ -579,3 +579,138 @@ that is not three fields, an instance that is missing or has another
 master, or two masters whose outline or pins differ each stop it; each of
 the first, third and fourth was seen to stop it on a bad file). The whole
 sign-off run on the result gives SIGNOFF PASS.
+
+Build of the repaired allocation RTL, and repair on the routed database
+=======================================================================
+
+Commit d242a1b (the RTL of commit 11fe818) was cloned afresh, with
+``build/`` a link to an empty folder, and ``make signoff`` started at 12:13
+on 27 December. The partition, synthesis to views, took 2 h 50 min, the
+machine otherwise idle but for the top's first stages at its end. Every
+stage up to the global route read the same figures as the scratch build of
+the record "Repaired allocation: size and placement".
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+     - time
+   * - synthesis, floorplan
+     - 23,822 cells, 3,112.4 um2; die 111.240 x 55.620 um, 200 rows
+     - 2 min
+   * - placement
+     - 24,677 cells, 3,528.0 um2, 60.0% of the core
+     - 4 min
+   * - clock tree, hold repair
+     - setup +7.9 ps, hold +9.9 ps on estimates
+     - 12 min
+   * - global route and repair
+     - -107.8 ps before repair; after it -5.1 ps setup (TNS -8.9 ps), hold +15.0 ps
+     - 49 min
+   * - detailed route, 8 threads
+     - 14,241 violations after the first pass, 0 after the 7th iteration; 14.1 GB
+     - 96 min
+   * - fill and threshold swaps
+     - setup -5.2 ps at SS before and after 7 swaps, hold +8.5 ps at FF
+     - 1 min
+
+The partition's sign-off step (beside the top's build) gave SIGNOFF FAIL:
+
+- ``slack``: setup -5.0 ps at SS from ``cfg_addr[0]`` into
+  ``u_port_regs.cfg_rdata[3]``, through a buffer driving 47 loads, where the
+  stage to the farthest load took 183 ps, and -0.1 ps at the output
+  ``xd_flit[94]``, whose register's clock gate drives 16 registers with a
+  130 ps slew. The swaps keep the interface's cells, so they touched
+  neither path.
+- ``electrical``: 31 pins over the 320 ps slew limit at SS (worst 348 ps,
+  on four data nets of 15 to 40 loads) and 44 at FF, among them the scan
+  enable at the group table's clock gates (345 ps). The global route's
+  repair had seen none of them on its estimate.
+- ``mutants``: 25 of 30 caught in the partition's draw (83.3%, against
+  85%). Survivors 12 and 30 (the second pick's output rule), 18 (the
+  urgent request of a popped VC), 22 (the credit hint of the front flit)
+  and 31 (the speculative mark of a candidate behind a pop).
+- ``record``: the figures of the new RTL are not yet in ``runs/signoff.csv``.
+
+Every other check passed. The repair on the routed database that this
+record's section "Repair on the routed database" could not route is now a
+stage of the flow (``make port-eco``, ``flow/port/eco.tcl``), between the
+detailed route and the fill. It follows the top's repair rounds: one
+session extracts the routed database; the next loads the detailed route's
+guides, without their M1 boxes, as the global router's routes, places a
+repeater halfway to the loads of every data net that reads over 280 ps at
+SS or FF on the extracted wires, runs ``repair_design`` (slew margin 20%)
+with the test controls free, then setup and hold repair with a 10 ps
+margin and no buffer removal, legalizes the changed cells with every other
+cell locked, and gives the changed nets global routes; a third session
+routes them, and a route session that stops on a pin without access point
+(DRT-1231) unroutes that net and runs again.
+
+The stage ran on a copy of the partition's build in a clone of its own,
+so that the top's build went on with the views it had started from. The
+first try counted no slew miss at all: ``with_output_to_variable`` runs its
+body in a scope of its own, where ``$corner`` was not set, so the report
+came back empty; the corner is now put into the command. The run:
+
+- before repair, on the extracted wires: setup -5.0 ps at SS, hold +8.5 ps
+  at FF, 31 pins over the limit at SS and 44 at FF;
+- four slew repeaters (nets of 15 to 40 loads, worst 292 to 348 ps);
+  after repair on estimates setup +10.0 ps, hold +11.3 ps, no pin over;
+  25 cells changed (10 added, 15 resized), 64 nets routed again;
+- the first route session stopped with DRT-1231 at
+  ``u_port_regs.g_counter[1].count_q[9]`` SE; the second routed with 0
+  violations after five iterations (1,364 after the first). The stage took
+  45 minutes, 11.9 GB;
+- fill and swaps: setup +4.3 ps at SS, hold +10.5 ps at FF, no swap.
+
+The views written from it differ from the first build's in their arcs;
+the LEF is the same, and the insertion tables differ by 0.1 to 0.2 ps. The
+stage's stops (router markers left, unrouted nets, a repeater that is not in
+the database) have not been run on a bad input.
+
+The partition's whole sign-off run on the repaired build, on a checkout
+with the files of commit 1f02fa7 (the testbench with the second-pick checks
+in ``test=perm``), gives SIGNOFF PASS, 27 checks, and wrote its figures to
+``runs/signoff.csv`` (``signoff run signoff/turret_port.toml -j 8
+--record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first build (sign-off step of ``make signoff``)
+     - after the repair stage
+   * - setup at SS / hold at FF
+     - -5.0 ps / +8.5 ps
+     - +1.7 ps / +11.4 ps
+   * - pins over the slew limit, SS / FF
+     - 31 / 44
+     - 0 / 0
+   * - clock arrival at SS, clock skew, port skew
+     - not read
+     - 243.5 ps, 24.7 ps, 14.6 ps
+   * - clock slew at TT
+     - not read
+     - 21.2 ps
+   * - mutants, partition draw
+     - 25 of 30
+     - 27 of 30 (90%), 18 of 20 in control
+   * - sign-off IR drop (workload power, ideal supplies on the pins)
+     - pass
+     - 0.085% VDD, 0.080% VSS
+   * - power (sign-off's workload)
+     - 3.384 mW
+     - 3.387 mW
+   * - cells, cell area, utilization
+     - not read
+     - 27,076, 3,917.3 um2, 66.6%
+   * - router violations, DRC
+     - 0, pass
+     - 0, pass
+
+A second whole run before this one failed ``design`` alone: the testbench
+then also held checks for the survivors 18, 22 and 31, which read the
+partitions' bid pins through the top's hierarchy, and sign-off refuses a
+testbench that reaches inside the design (``bench/inside``). Those checks
+were taken out again; the three mutants survive (README, Status).

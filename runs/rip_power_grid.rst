@@ -540,3 +540,68 @@ rebuilt grid (``make rip-bumps``). The hardened block is one node in the
 top's map, joined at three points of each M6 pin, so the partition node
 still carries 0.8 mV or so of drop along its own pins that its own map
 counts again.
+
+Early maps of the repaired allocation RTL at full load
+=======================================================
+
+With the full-load workload at 8.000 flits a cycle, ``make power-early``
+ran on the top's global-route database of the build of 27 December
+(``build/rip/5_1_groute.odb``, commit d242a1b, placement's parasitic
+estimate) and the partition's routed build before its repair stage (record
+"Port partition clock tree and routing", section "Build of the repaired
+allocation RTL"). The maps then ran on the same databases with that power,
+``make ir-port ir-rip IR_BUILD=build/ir_early IR_RIP_DB=build/rip/5_1_groute.odb``
+with the early instance power. None of this is a final figure: the top
+was not routed, and the partition's repair stage changed 25 cells.
+
+.. list-table:: Power at TT over the window (early)
+   :header-rows: 1
+
+   * - test
+     - power (mW)
+     - of full load
+     - flits a cycle
+   * - ``workload`` (full load)
+     - 86.754 (top 28.338, partitions 58.417)
+     - 100%
+     - 8.000
+   * - ``idle``
+     - 3.707
+     - 4.27%
+     - 0.000
+   * - ``twoport``
+     - 25.080
+     - 28.91%
+     - 2.000
+
+Full load costs 1.20 times the old workload's 72.49 mW for 1.83 times its
+flits. The top's share grew most: its crossbar output registers and the
+south strip's output buffers now switch in every cycle.
+
+.. list-table:: IR drop at 1.25 times the early full-load power
+   :header-rows: 1
+
+   * - map
+     - VDD
+     - VSS
+     - share
+   * - partition (busiest copy 7.455 mW, 9.319 mW after scaling)
+     - 0.486%
+     - 0.504%
+     - 0.375%, missed
+   * - top (109.97 mW after scaling)
+     - 3.007%
+     - 2.157%
+     - 2.625%, missed on VDD
+   * - sum
+     - 3.493%
+     - 2.661%
+     - 3%, missed on VDD
+
+The partition's worst pins stand at its spine edge (``output484`` at
+110.2, 14.6 um in its own frame, and a filler beside it on VSS), among the
+crossbar data output buffers, as on run 14. The top's worst VDD pin is an
+output buffer of the south strip (``output21692`` at 78.5, 0.8 um); VSS
+peaks at a clock buffer of ``u_xbar.g_output[6]`` on the same strip. Both
+grids were sized on the old workload, so both have to grow where these
+maps peak, and the layout has to be built again on them.

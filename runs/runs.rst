@@ -307,6 +307,28 @@ each run.
      - not routed
      - 4,618.7
      - Repaired allocation: size and placement
+   * - ``turret_port``
+     - build of the repaired allocation RTL, then the repair stage on its routed database
+     - commit d242a1b; repair stage 909e8b6; sign-off on 1f02fa7
+     - GDS, views; whole sign-off run (SIGNOFF PASS, 27 checks, ``--record``)
+     - +1.7 (sign-off, SS)
+     - 0
+     - +11.4 at FF (sign-off)
+     - 0
+     - 0
+     - 3,917.3
+     - Port partition clock tree and routing
+   * - ``turret_rip``
+     - second attempt at release 1.1, on the partition's views from before its repair stage
+     - commit d242a1b
+     - global route; detailed route running
+     - -23.2 (global route, after repair)
+     - -38.3
+     - +5.1 at FF (global route)
+     - 0
+     - not routed
+     - 5,190.0
+     - Top level clock tree and routing
 
 A trial global route of top run 4 was stopped after about 50 minutes in its
 overflow iterations, so the top's routability is not known.

@@ -1,18 +1,27 @@
 name,figure,value
+turret_port,bench_alloc_wait_max_cycles,293
+turret_port,bench_drop_credit_cycles,6
+turret_port,bench_drop_stream_flits_in_200,200
 turret_port,bench_head_latency_cycles,7
+turret_port,bench_one_port_flits_in_1000,1000
+turret_port,bench_perm_idle_output_cycles,0
 turret_port,bench_port_rate_pct,100
-turret_port,cell_area_um2,3744.87
-turret_port,core_area_um2,5831.42
+turret_port,bench_single_flit_4_ports_in_1000,1000
+turret_port,bench_single_flit_8_ports_in_1000,1000
+turret_port,bench_twoport_flits_per_cycle,2
+turret_port,bench_workload_flits_per_cycle,8
+turret_port,cell_area_um2,3917.31
+turret_port,core_area_um2,5919.48
 turret_port,die_area_um2,6187.17
 turret_port,excepted_endpoints,0
 turret_port,exceptions,4
-turret_port,hold_slack_ns,0.011276
+turret_port,hold_slack_ns,0.011361
 turret_port,period_ns,1
-turret_port,power_mw,4.1603
-turret_port,setup_slack_ns,0.003178
-turret_port,synth_cells,22393
-turret_port,timed_endpoints,16546
-turret_port,wire_length_um,178686
+turret_port,power_mw,3.38742
+turret_port,setup_slack_ns,0.001693
+turret_port,synth_cells,23822
+turret_port,timed_endpoints,16600
+turret_port,wire_length_um,185107
 turret_rip,bench_head_latency_cycles,7
 turret_rip,bench_port_rate_pct,100
 turret_rip,cell_area_um2,4781.76

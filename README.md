@@ -13,8 +13,10 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ![turret_rip routed, run 15 with its third repair round](runs/rip_routed.png)
 
-The pictures are run 15 with its third repair round and the partition of
-the wider grid, both of the RTL before the allocation repair (see Status).
+The partition's picture is its build of the repaired allocation RTL after
+the repair stage on its routed database. The top's picture is still run 15
+with its third repair round, of the RTL before the allocation repair (see
+Status).
 
 ## Status
 
@@ -28,65 +30,57 @@ beside sends (specification, "Bids and allocation"). The testbench's
 full-load workload now carries 8 flits a cycle on diverting traffic, and the
 top's Liberty times the AXI4-Lite pins against `clk`.
 
-No layout of this RTL is signed off yet, so neither level is signed off at
-this commit. Both levels must be rebuilt by `make signoff` and signed off
-again in both modes, with flat timing, the power ratios on the new
-workload, the gated-flop and SLVT shares, the IR maps, scan shift and the
-four-state reset simulation on the final databases. Until then the rows of
-the table below that come from layouts are figures of the RTL before commit
-11fe818 and say so; the rows of the RTL and testbench are of this commit.
-
-What has been run on the new RTL:
-- Every testbench run passes (12 of 12); on the RTL before the repair the
-  new checks fail: starvation cases over 400 cycles (longest 677), drop
-  credits not back within 100 cycles, one port at 888 flits in 1,000.
-- Synthesis and placement of both levels in a scratch build (record
-  "Repaired allocation: size and placement"): the partition's die stays
-  111.24 x 55.62 um with a 3-row margin and 60.0% placed utilization,
-  setup +4.9 ps after placement at SS; the top's die is 320.490 x 254.610 um
-  and `make rip-timing` reads -8.8 ps, where the RTL before the repair
-  read -11.4 ps in the same scratch flow.
-
-The builds of the previous RTL, signed off in the session of 26 December
-(flow files of commit 3e07f0e): the partition on the wider grid (SIGNOFF
-PASS, 28 checks) and the top's run 15 with its third repair round (SIGNOFF
-PASS, 29 checks), with flat timing met in both modes. Release 1.0 (tag
-v1.0, commit 5ce4f93) stands as the last release; release 1.1 was never
-made (its first attempt stopped in the top's first repair round, record
-"Top level clock tree and routing", section "Release 1.1, first attempt").
+The partition of this RTL is laid out and signed off: a clean checkout of
+commit d242a1b built by `make signoff` from an empty folder, then the new
+repair stage on its routed database (`make port-eco`, commit 909e8b6),
+and its whole sign-off run on a checkout with the files of commit 1f02fa7
+gives SIGNOFF PASS, 27 checks, written to `runs/signoff.csv` (record "Port partition clock tree and routing", section
+"Build of the repaired allocation RTL"). The top is not signed off. Its
+build of this RTL ran on the partition's views from before the repair
+stage, and was in its detailed route when these figures were written (record
+"Top level clock tree and routing", section "Release 1.1, second
+attempt"). Early power and IR maps on that top's global-route database
+show that both power grids miss their IR shares on VDD at full load, so
+both grids have to grow and both levels be built again before release 1.1.
 
 Figures marked "previous RTL" come from the signed-off builds of the RTL
 before commit 11fe818 (partition on the wider grid, top run 15 with its
-third repair round); the others are of this commit.
+third repair round). Figures marked "early" come from the top's
+global-route database of 27 December with the partition before its repair
+stage (record "Top level power grid", section "Early maps of the repaired
+allocation RTL at full load"). The rest are of the current partition build
+or of this commit's RTL.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
 | conflict-free throughput | 100% of every output | 100% (`test=perm`), and one port with four busy VCs 1,000 flits in 1,000 cycles | testbench, RTL |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench, RTL |
 | starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | longest wait 293 cycles in the starvation cases, against the testbench's 400 | `test=contention`, RTL |
-| testbench runs | all pass | 12 of 12 on the RTL at both levels; netlists not run (no layout of this RTL) | `signoff`, in CI |
+| testbench runs | all pass | 12 of 12 on the RTL at both levels; on the partition's netlist in its sign-off run (`gatesim`, 24 items) | `signoff`, in CI |
 | coverage | 90% of lines and branches | partition 100% (347 lines, 152 branches); top 100% (705 lines, 260 branches) | `signoff`, in CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 in control (95%), top's draw, on commit 54d8ba5 (27 and 16 on commit 11fe818 before the added checks) | `signoff`, in CI |
-| cells per partition | about 23,800 synthesized (specification, sizes) | 23,822 synthesized, 24,677 placed (scratch build, record "Repaired allocation: size and placement") | `make port-floorplan` |
+| mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%), on commit 54d8ba5; partition's draw 27 of 30 (90%, limit 85%), 18 of 20 in control (90%), on commit 1f02fa7 | `signoff`, in CI (top), partition sign-off run |
+| cells per partition | about 23,800 synthesized (specification, sizes) | 23,822 synthesized, 27,076 placed after the tree, repair and the repair stage (sign-off's count) | partition sign-off run |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
-| die areas | partition at most 6,300 um2, top at most 82,000 um2 | 6,187 um2 and 81,600 um2 (scratch build's floorplans) | `make port-floorplan`, `make rip-place` |
-| partition setup and hold, routed | at least 0 | not built; previous RTL +3.2 ps at SS, +11.3 ps hold at FF | partition sign-off run |
-| partition insertion delay | at most 250 ps at SS | not built; previous RTL 236.1 ps at SS | partition sign-off run and views |
-| top setup and hold | at least 0 | not built; previous RTL func setup +1.5 ps at SS, hold +11.2 ps at FF, shift hold +16.1 ps at SS and +11.6 ps at FF | top sign-off run |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | not built; previous RTL, at the old workload's power (4.36 flits a cycle, not full load): top 1.761% VDD, partition 0.349% VDD | `make power ir-port ir-rip` |
-| power ratios | idle at most 15%, two ports at most 40% of full load | not built; previous RTL, against the old workload: idle 5.29%, two ports 39.77% | `make power` |
-| gated flops | at least 95% | not built; previous RTL 99.35% whole block | `make power` |
+| die areas | partition at most 6,300 um2, top at most 82,000 um2 | 6,187 um2 (partition sign-off run) and 81,600 um2 (the top's floorplan of 27 December) | partition sign-off run, `make rip-place` |
+| partition setup and hold, routed | at least 0 | setup +1.7 ps at SS, hold +11.4 ps at FF, no pin over the slew limit | partition sign-off run |
+| partition insertion delay | at most 250 ps at SS | 243.5 ps at SS (mean register arrival), skew 24.7 ps | partition sign-off run |
+| top setup and hold | at least 0 | not signed off; global route of 27 December, after repair, on estimates: -23.2 ps at SS, hold +5.1 ps at FF; previous RTL func setup +1.5 ps at SS, hold +11.2 ps at FF | top sign-off run |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | early: partition 0.486% VDD and 0.504% VSS, missed; top 3.007% VDD, missed, and 2.157% VSS; sums 3.493% VDD, missed, and 2.661% VSS (`signoff/pending`) | `make power ir-port ir-rip` |
+| power ratios | idle at most 15%, two ports at most 40% of full load | early: full load 86.754 mW at 8.000 flits a cycle, idle 4.27%, two ports 28.91% at 2.000 flits a cycle | `make power` |
+| gated flops | at least 95% | 99.35% whole block (early: the top of 27 December, before routing) | `make power` |
 | SLVT share | at most 35% | not built; previous RTL 16.00% whole block | `make power` |
 | scan shift through every chain | passes | not built; passed on the previous RTL | `make scan-sim` |
 | four-state reset | no control output unknown | not built; passed on the previous RTL | `make reset-sim` |
 | flat timing | met | not built; previous RTL met in both modes (func SS setup +1.5 ps) | `make flat-timing` |
-| sign-off | SIGNOFF PASS at both levels | not signed off at this commit; previous RTL SIGNOFF PASS at both levels | sign-off runs (`--record`), `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks) on commit 1f02fa7; top not signed off | sign-off runs (`--record`), `runs/signoff.csv` |
 
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
   table (`doc/`), and the Murphi models (`make model`, outside CI).
 - The RTL of commit 11fe818 at the function level: every testbench run,
   coverage and mutants in CI.
+- The partition of this RTL, laid out and signed off (SIGNOFF PASS, 27
+  checks, on commit 1f02fa7), with the repair stage on its routed database.
 - The project's own scripts, each seen to fail on a bad input: scan shift
   and four-state reset simulations (`make scan-sim reset-sim`), IR maps
   (`make ir-rip ir-port`), flat timing (`make flat-timing`), power ratios,
@@ -98,25 +92,44 @@ What is closed:
   (`flow/common/liberty.tcl`) and the shift repair round's guard on
   functional nets (`flow/rip/eco.tcl`).
 
-What is open (`signoff/pending` is empty, because no layout of this RTL has
-been judged yet):
-- The layout and sign-off of both levels on the new RTL, as listed in
-  Status, from a clean checkout with `make signoff`, then release 1.1
-  (`signoff run --release` on each level). The power ratios and IR maps
-  have never been taken at full load; with the new workload they will be.
+What is open (`signoff/pending` lists the IR misses):
+- The top of this RTL is not signed off. Its build of 27 December ran on
+  the partition's views from before the repair stage, and was in its
+  detailed route (20,210 violations after the first pass) when these
+  figures were written. Before release 1.1 the grids grow (next item), both
+  levels are built again by `make signoff`, the top is signed off in both
+  modes, with flat timing, power, the gated-flop and SLVT shares, the IR
+  maps, scan shift and the four-state reset simulation on the final
+  databases, and `signoff run --release` runs on each level.
+- IR at full load misses on VDD at both levels on the early maps: the
+  partition reads 0.486% VDD and 0.504% VSS against its 0.375% share,
+  worst at its spine edge among the crossbar data output buffers; the top
+  reads 3.007% VDD against 2.625%, worst at the south strip's output
+  buffers, and 2.157% VSS; summed, 3.493% VDD against the 3% of the
+  requirements. Full load draws 86.754 mW at 8.000 flits a cycle, 1.20
+  times the old workload's power, and both grids were sized on the old
+  workload. No grid change has been tried yet.
+- The partition's setup margin at sign-off is thin: +1.7 ps at SS after
+  the repair stage, whose own reading on its extraction was +4.3 ps. The
+  stage's stops (router markers left, unrouted nets, a repeater missing from
+  the database) have not been run on a bad input.
+- The partition's mutant draw on commit 1f02fa7 leaves three survivors
+  (27 of 30 caught, which passes the limit of 85%): 18 (an urgent
+  request of a just-popped VC), 22 (the credit hint of a front body read
+  from a stale route) and 31 (the speculative mark of a bid behind a pop).
+  Checks that catch all three were written, but they read the partitions'
+  bid pins from inside the design, which sign-off's `design` check refuses
+  (`bench/inside`), so they are not in the testbench. Checks at the top's
+  own pins are still to be found. In control, 102 (the starvation watch's
+  reset) and 110 (a group-table clock gate's write term) survive.
 - The top's repair rounds place slew repeaters in the shift round too
   (commit d6b9337), for the net that the release attempt's build missed
   setup on (`u_cong.cg_remote[41]`, -48.7 ps at SS after the second round
-  had resized its buffer on estimates). No build has run that round yet.
-- The partition keeps 14 ps less setup slack after placement than before
-  the repair (+4.9 ps against +18.6 ps in the scratch builds), on its
-  output registers' runs to the spine edge. In the scratch build it read
-  -5.1 ps at SS after the global route's repair, and its detailed route had
-  not finished when the session stopped (record "Repaired allocation: size
-  and placement").
-- The clock nets have no non-default rule. The closure issue asked for one
-  if the clock slew and the IR maps called for it; neither did on the
-  previous RTL's top (clock slew 37.3 ps at TT against 60 ps; both rails'
+  had resized its buffer on estimates). No top build has reached that round
+  yet.
+- The clock nets have no non-default rule. One was to be added if the
+  clock slew or the IR maps called for it; neither did on the previous
+  RTL's top (clock slew 37.3 ps at TT against 60 ps; both rails'
   IR within their shares), so none was added.
 - The partition's flow repairs hold in func only and times no shift session
   with the clock-gate Liberty copies. Its sign-off on the previous RTL read
@@ -193,7 +206,7 @@ Other targets, from the repository root:
 | `make tb-run` | every testbench run, built with Verilator |
 | `make model` | both Murphi models and their broken variants (outside CI) |
 | `make port-place`, `make port-early-views` | partition through placement, and views of the placed partition |
-| `make port-views` | partition to GDS, with its Liberty, LEF, netlist, SPEF and SDC in `build/port/views` |
+| `make port-views` | partition to GDS, with the repair stage on its routed database (`make port-eco`: extraction, slew repeaters, electrical, setup and hold repair, route of the changed nets), and its Liberty, LEF, netlist, SPEF and SDC in `build/port/views` |
 | `make rip-place`, `make rip-timing` | top through placement |
 | `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-eco2`, `make rip-eco3`, `make rip-fill`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database in three rounds, each on the previous one's extracted wires (the first two in func: extraction, clock reroute, buffer moves and splits, slew repeaters, clock-gate swap and delay, electrical, setup and hold repair, route of the changed nets; the third slew repeaters and hold in shift, with the nets of functional paths within 100 ps of setup left out of the hold repair), fill with the final netlist and parasitics, threshold swaps on the filled database, GDS; runs 9 to 14 routed and repaired at 14 threads, the default of `RIP_THREADS` (results repeat at a fixed thread count) |
 | `make flat-timing` | flat timing of both levels' final netlists in OpenSTA, both modes, SS and FF |
