@@ -40,3 +40,10 @@ The tally was seen to fail on bad inputs, by hand in a scratch folder with
 the same ``.ci/run`` and a steps file of its own: a lane with a failing step
 gave "2 passed, 1 failed", and a lane killed before its step ran gave
 "1 passed, 1 failed" with "1 steps without a verdict", exit status 1.
+
+On a clean clone of commit 163ad87 with an empty HOME (27 December, beside
+the top's detailed route at 14 threads): 14 passed, 0 failed. Step times
+in seconds: lock 0, lint 6, signoff_steps 10, port_function 96,
+rip_function 138, port_coverage 117, rip_coverage 117, mutants 380,
+port_flow 277, port_gated 0, flow_bad_inputs 43, port_early 25, rip_synth
+75, rip_early 28.
