@@ -605,3 +605,49 @@ output buffer of the south strip (``output21692`` at 78.5, 0.8 um); VSS
 peaks at a clock buffer of ``u_xbar.g_output[6]`` on the same strip. Both
 grids were sized on the old workload, so both have to grow where these
 maps peak, and the layout has to be built again on them.
+
+Partition grid trials against the early power
+---------------------------------------------
+
+``make ir-grid-trial`` (two-column M2-M5 stacks) on the partition's routed
+build before its repair stage, fed from the top's global-route grid, with
+the early full-load power (busiest copy, 9.319 mW after scaling). With the
+flow's widths it reads the flow's map to the microvolt.
+
+.. list-table:: Partition drop at 1.25 times the early full-load power (share 0.375%)
+   :header-rows: 1
+
+   * - M5 pairs
+     - M6 straps
+     - VDD
+     - VSS
+   * - 0.312 um every 2.16 um (flow)
+     - 0.288 um (flow)
+     - 0.486%
+     - 0.504%
+   * - 0.408 um every 2.16 um
+     - 0.288 um
+     - 0.451%
+     - 0.469%
+   * - 0.312 um every 2.16 um
+     - 0.416 um
+     - 0.447%
+     - 0.492%
+   * - 0.408 um every 2.16 um
+     - 0.416 um
+     - 0.413%
+     - 0.454%
+   * - 0.312 um every 1.62 um
+     - 0.288 um
+     - 0.399%
+     - 0.367%
+   * - 0.408 um every 1.62 um
+     - 0.416 um
+     - 0.323%
+     - 0.327%
+
+Every row peaks at the spine edge (``output474`` or ``output484`` on VDD,
+a filler at 110.2, 19.2 um on VSS). Only the last row meets the share, and
+its M5 pairs cover about half of M5, against a third now; none of these
+grids has been through placement and routing. The top's map, which misses
+on VDD at the south strip, has had no trial.
