@@ -108,7 +108,11 @@ What is open (`signoff/pending` lists the IR misses):
   buffers, and 2.157% VSS; summed, 3.493% VDD against the 3% of the
   requirements. Full load draws 86.754 mW at 8.000 flits a cycle, 1.20
   times the old workload's power, and both grids were sized on the old
-  workload. No grid change has been tried yet.
+  workload. Grid trials on the partition (record "Top level power grid",
+  section "Partition grid trials against the early power") meet its share
+  only with 0.408 um M5 pairs every 1.62 um and 0.416 um M6 straps (0.323%
+  and 0.327%), about half of M5; none has been placed or routed, and the
+  top's grid has had no trial.
 - The partition's setup margin at sign-off is thin: +1.7 ps at SS after
   the repair stage, whose own reading on its extraction was +4.3 ps. The
   stage's stops (router markers left, unrouted nets, a repeater missing from
