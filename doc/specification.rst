@@ -27,9 +27,12 @@ which ``lk<i>_valid`` was high. The limit is eight. A body or tail flit needs
 no route stage. If its VC holds no earlier flit, it can be visible at its
 output six cycles after ``lk<i>_valid``. Under contention an output VC that
 only single-flit packets use, from ports with one input VC each, carries one
-flit every cycle, because each port bids its next single flit as a follow-on
-behind the last one (testbench run ``contention``: four and eight ports,
-1,000 flits in 1,000 cycles).
+flit every cycle when its ports' link credits allow it, because each port
+bids its next single flit as a follow-on behind the last one (testbench run
+``contention``: four and eight ports, 1,000 flits in 1,000 cycles). Each
+port's VC brings at most ``FIFO_DEPTH`` flits per link credit loop of 7
+cycles (Sizes and margins), so at ``FIFO_DEPTH`` 2 four such ports are
+needed. Two ports carry 4/7 of a flit per cycle.
 
 .. list-table:: Pipeline of one flit
    :header-rows: 1
