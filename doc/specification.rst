@@ -561,7 +561,7 @@ The link gate is placed near the outer edge so that ``lk_valid`` reaches its
 enable early in the cycle. The partition routes on M1 to M6 and leaves every
 third M6 track free, as a routing blockage inside and as open tracks in its
 abstract, for the top's buses over it, except the free tracks that its M6
-supply straps cover (269 of its 869 M6 tracks stay free). Its power grid has M1 rails and M5 and
+supply straps cover (259 of its 869 M6 tracks stay free). Its power grid has M1 rails and M5 and
 M6 straps, with the supply pins on M6.
 
 Top
@@ -698,11 +698,15 @@ Power
 
 M8 and M9 form a mesh of 2 um straps, only power, M8 at 12.5 um and M9 at
 6.25 um a rail, so that every 16 um bump pad covers two or three straps of its
-own net. The bumps form a square 50 um array centred on the die, VDD and VSS
+own net. The M8 straps stand in pairs, VDD 1 um above VSS, so that the lower
+5 um of the south strip, where the output registers and their clock buffers
+draw the most current per area of the die, lies under a strap of each rail. The bumps form a square 50 um array centred on the die, VDD and VSS
 alternating along rows and columns (18 VDD, 17 VSS), so that no point of the
 die lies more than 56 um from a VDD bump or 66 um from a VSS bump. The top's
-cells have M1 and M2 rails, tied by stacks to 0.16 um M7 straps at 10.8 um a
-rail, with one more strap of each rail within 1.5 um of every column edge,
+cells have M1 and M2 rails, tied by stacks to 0.16 um M7 straps at 5.4 um a
+rail over the partition columns and the strips beside and below them, and
+at 10.8 um a rail in the spine, with one more strap of each rail within
+1.5 um of every column edge,
 where the rows in front of the partition pins draw the most current. The M7
 straps also join the partitions' M6 supply pins. Every via array keeps the
 deck's cut spacing (V6 at 0.078 um pitch, V7 at 0.08, V8 at 0.114). The IR

@@ -651,3 +651,109 @@ a filler at 110.2, 19.2 um on VSS). Only the last row meets the share, and
 its M5 pairs cover about half of M5, against a third now; none of these
 grids has been through placement and routing. The top's map, which misses
 on VDD at the south strip, has had no trial.
+
+Top grid trials against the early power
+---------------------------------------
+
+The top's trials ran on a copy of the global-route top of the repaired
+allocation RTL with its supply shapes and pins removed
+(``make ir-rip-grid-trial``, ``flow/ir/rip_grid_trial.tcl``), its grid drawn
+again by the grid stage, and both maps made on the result with the early
+full-load power. The placed top cannot be used, because the early power
+names the clock tree's and the repair's cells. With the flow's grid the copy
+reads the early maps exactly (3.007% VDD, 2.157% VSS).
+
+The VDD peak runs along the bottom rows of the south strip under both
+columns, 15 to 21 mV at y = 0.8 um. The strip draws 6.76 mW of the top's
+28.34 mW, almost all in its lower 5 um under the columns, about seven times
+the spine's power per area. Its largest loads are the output registers'
+clock buffers and the output buffers. The VSS M8 strap at 0.54 to 2.54 um
+lies over those rows, but the first VDD M8 strap lies at 6.79 to 8.79 um,
+and the M7 straps between them stand 10.8 um apart a rail. Made ideal layer
+by layer from the bumps down, the worst VDD pin (``output21692``) loses
+2.67 mV in the bumps and M9, 0.67 mV in M8, V8 and V7, 6.39 mV in M7,
+4.64 mV in the M2 to M7 stacks and 6.67 mV in the rails. The 6 mV between
+VDD and VSS is the M7 run down from the VDD M8 strap, and about 11 mV on both
+rails lies in the rails and stacks between straps.
+
+.. list-table:: Top drop at 1.25 times the early full-load power (share 2.625%), partition on the flow's grid
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - M7 tracks closed over a column
+   * - flow (M7 10.8 um a rail, M8 alternating)
+     - 3.007%
+     - 2.157%
+     - 96 of 1,738
+   * - M8 in pairs, VSS below
+     - 2.491%
+     - 2.157%
+     - 96
+   * - M8 in pairs, VDD below
+     - 2.114%
+     - 2.459%
+     - 96
+   * - M8 pairs, 0.288 um M7 everywhere
+     - 1.920%
+     - 1.914%
+     - 143
+   * - M8 pairs, M7 5.4 um a rail everywhere
+     - 1.514%
+     - 1.464%
+     - 179
+   * - M7 5.4 um a rail over the columns, M8 alternating
+     - 1.757%
+     - 1.771%
+     - 179
+   * - M8 pairs, M7 5.4 um a rail over the columns
+     - 1.514%
+     - 1.771%
+     - 179
+
+The last row is the new grid (``flow/rip/pdn.tcl``). Each M8 pair has VDD
+1 um above VSS, the deck's spacing at 2 um width, so that the strip's lower
+5 um lies under a strap of each rail. pdngen dropped a single extra strap
+drawn beside the regular pattern, so the pairs are one pattern. Over the
+columns and the strips beside and below them each rail has an M7 strap every
+5.4 um, and the spine keeps 10.8 um. A column keeps 1,559 of its 1,738 M7
+tracks against at most 818 crossbar runs. Its worst VDD pin is a clock
+buffer of ``u_xbar.g_output[6]`` at (266.9, 1.4) um, and its worst VSS pin
+``place18577`` at (191.4, 128.5) um in the spine, which reads 1.78% on the
+flow's grid too, mostly in its rail. The bump list is unchanged, since M9
+is. On a one-iteration global route the router loses 1.08% of its M2 to M7
+resources to the new grid, most of it on M7 (4.5% to 7.1%).
+
+Both grids together
+-------------------
+
+The partition trial with 0.408 um M5 pairs every 1.62 um and 0.416 um M6
+straps (``make ir-grid-trial``), fed from the new top grid's trial database,
+and the top's map on that database, both with the early full-load power:
+
+.. list-table:: Both levels on the new grids at 1.25 times the early full-load power
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - limit
+   * - partition (busiest copy, 110 feed points a rail)
+     - 0.237%
+     - 0.340%
+     - 0.375%
+   * - top
+     - 1.514%
+     - 1.771%
+     - 2.625%
+   * - sum
+     - 1.752%
+     - 2.111%
+     - 3%
+
+The top grid's M7 straps at 5.4 um feed the partition's M6 pins at 110
+points a rail in place of 60. The partition's worst pins stay at its spine
+edge (``output474`` at 109.7, 14.6 um on VDD, a filler at 110.2, 19.2 um on
+VSS). These are trials on earlier databases. The figures of record come
+from the maps of the builds on these grids.

@@ -28,7 +28,7 @@ define ir_run
 	exit $$status
 endef
 
-.PHONY: ir-port ir-rip ir-standin-port ir-standin-rip ir-grid-trial
+.PHONY: ir-port ir-rip ir-standin-port ir-standin-rip ir-grid-trial ir-rip-grid-trial
 
 # The partition is fed where the top's grid joins its pins, so its map
 # reads the top's database too.
@@ -69,3 +69,21 @@ ir-grid-trial:
 	  $(ir_openroad) flow/ir/grid_trial.tcl > $(IR_TRIAL_BUILD)/grid.log 2>&1 \
 	  || { grep -E '^\[ERROR|^Error' $(IR_TRIAL_BUILD)/grid.log; exit 1; }
 	$(MAKE) --no-print-directory ir-port IR_PORT_DB=$(IR_TRIAL_BUILD)/port.odb IR_BUILD=$(IR_TRIAL_BUILD)
+
+# A trial of the top's grid: flow/ir/rip_grid_trial.tcl strips the supply
+# shapes from a copy of a placed or routed top, the grid stage draws
+# flow/rip/pdn.tcl again on it, and both maps read the result (make -k, so
+# that the top's map runs when the partition's misses). The power tables
+# must name the database's cells, so a global-route top is the usual input.
+# Not part of the flow.
+IR_RIP_TRIAL_DB ?= $(BUILD)/rip/5_1_groute.odb
+IR_RIP_TRIAL_BUILD := $(BUILD)/ir_trials/rip_$(IR_TRIAL)
+ir-rip-grid-trial:
+	@mkdir -p $(IR_RIP_TRIAL_BUILD)
+	IR_TRIAL_DB=$(IR_RIP_TRIAL_DB) IR_TRIAL_OUT=$(IR_RIP_TRIAL_BUILD)/2_2_pins.odb \
+	  $(ir_openroad) flow/ir/rip_grid_trial.tcl > $(IR_RIP_TRIAL_BUILD)/strip.log 2>&1 \
+	  || { grep -E '^\[ERROR|^Error' $(IR_RIP_TRIAL_BUILD)/strip.log; exit 1; }
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RIP_BUILD=$(IR_RIP_TRIAL_BUILD) PORT_VIEWS=$(PORT_VIEWS) \
+	  $(ir_openroad) flow/rip/pdn.tcl > $(IR_RIP_TRIAL_BUILD)/grid.log 2>&1 \
+	  || { grep -E '^\[ERROR|^Error' $(IR_RIP_TRIAL_BUILD)/grid.log; exit 1; }
+	$(MAKE) --no-print-directory -k ir-port ir-rip IR_BUILD=$(IR_RIP_TRIAL_BUILD) IR_RIP_DB=$(IR_RIP_TRIAL_BUILD)/2_3_pdn.odb

@@ -2,21 +2,21 @@
 # and the grid trials of the IR map (flow/ir/grid_trial.tcl), so that a trial
 # maps the grid that the flow draws.
 #
-# M1 and M2 followpins, M5 pairs every 2.16 um, M6 straps that alternate VDD
+# M1 and M2 followpins, M5 pairs every 1.62 um, M6 straps that alternate VDD
 # and VSS every 84 M6 tracks (5.376 um), each centred on a track of index
 # 2 mod 3 (the top's free tracks, see flow/port/pdn.tcl).
 namespace eval port_grid {
   # The flow's widths and pitch, in um
-  variable m5_width 0.312
-  variable m5_pitch 2.16
-  variable m6_width 0.288
+  variable m5_width 0.408
+  variable m5_pitch 1.62
+  variable m6_width 0.416
   # Cut columns of each M2-M5 via stack. A stack as wide as a 0.312 um M5
   # strap covers seven M3 tracks, and with such stacks under every strap the
   # partition's detailed route left 29 M3 violations after eleven passes.
   # Two columns keep the M3 and M4 shapes of the 0.12 um straps' stacks
-  # (0.106 um wide); the pairs' pitch of 2.16 um in place of 2.7 um makes up
-  # for the narrower stacks (grid trials in the runs record "Top level power
-  # grid", section "Partition grid against its share").
+  # (0.106 um wide); a tighter pitch of the pairs makes up for the narrower
+  # stacks (grid trials in the runs record "Top level power grid", section
+  # "Partition grid against its share").
   variable stack_columns 2
 }
 

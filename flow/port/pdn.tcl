@@ -13,16 +13,15 @@ global_connect
 check_supplies
 
 # grid (flow/port/grid.tcl)
-# The M6 straps are 0.288 um wide, each centred on a track of index 2 mod 3,
+# The M6 straps are 0.416 um wide, each centred on a track of index 2 mod 3,
 # so that a strap covers the top's free track at its centre and the free
-# tracks three above and below it, within the wide-metal spacing. At 0.16 um
-# the partition's own IR map read 0.651% on VDD at 1.25 times its busiest
-# copy's full-load power, against its 0.375% share (runs record "Top level
-# power grid"). The M5 pairs are 0.312 um wide, every 2.16 um: at 5.4 um
-# the VSS drop was 0.34% of the supply at the workload power, and with
-# 0.12 um straps every 2.7 um and the wider M6 the map read 0.494% on VDD.
-# The pairs cover about a third of M5, where the routed partition used 16%
-# of its M5 tracks.
+# tracks three above and below it, within the wide-metal spacing, as the
+# 0.288 um straps of earlier builds did. The M5 pairs are 0.408 um wide,
+# every 1.62 um. Against the full-load power of the repaired allocation, the
+# earlier grid (0.312 um pairs every 2.16 um, 0.288 um M6) read 0.486% on VDD
+# at the spine edge, and this one 0.323%, within the 0.375% share (runs
+# record "Top level power grid"). The pairs cover about 55% of M5, where the
+# routed partition used 16% of its M5 tracks.
 source flow/port/grid.tcl
 port_grid::draw $port_grid::m5_width $port_grid::m5_pitch $port_grid::m6_width $port_grid::stack_columns
 puts "M3 shapes of the M2-M5 stacks (width um, count): [port_grid::m3_stack_widths]"

@@ -17,15 +17,48 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
 # M7 straps
-# The pitch over the partitions is the one that the partition's own IR
-# share was judged at. M8 lies 12.5 um apart, so a strap carries little
-# current, and the narrow width leaves M7, and M3 and M5 under the stacks,
-# to the crossbar buses.
+# Each rail has a strap every 5.4 um over the partition columns, and over
+# the strips beside and below them, and every 10.8 um in the spine. The
+# output registers and clock buffers in the south strip under the columns
+# draw the most current per area of the die, and the drop there builds in
+# the M1 and M2 rails and the M2-M7 stacks between straps. The narrow width
+# and the spine's wider pitch leave M7, and M3 and M5 under the stacks, to
+# the crossbar buses: a column keeps about 1,560 of its 1,740 M7 tracks.
 set m7_width 0.16
-set m7_pitch 10.8
 set m7_offset 2.0
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-  -pitch $m7_pitch -offset $m7_offset
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set middle [expr {($core_left + $core_right) / 2}]
+set west_edge $core_left
+set east_edge $core_right
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set left [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  set right [ord::dbu_to_microns [[$inst getBBox] xMax]]
+  if {$right < $middle} {
+    set west_edge [expr {max($west_edge, $right)}]
+  } else {
+    set east_edge [expr {min($east_edge, $left)}]
+  }
+}
+
+# The straps stand on a 2.7 um lattice, VSS and VDD alternating on every
+# site over the columns and on every second site in the spine.
+set regular {}
+for {set k 0} {1} {incr k} {
+  set x [format %.3f [expr {$core_left + $m7_offset + 2.7 * $k}]]
+  if {$x + $m7_width / 2 > $core_right} break
+  if {$x < $west_edge || $x >= $east_edge} {
+    lappend regular [list $x [expr {$k % 2 ? "VDD" : "VSS"}]]
+  } elseif {$k % 2 == 0} {
+    lappend regular [list $x [expr {$k % 4 ? "VDD" : "VSS"}]]
+  }
+}
+foreach strap $regular {
+  lassign $strap x net
+  add_pdn_stripe -grid top -layer M7 -nets $net -width $m7_width -pitch 1.0 -number_of_straps 1 \
+    -offset [expr {$x - $core_left}]
+}
 
 # straps at the partition columns' edges
 # A row that ends at a partition is fed from one side only, and the buffers
@@ -34,12 +67,6 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 
 # pattern at another phase, so the regular straps miss some edges by up to
 # 10 um. Each rail gets a strap within 1.5 um of every column edge, on the
 # row side and over the partition, wherever the regular pitch leaves none.
-set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
-set regular {}
-for {set x [expr {$core_left + $m7_offset}]} {$x < $core_right} {set x [expr {$x + $m7_pitch / 2}]} {
-  lappend regular $x
-}
 set windows {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -48,14 +75,15 @@ foreach inst [$block getInsts] {
   # rows stop 1 um short of a partition
   lappend windows [list [expr {$left - 1.0}] -1] [list $left 1] [list $right -1] [list [expr {$right + 1.0}] 1]
 }
-set taken $regular
+set taken [lmap strap $regular {lindex $strap 0}]
 foreach window [lsort -unique $windows] {
   lassign $window start inward
-  foreach net {VDD VSS} first {1 0} {
+  foreach net {VDD VSS} {
     set covered 0
-    for {set k $first} {$k < [llength $regular]} {incr k 2} {
-      set depth [expr {$inward * ([lindex $regular $k] - $start)}]
-      if {$depth >= $m7_width / 2 && $depth <= 1.5} { set covered 1 }
+    foreach strap $regular {
+      lassign $strap x strap_net
+      set depth [expr {$inward * ($x - $start)}]
+      if {$strap_net eq $net && $depth >= $m7_width / 2 && $depth <= 1.5} { set covered 1 }
     }
     if {$covered} continue
     set clear 0
@@ -79,10 +107,12 @@ foreach window [lsort -unique $windows] {
 
 # M8 and M9 mesh
 # Both carry only power, in straps of the widest M8 and M9 that the kit
-# allows (2 um), 1 um or more apart. M9 alternates every 3.125 um, so that
-# a 16 um bump pad covers two or three straps of its own net wherever it
-# stands.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 1.0
+# allows (2 um), 1 um or more apart. Each rail has an M8 strap every
+# 12.5 um, VDD 1 um above VSS, so that the lower 5 um of the south strip,
+# where the output registers stand, lies under a strap of each rail. M9
+# alternates every 3.125 um, so that a 16 um bump pad covers two or three
+# straps of its own net wherever it stands.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.0
 
 # connections
