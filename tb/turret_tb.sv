@@ -3,7 +3,7 @@ module turret_tb;
   import turret_ref_pkg::*;
 
   localparam int DEPTH = turret_pkg::FIFO_DEPTH;
-  localparam int WATCHDOG_CYCLES = 80000;
+  localparam int WATCHDOG_CYCLES = 100000;
   localparam logic [5:0] MY_GROUP = 6'd3;
   localparam logic [3:0] MY_ROUTER = 4'd2;
 
@@ -218,8 +218,9 @@ module turret_tb;
   localparam int MAC_LOWEST = 1;
   localparam int MAC_RANDOM = 2;
 
-  // wait of every flit from its lk_valid, held to wait_bound while it is above 0
+  // wait of every flit from its lk_valid, held to wait_bound while it is above 0, except stuck_packet
   int wait_bound;
+  turret_packet stuck_packet;
 
   // packets made while keep_made is set, with the output and output VC that each source must reach
   bit keep_made;
@@ -312,7 +313,7 @@ module turret_tb;
     foreach (model.source[s]) begin
       if (model.source[s].size() == 0) continue;
       packet = model.source[s][0];
-      if (packet.seen >= packet.sent) continue;
+      if (packet.seen >= packet.sent || packet == stuck_packet) continue;
       age = cycle - packet.link_cycle[packet.seen];
       if (age > longest) begin
         longest = age;
@@ -328,7 +329,7 @@ module turret_tb;
     foreach (model.source[s]) begin
       if (model.source[s].size() == 0) continue;
       packet = model.source[s][0];
-      if (packet.late || packet.seen >= packet.sent) continue;
+      if (packet.late || packet.seen >= packet.sent || packet == stuck_packet) continue;
       if (cycle - packet.link_cycle[packet.seen] > wait_bound) begin
         packet.late = 1;
         model.fail($sformatf("packet %0d from port %0d VC %0d: flit %0d of %0d still waiting %0d cycles after its lk_valid, bound %0d",
@@ -2065,6 +2066,7 @@ module turret_tb;
     second_candidate_case(7);
     check_counters();
     alloc_wait_cases();
+    alloc_stuck_cases();
     single_flit_case(8'h0F);
     single_flit_case(8'hFF);
     owned_vc_case();
@@ -2628,13 +2630,31 @@ module turret_tb;
   // (round-robin, random or lowest VC first) and the seed.
   localparam int WAIT_BOUND_CYCLES = 400;
 
-  // A flit that starves from the late start on is held well past the bound.
-  localparam int ALLOC_TRAFFIC_CYCLES = WAIT_BOUND_CYCLES + 280;
+  // The traffic runs this long past the bound after the late start, so a flit that starves from then
+  // on is held well past the bound.
+  localparam int ALLOC_MARGIN_CYCLES = 280;
 
   // Six combinations of each case run by default (offset * 3 + variant); +sweep runs all 63.
   localparam int ALLOC_PICKS_A[6] = '{0, 1, 3, 9, 11, 25};
   localparam int ALLOC_PICKS_B[6] = '{0, 1, 3, 4, 5, 6};
   localparam int ALLOC_PICKS_C[6] = '{0, 1, 2, 31, 32, 53};
+
+  // alloc_stuck: cases A and B beside a VC of the waiting port that cannot be served. Port 5 first
+  // takes output 7 VC 0, with seven single flits whose credits the receiver keeps or with the head of
+  // a packet whose tail its MAC holds back. Input VC 4 of the waiting port (0 in case A, 1 in case B)
+  // then offers a single flit for that output VC, which stays stuck to the end, and the case starts
+  // STUCK_LEAD_CYCLES later. In these cases the variant's MAC policy also holds for port 0 in case A.
+  localparam int HOLD_NONE = 0;
+  localparam int HOLD_CREDITS = 1;
+  localparam int HOLD_OUTPUT_VC = 2;
+  localparam int HELD_CREDITS_BOUND_CYCLES = 432;
+  localparam int HELD_VC_BOUND_CYCLES = 912;
+  localparam int STUCK_LEAD_CYCLES = 300;
+
+  // case, hold and default picks of each stuck case; +sweep runs all 42 (offset 0 to 13)
+  localparam int STUCK_CASE[3] = '{1, 1, 0};
+  localparam int STUCK_HOLD[3] = '{HOLD_CREDITS, HOLD_OUTPUT_VC, HOLD_CREDITS};
+  localparam int STUCK_PICKS[3][3] = '{'{7, 17, 36}, '{4, 23, 30}, '{2, 16, 39}};
 
   task automatic link_setup(logic [5:0] group, logic [3:0] router);
     reset_pulse(8, 0, null, null);
@@ -2664,23 +2684,64 @@ module turret_tb;
     made.delete();
   endfunction
 
-  task automatic alloc_case(int which, int offset, int variant, output int longest);
+  function automatic string hold_name(int hold);
+    if (hold == HOLD_CREDITS) return "with held credits";
+    if (hold == HOLD_OUTPUT_VC) return "with a held output VC";
+    return "";
+  endfunction
+
+  function automatic int hold_bound(int hold);
+    if (hold == HOLD_CREDITS) return HELD_CREDITS_BOUND_CYCLES;
+    if (hold == HOLD_OUTPUT_VC) return HELD_VC_BOUND_CYCLES;
+    return WAIT_BOUND_CYCLES;
+  endfunction
+
+  // Port 5 takes output 7 VC 0, then input VC 4 of port p waits for it
+  task automatic block_output_vc(int hold, int p);
+    turret_packet taken[$];
+    dest_t d;
+    d = dest(model.ports[5].my_group, model.ports[5].my_router, {3'd7, 3'd5});
+    expect_out[5 * VCS] = 7;
+    expect_ovc[5 * VCS] = 0;
+    if (hold == HOLD_CREDITS) begin
+      rx_hold[7 * VCS] = 1;
+      for (int k = 0; k < 7; k++) taken.push_back(send_tracked(5, 0, d, 1));
+    end else begin
+      mac_pause_at[5 * VCS] = 1;
+      taken.push_back(send_tracked(5, 0, d, 2));
+    end
+    for (int k = 0; k < 100 && taken[taken.size() - 1].seen == 0; k++) @(stepped);
+    foreach (taken[k])
+      if (taken[k].seen == 0)
+        model.fail($sformatf("bench: packet %0d from port 5 VC 0 not on output 7 within 100 cycles", taken[k].id));
+
+    d = dest(model.ports[p].my_group, model.ports[p].my_router, {3'd7, 3'(p)});
+    stuck_packet = send_tracked(p, 4, d, 1);
+    expect_out[p * VCS + 4] = 7;
+    expect_ovc[p * VCS + 4] = 0;
+    wait_cycles(STUCK_LEAD_CYCLES);
+  endtask
+
+  task automatic alloc_case(int which, int offset, int variant, int hold, output int longest);
     turret_packet oldest;
     string what;
     int errors;
+    int bound;
     link_setup(6'd21, 4'd6);
-    rng = new(1000 * (which + 1) + 10 * offset + variant);
+    rng = new(10000 * hold + 1000 * (which + 1) + 10 * offset + variant);
     foreach (mac_policy[p]) mac_policy[p] = variant == 0 ? MAC_ROUND_ROBIN : variant == 1 ? MAC_RANDOM : MAC_LOWEST;
     keep_made = 1;
     errors = model.errors;
     model.max_wait = 0;
-    wait_bound = WAIT_BOUND_CYCLES;
+    bound = hold_bound(hold);
+    wait_bound = bound;
+    if (hold != HOLD_NONE) block_output_vc(hold, which == 0 ? 0 : 1);
     case (which)
       0: begin
         for (int p = 1; p <= 3; p++) case_traffic(p, 0, 0, 0, 2, 2);
         gen_on = 1;
         wait_cycles(30 + offset);
-        mac_policy[0] = MAC_RANDOM;
+        if (hold == HOLD_NONE) mac_policy[0] = MAC_RANDOM;
         case_traffic(0, 1, 2, 1, 1, 1);
         case_traffic(0, 2, 3, 2, 1, 1);
         case_traffic(0, 3, 2, 3, 1, 1);
@@ -2704,17 +2765,28 @@ module turret_tb;
         case_traffic(0, 0, 0, 0, 2, 2);
       end
     endcase
-    wait_cycles(ALLOC_TRAFFIC_CYCLES);
+    wait_cycles(bound + ALLOC_MARGIN_CYCLES);
     longest = oldest_wait(oldest);
     if (model.max_wait > longest) begin
       longest = model.max_wait;
       oldest = model.max_wait_packet;
     end
+    if (hold == HOLD_NONE)
+      what = $sformatf("alloc_wait case %s offset %0d variant %0d", which == 0 ? "A" : which == 1 ? "B" : "C", offset,
+                       variant);
+    else
+      what = $sformatf("alloc_stuck case %s %s offset %0d variant %0d", which == 0 ? "A" : "B", hold_name(hold), offset,
+                       variant);
+    if (stuck_packet != null && stuck_packet.seen != 0)
+      model.fail($sformatf("bench: %s: stuck flit of port %0d VC 4 left before output 7 VC 0 was released", what,
+                           stuck_packet.port));
     wait_bound = 0;
-    what = $sformatf("alloc_wait case %s offset %0d variant %0d", which == 0 ? "A" : which == 1 ? "B" : "C", offset,
-                     variant);
+    stuck_packet = null;
     $display("%s: longest wait %0d cycles (port %0d VC %0d), %0d errors", what, longest, oldest == null ? -1 : oldest.port,
              oldest == null ? -1 : oldest.vc, model.errors - errors);
+
+    // held tail released here, held credits in drain
+    mac_pause_at[5 * VCS] = -1;
     drain();
     keep_made = 0;
     check_outputs(what);
@@ -2735,7 +2807,7 @@ module turret_tb;
       runs = 0;
       for (int k = 0; k < (sweep ? 63 : 6); k++) begin
         pick = sweep ? k : which == 0 ? ALLOC_PICKS_A[k] : which == 1 ? ALLOC_PICKS_B[k] : ALLOC_PICKS_C[k];
-        alloc_case(which, pick / 3, pick % 3, longest);
+        alloc_case(which, pick / 3, pick % 3, HOLD_NONE, longest);
         runs++;
         if (longest > WAIT_BOUND_CYCLES) failed++;
         if (longest > worst) worst = longest;
@@ -2744,6 +2816,37 @@ module turret_tb;
                which == 1 ? "B" : "C", failed, runs, WAIT_BOUND_CYCLES);
     end
     $display("FIGURE alloc_wait_max_cycles %0d", worst);
+    check_counters();
+  endtask
+
+  task automatic alloc_stuck_cases();
+    int longest;
+    int most;
+    int worst;
+    int failed;
+    int runs;
+    int pick;
+    int bound;
+    bit sweep;
+    sweep = $test$plusargs("sweep");
+    worst = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      failed = 0;
+      runs = 0;
+      most = 0;
+      bound = hold_bound(STUCK_HOLD[kind]);
+      for (int k = 0; k < (sweep ? 42 : 3); k++) begin
+        pick = sweep ? k : STUCK_PICKS[kind][k];
+        alloc_case(STUCK_CASE[kind], pick / 3, pick % 3, STUCK_HOLD[kind], longest);
+        runs++;
+        if (longest > bound) failed++;
+        if (longest > most) most = longest;
+      end
+      if (most > worst) worst = most;
+      $display("alloc_stuck: case %s %s, %0d of %0d combinations over the bound of %0d cycles, longest wait %0d",
+               STUCK_CASE[kind] == 0 ? "A" : "B", hold_name(STUCK_HOLD[kind]), failed, runs, bound, most);
+    end
+    $display("FIGURE alloc_stuck_max_cycles %0d", worst);
     check_counters();
   endtask
 
