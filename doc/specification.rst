@@ -283,11 +283,22 @@ exactly the cycles in which its output VC is free, because a VC bids at most
 every other cycle while its bids are unresolved. Its port's other VCs can be
 granted at the same output, which puts the port last there. Or the port can
 offer another VC of its own in the cycles in which the output would choose it.
-Each port therefore watches one VC at a time. The watch stays on a VC while
-its front flit is ready to bid and counts the cycles in which that flit has a
-credit hint. It moves to the next VC when the flit is read, or at once when
-the VC has no ready flit. When the count reaches ``URGENT_WAIT`` (256), the
-watched VC becomes urgent, and it stays urgent until its front flit is read.
+Each port therefore watches one VC at a time, in VC order. The watch counts
+the cycles in which its VC's front flit is ready to bid and is not read, and
+when the count reaches ``URGENT_WAIT`` (256) the VC becomes urgent. The watch
+moves to the next VC, and the count starts again, in any of these cases:
+
+* the front flit is read
+* the VC has no ready front flit
+* the VC has been urgent for ``URGENT_WAIT`` cycles
+* the front flit has had no credit hint for ``HINT_WAIT`` (32) cycles in a row
+
+The last two cases keep a VC that cannot be served from holding the port's
+only watch. Its downstream may keep its credits, or another port's
+unfinished packet may own its output VC. Such a VC is watched again on the
+next round. The watch runs on the partition's main clock, so it counts no
+cycle in which the main gate is closed (see Clock gating). The gate is open
+while any flit of the port has a credit hint.
 
 The urgent VC is the port's first candidate whenever it is eligible, and
 ``bid_urgent`` marks it. An urgent head is bid in every cycle in which it has
@@ -313,13 +324,23 @@ packet's tail, and the urgent head then takes it ahead of every head without
 urgency. Only in the first cycles of urgency, before its bids reach the top,
 can a head without urgency still take it.
 
-A waiting VC is watched after the VCs before it in the watch order have had
-their flits read or have become urgent and been served, so with downstream
-credits returning every flit that holds a legal bid is granted in bounded
-time. While the watched VC's flit has no credit hint the count stands still,
-so a VC whose downstream holds its credits also holds the watch. The
-testbench's run ``contention`` holds every flit of its starvation cases to
-400 cycles from its arrival to its crossbar output.
+A flit that holds a legal bid is granted in bounded time if two conditions
+hold for its own output VC: a credit hint appears at least once in every
+``HINT_WAIT`` cycles, and while the flit is urgent, packets of other ports
+that own the output VC release it within its ``URGENT_WAIT`` urgent cycles.
+Nothing is assumed about the port's other VCs. The flit's VC is watched
+within one round of the watch, in which every other VC holds the watch for at
+most 2 x ``URGENT_WAIT`` cycles, and for at most ``HINT_WAIT`` cycles if it
+has no credit hint. The flit then becomes urgent after ``URGENT_WAIT``
+cycles and is granted within the urgent bound above. A flit whose output VC
+stays owned by another port's unfinished packet cannot be granted. It loses
+its urgency and is held to the bound again once the packet ends.
+
+The testbench's run ``contention`` holds every flit of its starvation cases to
+400 cycles from its arrival to its crossbar output. Where another VC of the
+same port cannot be served, the bound grows by that VC's longest hold of the
+watch: 432 cycles beside a VC whose downstream keeps its credits, and 912
+cycles beside a VC whose output VC another port's unfinished packet owns.
 
 The bid carries the input VC (``bid_vc``) and the output VC (``bid_ovc``). The
 top uses the input VC for ownership and for the follow-on check, and the
@@ -521,7 +542,7 @@ Sizes and margins
        available to the allocation in cycle 10 and to the port's registered
        hint in cycle 11, so a bid that needs it is allocated in cycle 12
    * - cells per partition
-     - about 23,800 synthesized
+     - about 23,700 synthesized
      - ``FIFO_DEPTH`` of 2, the nearest depth to the first estimate of
        23,000, and about 1,400 for the starvation watch, the urgent head's
        second bids and the head follow-on
@@ -561,8 +582,8 @@ The link gate is placed near the outer edge so that ``lk_valid`` reaches its
 enable early in the cycle. The partition routes on M1 to M6 and leaves every
 third M6 track free, as a routing blockage inside and as open tracks in its
 abstract, for the top's buses over it, except the free tracks that its M6
-supply straps cover (259 of its 869 M6 tracks stay free). Its power grid has M1 rails and M5 and
-M6 straps, with the supply pins on M6.
+supply straps cover (259 of its 869 M6 tracks stay free). Its power grid
+has M1 rails and M5 and M6 straps, with the supply pins on M6.
 
 Top
 ---
@@ -700,7 +721,8 @@ M8 and M9 form a mesh of 2 um straps, only power, M8 at 12.5 um and M9 at
 6.25 um a rail, so that every 16 um bump pad covers two or three straps of its
 own net. The M8 straps stand in pairs, VDD 1 um above VSS, so that the lower
 5 um of the south strip, where the output registers and their clock buffers
-draw the most current per area of the die, lies under a strap of each rail. The bumps form a square 50 um array centred on the die, VDD and VSS
+draw the most current per area of the die, lies under a strap of each rail.
+The bumps form a square 50 um array centred on the die, VDD and VSS
 alternating along rows and columns (18 VDD, 17 VSS), so that no point of the
 die lies more than 56 um from a VDD bump or 66 um from a VSS bump. The top's
 cells have M1 and M2 rails, tied by stacks to 0.16 um M7 straps at 5.4 um a

@@ -59,9 +59,13 @@ module turret_vc_arb
 
   // starvation watch
   localparam int URGENT_WAIT = 256;
+  localparam int HINT_WAIT = 32;
   localparam int WAIT_W = $clog2(URGENT_WAIT);
+  localparam int HINT_W = $clog2(HINT_WAIT);
   logic [2:0] watch;
-  logic [WAIT_W-1:0] watch_count;
+  logic [WAIT_W:0] watch_count;
+  logic [HINT_W-1:0] hint_count;
+  logic watch_done;
   logic urgent_on;
   logic [NUM_VCS-1:0] urgent;
   logic [NUM_VCS-1:0] front_ready;
@@ -236,23 +240,31 @@ module turret_vc_arb
   end
 
   // starvation watch
-  // The watch stays on a VC while its front flit waits and counts the cycles
-  // with a credit hint. It moves to the next VC when that flit is read or
-  // there is none ready, and a VC that is urgent stays so until its flit is read.
+  // The watch counts every cycle in which its VC's front flit waits, and the
+  // flit is urgent from the count of URGENT_WAIT on. The watch moves to the
+  // next VC when that flit is read or none is ready, and also after another
+  // URGENT_WAIT cycles of urgency or HINT_WAIT cycles in a row without a credit
+  // hint, because a VC that cannot be served must not hold the port's only
+  // watch.
+  assign watch_done = popping[watch] || !front_ready[watch] || (&watch_count)
+                      || (!front_credit[watch] && hint_count == HINT_W'(HINT_WAIT - 1));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       watch <= '0;
       watch_count <= '0;
-      urgent_on <= 1'b0;
-    end else if (popping[watch] || !front_ready[watch]) begin
+      hint_count <= '0;
+    end else if (watch_done) begin
       watch <= watch + 1'b1;
       watch_count <= '0;
-      urgent_on <= 1'b0;
-    end else if (front_credit[watch] && !urgent_on) begin
+      hint_count <= '0;
+    end else begin
       watch_count <= watch_count + 1'b1;
-      urgent_on <= watch_count == WAIT_W'(URGENT_WAIT - 1);
+      hint_count <= front_credit[watch] ? '0 : hint_count + 1'b1;
     end
   end
+
+  assign urgent_on = watch_count[WAIT_W];
 
   assign urgent = urgent_on ? NUM_VCS'(1) << watch : '0;
 
