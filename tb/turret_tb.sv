@@ -1348,6 +1348,7 @@ module turret_tb;
     end
     check_counters();
     second_pick_cases();
+    late_follow_case();
     port_rate_cases();
   endtask
 
@@ -1397,6 +1398,90 @@ module turret_tb;
     same_output_case();
     for (int offset = 1; offset < 7; offset++)
       if (offset != 4) second_candidate_case(offset);
+    check_counters();
+  endtask
+
+  // As in second_candidate_case, port p bids VC x to output A in cycle t and loses it to port q,
+  // and S1 on VC w is taken as candidate 1 in the allocation of t + 1, so it leaves at T = t + 3.
+  // S2 on VC w reaches the link in cycle b, 3 to 5 cycles after the held credits are released,
+  // and can first be bid in b + 4. Bid by t + 1, it would be a follow-on and leave at T + 1. Bid in
+  // t + 2, it is a fresh bid beside the head of p, which the port bids again on seeing the loss,
+  // and it comes first from the pointer, so S2 leaves at T + 2 and the head of p, not taken, at
+  // T + 4. Bid later, S2 leaves at b + 7 and the head of p at T + 2. S2 is not sent earlier,
+  // because a flit on the link of p in the cycles before t opens its clock gate, and p may then bid
+  // ahead of q, which wakes from idle.
+  localparam int LATE_OFFSET = 3;
+
+  task automatic late_follow_case();
+    turret_packet head_q[4];
+    turret_packet head_p[4];
+    turret_packet first_s[4];
+    turret_packet second_s[4];
+    int w;
+    int t;
+    int ready;
+    int expect_second;
+    int expect_head;
+    for (int x = 0; x < VCS; x++) begin
+      w = (x + LATE_OFFSET) % VCS;
+      for (int late = 4; late < 7; late++) begin
+        for (int i = 0; i < 4; i++) begin
+          rx_hold[(2 * i) * VCS + x % 4] = 1;
+          rx_hold[(2 * i + 1) * VCS + w % 4] = 1;
+          for (int k = 0; k < DEPTH; k++) begin
+            send(2 * i + 1, x, dest_local({3'(2 * i), 3'd0}), 1);
+            send(2 * i + 1, w, dest_local({3'(2 * i + 1), 3'd0}), 1);
+          end
+        end
+        wait_delivered();
+        for (int i = 0; i < 4; i++) send(2 * i, (x + 7) % VCS, dest_local({3'(2 * i), 3'd3}), 1);
+        wait_delivered();
+        for (int i = 0; i < 4; i++) begin
+          head_q[i] = send_tracked(2 * i + 1, x, dest_local({3'(2 * i), 3'd1}), 1);
+          head_p[i] = send_tracked(2 * i, x, dest_local({3'(2 * i), 3'd2}), 1);
+          first_s[i] = send_tracked(2 * i, w, dest_local({3'(2 * i + 1), 3'd4}), 1);
+        end
+        wait_cycles(28);
+
+        // S2 and the release
+        for (int k = 0; k < 7; k++) begin
+          if (k == late)
+            for (int i = 0; i < 4; i++) second_s[i] = send_tracked(2 * i, w, dest_local({3'(2 * i + 1), 3'd5}), 1);
+          if (k == 2)
+            for (int i = 0; i < 4; i++) begin
+              rx_hold[(2 * i) * VCS + x % 4] = 0;
+              rx_hold[(2 * i + 1) * VCS + w % 4] = 0;
+            end
+          @(stepped);
+        end
+        wait_delivered();
+
+        for (int i = 0; i < 4; i++) begin
+          if (first_s[i].seen == 0 || second_s[i].seen == 0 || head_p[i].seen == 0 || head_q[i].seen == 0) begin
+            model.fail($sformatf("ports %0d and %0d, VCs %0d and %0d: packets not delivered", 2 * i, 2 * i + 1, x, w));
+            continue;
+          end
+          t = first_s[i].out_cycle - 3;
+          ready = second_s[i].link_cycle[0] + 4;
+          if (ready <= t + 1) begin
+            expect_second = t + 4;
+            expect_head = t + 5;
+          end else if (ready == t + 2) begin
+            expect_second = t + 5;
+            expect_head = t + 7;
+          end else begin
+            expect_second = ready + 3;
+            expect_head = t + 5;
+          end
+          if (head_q[i].out_cycle != t + 3 || second_s[i].out_cycle != expect_second || head_p[i].out_cycle != expect_head)
+            model.fail($sformatf("port %0d VCs %0d and %0d against port %0d, S2 on the link %0d cycles after S1's bid: the head of port %0d, S2 and the head of port %0d left %0d, %0d and %0d cycles after S1, expected 0, %0d and %0d",
+                                 2 * i, x, w, 2 * i + 1, second_s[i].link_cycle[0] - t, 2 * i + 1, 2 * i,
+                                 head_q[i].out_cycle - t - 3, second_s[i].out_cycle - t - 3, head_p[i].out_cycle - t - 3,
+                                 expect_second - t - 3, expect_head - t - 3));
+        end
+        drain();
+      end
+    end
     check_counters();
   endtask
 
@@ -2538,7 +2623,106 @@ module turret_tb;
       for (int g = 0; g < 64; g++) port_check(p, ADDR_GROUP_TABLE + 12'(4 * g));
       for (int r = 0; r < 16; r++) port_check(p, ADDR_ROUTER_TABLE + 12'(4 * r));
     end
+    table_read_case();
 
+    check_counters();
+  endtask
+
+  // A table read has no side effect. The reads above leave the entries as written, so every entry
+  // is read again from the first and the last port, in reverse order.
+  task automatic table_read_case();
+    for (int p = 0; p < PORTS; p += PORTS - 1) begin
+      for (int g = 63; g >= 0; g--) port_check(p, ADDR_GROUP_TABLE + 12'(4 * g));
+      for (int r = 15; r >= 0; r--) port_check(p, ADDR_ROUTER_TABLE + 12'(4 * r));
+    end
+  endtask
+
+  // Urgent contests at output 3 on output VC v, which port 6 holds with an open packet until the
+  // release. Port 2 offers a probe flit on input VC v, and port 5 a single flit for the same output
+  // VC that arrives RIVAL_LEAD_CYCLES before the release, too late to be urgent, in one of two
+  // cycles so that its bids fall in either phase of the release. With toggle above 0 the receiver
+  // returns one credit of the output VC every toggle cycles, each taken by the next body of the
+  // open packet, so the probe has a credit hint for a few cycles in each period. Traffic that the
+  // caller starts stops at the release.
+  localparam int CONTEST_RELEASE_CYCLES = 400;
+  localparam int RIVAL_LEAD_CYCLES = 150;
+  localparam int HINT_TOGGLE_CYCLES = 28;
+
+  task automatic urgent_contest(int v, int phase, int toggle, bit follow, output turret_packet probe,
+                                output turret_packet second, output turret_packet rival);
+    int slot;
+    int length;
+    slot = 3 * VCS + v;
+    length = toggle > 0 ? 24 : 2;
+    second = null;
+    rx_hold[slot] = toggle > 0;
+    mac_pause_at[6 * VCS + v] = length - 1;
+    send(6, v, dest_ovc(6, 3, v, 3'd0), length);
+    wait_cycles(20);
+    probe = send_tracked(2, v, dest_ovc(2, 3, v, 3'd1), 1);
+    if (follow) second = send_tracked(2, v, dest_ovc(2, 3, v, 3'd3), 1);
+    for (int k = 0; k < CONTEST_RELEASE_CYCLES; k++) begin
+      if (k == CONTEST_RELEASE_CYCLES - RIVAL_LEAD_CYCLES + phase)
+        rival = send_tracked(5, v, dest_ovc(5, 3, v, 3'd2), 1);
+      if (toggle > 0) rx_hold[slot] = k % toggle != 0;
+      @(stepped);
+    end
+    rx_hold[slot] = 0;
+    mac_pause_at[6 * VCS + v] = -1;
+    gen_on = 0;
+    wait_delivered();
+  endtask
+
+  function automatic void check_contest(string what, int v, turret_packet probe, turret_packet second,
+                                        turret_packet rival);
+    if (probe.seen == 0 || rival.seen == 0 || (second != null && second.seen == 0))
+      model.fail($sformatf("%s, output 3 VC %0d: packets not delivered", what, v));
+    else if (probe.out_cycle > rival.out_cycle)
+      model.fail($sformatf("%s, output 3 VC %0d: the flit of port 2, waiting %0d cycles at the release, left %0d cycles after the flit of port 5, waiting %0d",
+                           what, v, CONTEST_RELEASE_CYCLES, probe.out_cycle - rival.out_cycle, RIVAL_LEAD_CYCLES));
+    else if (second != null && second.out_cycle < rival.out_cycle)
+      model.fail($sformatf("%s, output 3 VC %0d: the flit behind the urgent one of port 2 left %0d cycles ahead of the flit of port 5, which was granted there less recently",
+                           what, v, rival.out_cycle - second.out_cycle));
+  endfunction
+
+  // Starvation watch. The probe must be urgent at the release, so it leaves ahead of the late flit.
+  // In the first cases the VC before it in the watch order holds a tail whose output VC (output 4)
+  // has no credit left, in the FIFO entry of an earlier head whose output VC (output 1) has credits.
+  // That VC holds the watch for HINT_WAIT cycles only. A second flit behind the probe is not urgent,
+  // and it loses to the late flit, whose port was granted less recently. In the last cases the
+  // probe has a credit hint for a few cycles in every HINT_TOGGLE_CYCLES, and no run without one
+  // reaches HINT_WAIT, so it keeps the watch. Port 2 streams single flits to outputs 0 and 1 on two
+  // other VCs meanwhile, because the watch counts only while the port's clock gate is open.
+  task automatic urgent_watch_cases();
+    turret_packet probe;
+    turret_packet second;
+    turret_packet rival;
+    int o;
+    reg_write(ADDR_DOWN_DEPTH, 32'd7);
+    for (int v = 0; v < VCS; v++) begin
+      o = (v + 7) % VCS;
+      for (int phase = 0; phase < 2; phase++) begin
+        send(2, o, dest_ovc(2, 1, o, 3'd0), 1);
+        wait_delivered();
+        rx_hold[4 * VCS + o] = 1;
+        for (int k = 0; k < 6; k++) send(7, o, dest_ovc(7, 4, o, 3'd0), 1);
+        wait_delivered();
+        send(2, o, dest_ovc(2, 4, o, 3'd1), 2);
+        wait_cycles(20);
+        urgent_contest(v, phase, 0, 1, probe, second, rival);
+        check_contest($sformatf("watch passing a tail without credit on VC %0d", o), v, probe, second, rival);
+        drain();
+      end
+    end
+    reg_write(ADDR_DOWN_DEPTH, DEPTH);
+    for (int v = 1; v < VCS; v += 5)
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int j = 0; j < 2; j++) traffic(2, (v + 2 + 2 * j) % VCS, dest_ovc(2, j, (v + 2 + 2 * j) % VCS, 3'd0), 1, 1);
+        gen_on = 1;
+        urgent_contest(v, phase, HINT_TOGGLE_CYCLES, 0, probe, second, rival);
+        check_contest("credit hint in short runs", v, probe, second, rival);
+        drain();
+      end
     check_counters();
   endtask
 
@@ -2620,6 +2804,7 @@ module turret_tb;
     end
     reg_write(ADDR_DOWN_DEPTH, DEPTH);
     check_counters();
+    urgent_watch_cases();
   endtask
 
   // alloc_wait: three patterns of bids at one output, in each of which every flit must leave within
