@@ -11,7 +11,7 @@ explicit-state models checked by Rumur, and each is kept at the smallest size
 at which requests collide.
 
 ``make model`` generates each verifier with ``rumur --threads 4``, compiles it
-with ``cc -O2 -mcx16`` and runs it in ``/var/cache/turret-rip/build/model``.
+with ``cc -O2 -mcx16`` and runs it in ``build/model``.
 It then builds every broken variant listed below and fails unless each one
 reports an error. The target is not part of CI. A model or variant whose
 result is not as expected, or that cannot be generated or compiled, fails the
@@ -74,18 +74,19 @@ The inputs of a cycle are one flit written into each port, one credit
 returned on each output and the VC that each port makes urgent, all chosen
 freely.
 
-The starvation watch is not modelled. A port without an urgent VC may
-instead make any VC urgent whose front flit is in its FIFO and is not read in
-that cycle, which covers every watch order and every value of
-``URGENT_WAIT`` at once. The credit
-hint is not modelled either, so an urgent VC always holds one.
+In the first two configurations below the starvation watch is not
+modelled. A port without an urgent VC may instead make any VC urgent whose
+front flit is in its FIFO and is not read in that cycle, which covers every
+watch order and every value of ``URGENT_WAIT`` at once. The credit hint is
+not modelled there either, so an urgent VC always holds one. The stuck VC
+configuration models both.
 
-Input VC 0 of both ports goes to output 0, and every output has one output
-VC. Port 1 uses VC 0 only and sends packets of one or two flits, and port 0
-sends single-flit packets on VC 1. A model with urgent VCs, port 0 VC 1 at
-either output and long packets on port 0 VC 0 passed 3 million states in
-five minutes on 2 threads without finishing, so the model runs in two
-configurations, selected by the constant ``CONFIG``:
+Every output has one output VC. In the first two configurations input VC 0 of
+both ports goes to output 0, port 1 uses VC 0 only and sends packets of one or
+two flits, and port 0 sends single-flit packets on VC 1. A model with urgent
+VCs, port 0 VC 1 at either output and long packets on port 0 VC 0 passed 3
+million states in five minutes on 2 threads without finishing, so the model
+runs in three configurations, selected by the constant ``CONFIG``:
 
 .. list-table:: Configurations of the allocation pipeline model
    :header-rows: 1
@@ -106,9 +107,56 @@ configurations, selected by the constant ``CONFIG``:
      - any ready VC
      - the packet of one of port 0's VCs can hold the output VC that the
        other VC's urgent flit waits for
+   * - 2, stuck VC
+     - output 0, single-flit packets
+     - output 1, single-flit packets
+     - port 0's watch
+     - port 0 VC 0 may never be served, and port 0 VC 1 must still be read
+       within ``STARVE_BOUND`` cycles
 
 The pipeline configuration stands for the RTL as long as no VC has waited
 ``URGENT_WAIT`` cycles.
+
+In the stuck VC configuration port 0 holds the watch as the RTL builds it: the
+watched VC, the count of cycles in which its front flit waits and the count of
+cycles in a row without a credit hint. The VC is urgent from a count of
+``URGENT_WAIT``. The watch moves to the next VC when the front flit is read,
+when the VC holds no flit, at the count of 2 x ``URGENT_WAIT`` - 1 and in the
+``HINT_WAIT``-th cycle in a row without a hint. The hint of an output is its
+credit counter above zero, registered once more, because ``cg_credit`` is
+registered at the top and again in the port. Every VC bids only when the
+output of its flit has a hint. Port 1 has no watch and never becomes urgent.
+The model uses ``URGENT_WAIT`` 6 and ``HINT_WAIT`` 3.
+
+Port 0 sends single-flit packets on both VCs. VC 0, the stuck VC, goes to
+output 1. Its receiver may keep every credit for ever, and port 1 VC 1 sends
+packets of a head and a tail there whose tail may never come, so VC 0 can
+wait for a credit or for its output VC without end. VC 1, the waiting VC,
+goes to output 0. Output 0 has 4 downstream entries (``RATE_DEPTH``), and its
+receiver returns a credit in every cycle in which it holds a flit, so each
+credit is back four cycles after its grant and the hint of output 0 never
+drops. Port 1 VC 0 sends packets of one or two flits to output 0 and writes
+each tail as soon as its FIFO has room. At that depth port 1 can keep output
+0 VC 0 owned in every cycle in which a bid of VC 1 without urgency reaches the
+top, which is how such a flit starves. To keep the state space small, only
+port 1 VC 0 holds more than one flit at a time.
+
+The bound follows from the specification's rule. When a flit reaches the
+front of VC 1, the watch may have just moved to VC 0, which can hold it for 2
+x ``URGENT_WAIT`` cycles. VC 1 is then urgent after ``URGENT_WAIT`` cycles
+and bids with urgency for ``URGENT_WAIT`` cycles. Its last urgent bid is
+allocated a cycle later and the flit is read in the cycle after that. The
+flit therefore waits (is the front flit and is not read) for at most 4 x
+``URGENT_WAIT`` + 1 = 25 cycles (``STARVE_BOUND``).
+
+The rule needs packets of other ports that own the output VC to release it
+within the urgent cycles. With ``URGENT_WAIT`` 4 or 5 they do not, and the
+bound fails (after 732,324 and 875,238 states, on 2 threads). Port 1's head
+takes output 0 VC 0 in the first urgent cycle, before the urgent bid reaches
+the top. Port 1's tail there then loses the port's accept to a flit of its
+own VC 1 for output 1, so the output VC is free again only after the urgency
+has ended. With ``URGENT_WAIT`` 6 the release falls within the urgent
+cycles, and the RTL's 256 leaves a wide margin.
 
 .. list-table:: Properties of the allocation pipeline model
    :header-rows: 1
@@ -121,8 +169,10 @@ The pipeline configuration stands for the RTL as long as no VC has waited
        owned output VC; the receiver checks the packet order on each output
        VC as in the credit link model
    * - credits
-     - a counter is never lowered below zero or raised above ``DOWN_DEPTH``;
-       counter, flits in flight and downstream entries sum to ``DOWN_DEPTH``
+     - a counter is never lowered below zero or raised above its depth
+       (``DOWN_DEPTH``, or ``RATE_DEPTH`` at output 0 of the stuck VC
+       configuration); counter, flits in flight and downstream entries sum
+       to that depth
    * - fairness
      - in the pipeline configuration, a bid of port 1 at output 0 that
        passes the mask loses at most 4 evaluations in a row (``FAIR_BOUND``)
@@ -131,23 +181,30 @@ The pipeline configuration stands for the RTL as long as no VC has waited
        when the output grants another port's urgent bid, and at most
        ``URGENT_LOSSES`` times (``PORTS`` - 1, so 1) while the VC is urgent
    * - urgent flit in step
-     - while a VC is urgent, there is at most ``URGENT_MISSES`` cycle (1) in
-       which the output VC is available to its front flit (a credit left,
-       the output VC free for a head or its own for a body or tail) but the
-       flit has no urgent bid at the top and is not granted
+     - in the starvation configuration, while a VC is urgent, there is at
+       most ``URGENT_MISSES`` cycle (1) in which the output VC is available
+       to its front flit (a credit left, the output VC free for a head or
+       its own for a body or tail) but the flit has no urgent bid at the top
+       and is not granted
+   * - bound beside a stuck VC
+     - in the stuck VC configuration, the front flit of port 0 VC 1 is read
+       after at most ``STARVE_BOUND`` cycles (25) in which it waits
    * - urgent VC
      - an urgent VC always holds a flit
    * - deadlock
      - from every reachable state, a run in which the sources only close
-       their open packets, no VC becomes urgent and the receivers return
-       every credit at once empties the pipeline within 32 cycles
-       (``DRAIN_CYCLES``)
+       their open packets, no VC becomes urgent other than by the watch of
+       the stuck VC configuration and the receivers return every credit at
+       once empties the pipeline within 32 cycles (``DRAIN_CYCLES``)
 
 Together the two urgent checks give the specification's bound for two
 ports. The one cycle allowed without an urgent bid comes at the start of an
 urgency, before the VC's first urgent bid reaches the top. With
 ``URGENT_MISSES`` 0 the starvation configuration fails there, and with
-``URGENT_LOSSES`` 0 it fails on a loss to the other port's urgent bid.
+``URGENT_LOSSES`` 0 it fails on a loss to the other port's urgent bid. The
+in-step check assumes that an urgent VC always holds a credit hint, so the
+stuck VC configuration, where the hint is registered and can be stale, does
+not make it.
 
 The deadlock check is a rule that runs this drain on a copy of the state and
 then restores it. Rumur's own ``liveness`` check was tried first and did not
@@ -157,8 +214,9 @@ Results
 =======
 
 The allocation runs used 4 threads on the shared build machine
-(``run_model.sh`` in check mode, 4 min 35 s in all with the credit link model
-and the builds).
+(``run_model.sh`` in check mode, 6 min 59 s in all with the credit link model
+and the builds). The variants mode took 8 min 11 s, of which variants 11 to
+13 ran for 71 s, 115 s and 168 s.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -175,21 +233,28 @@ and the builds).
      - 2
      - 1,003,717
      - 6,329,754
-     - 14 s
+     - 11 s
      - no error
    * - allocation pipeline, ``CONFIG`` 0
      - 2
      - 2
      - 617,306
      - 6,835,427
-     - 99 s
+     - 73 s
      - no error
    * - allocation pipeline, ``CONFIG`` 1
      - 2
      - 2
      - 619,885
      - 8,227,073
-     - 132 s
+     - 97 s
+     - no error
+   * - allocation pipeline, ``CONFIG`` 2
+     - 2
+     - 2, output 0 4
+     - 2,516,067
+     - 15,564,649
+     - 220 s
      - no error
 
 What the models leave out
@@ -202,13 +267,23 @@ the routing tables or the congestion inputs. The port returns credits for any
 VC with a nonzero count, which covers the round-robin order. A flit for a
 full FIFO is treated as an error, so the ``DROP_FULL`` path is not exercised.
 
-The allocation model was cut down until each configuration finished in about
-two minutes. It leaves out:
+The allocation model was cut down until each configuration finished in a
+few minutes. It leaves out:
 
-* the credit hint ``cg_credit``, so the port bids as if every output VC had a
-  credit and the top masks the bid;
-* the starvation watch, so the time until a VC becomes urgent and the order
-  in which the watch visits the VCs are not checked;
+* the credit hint ``cg_credit`` and the starvation watch outside the stuck VC
+  configuration, so there the port bids as if every output VC had a credit
+  and the top masks the bid, and the time until a VC becomes urgent is not
+  checked;
+* in the stuck VC configuration, the watch of port 1, so the waiting VC's
+  urgent bid never meets another urgent bid;
+* the hint exit of the waiting VC, whose hint never drops, and a receiver at
+  output 0 that holds its credits for a while;
+* a stuck VC on port 1, and more than one flit in the FIFOs of port 0 and of
+  port 1 VC 1, so these VCs make no follow-on bids;
+* a bound beside a VC without credits that is tighter than the one beside a
+  VC without a free output VC. The hint exit is not needed for
+  ``STARVE_BOUND``, because the urgency time-out also ends a hold after 2 x
+  ``URGENT_WAIT`` cycles, so no variant removes it;
 * route stages, link credits and drops, since a flit may be written into any
   FIFO that is not full in any cycle, so a drop read beside a send is not
   covered;
@@ -262,7 +337,8 @@ Broken variants and testbench scenarios
 
 Each model has a constant ``VARIANT``. ``make model`` runs each nonzero value
 and expects an error. Variants 1 to 4 of the allocation model run in its
-pipeline configuration and variants 5 to 10 in its starvation configuration.
+pipeline configuration, variants 5 to 10 in its starvation configuration and
+variants 11 to 13 in its stuck VC configuration.
 The state counts of the variants are those explored
 before the first error and change a little from run to run, because the
 threads race to it. The counterexamples are written below as testbench
@@ -345,6 +421,23 @@ in cycle 3 of a flit, allocation in cycle 4, FIFO read in cycle 5).
      - a watched VC whose front flit is read in the cycle can become urgent
      - urgent VC without a flit
      - 1,459
+   * - allocation pipeline
+     - 11
+     - the watch stays on a VC until its front flit is read or none is
+       ready, counts only cycles with a credit hint, and an urgent VC stays
+       urgent until its flit is read
+     - waiting VC not read within ``STARVE_BOUND``
+     - 936,867
+   * - allocation pipeline
+     - 12
+     - no urgency time-out
+     - waiting VC not read within ``STARVE_BOUND``
+     - 1,371,000
+   * - allocation pipeline
+     - 13
+     - the watch count stands still in cycles without a credit hint
+     - waiting VC not read within ``STARVE_BOUND``
+     - 1,859,657
 
 L1, single-flit packet and ownership
 ------------------------------------
@@ -513,3 +606,42 @@ reach ``URGENT_WAIT`` in the cycle in which S is read after a grant by the
 normal order. Expected: VC 0 does not become urgent and the watch moves on.
 With variant 10 VC 0 becomes urgent with an empty FIFO and holds port 1's
 urgent VC until another flit of VC 0 is read.
+
+A11, waiting VC beside a VC without a free output VC
+----------------------------------------------------
+
+Set ``DOWN_DEPTH`` to 8 and let output 0 return every credit at once. Port 1
+sends a head on VC 1 to output 1 and holds back its tail. Port 0 then sends
+a single-flit packet S0 on VC 0 to output 1 and a single-flit packet S1 on
+VC 1 to output 0, so that port 0's watch is on VC 0 when S1 reaches the
+front of its FIFO. Other ports keep output 0 VC 0 owned with packets of a
+head and a tail, each head bid as a follow-on behind the last tail. In the
+model port 1 does this alone on its VC 0, because its source is not held
+back by link credits. At the pins it takes several ports, since one VC
+brings at most ``FIFO_DEPTH`` flits per link credit loop. Expected: VC 0 is urgent after
+``URGENT_WAIT`` cycles and gives up the watch ``URGENT_WAIT`` cycles later,
+VC 1 becomes urgent after another ``URGENT_WAIT`` cycles, and S1 is taken in
+the next cycle in which output 0 VC 0 is free, within the specification's
+bound beside a VC whose output VC another port's unfinished packet owns.
+With variant 11 VC 0 keeps the watch and its urgency until port 1's tail for
+output 1 arrives. In the meantime S1 has no urgency and its bids reach the
+top only in cycles in which the other ports' packets own output 0 VC 0. In
+the model S1 then waited more than 25 cycles (``STARVE_BOUND``).
+
+A12, urgency without a time-out
+-------------------------------
+
+The stimulus of A11. Expected as in A11. With variant 12 VC 0 becomes urgent
+as it should but stays urgent until port 1's tail for output 1 arrives, and
+S1 starves as with variant 11.
+
+A13, stuck VC whose credit hint comes and goes
+----------------------------------------------
+
+Port 0 VC 0 sends single-flit packets to output 1, whose receiver holds its
+credits so that the hint of output 1 drops for ``HINT_WAIT`` - 1 cycles at a
+time, and S1 on port 0 VC 1 meets the traffic at output 0 of A11. Expected: VC 0 holds the watch for at most 2
+x ``URGENT_WAIT`` cycles, counted with or without a hint. With variant 13
+VC 0's count stands still in the cycles without a hint, the hint comes back
+before ``HINT_WAIT`` cycles in a row have passed, and VC 0 holds the watch
+for longer than 2 x ``URGENT_WAIT`` cycles, so S1 on VC 1 misses its bound.

@@ -7,6 +7,9 @@ const
   FIFO_DEPTH: 2;
   DOWN_DEPTH: 2;
 
+  -- output 0 of the stuck VC configuration, deep enough for one flit per cycle
+  RATE_DEPTH: 4;
+
   -- evaluations in a row that an available bid may lose
   FAIR_BOUND: 4;
 
@@ -19,8 +22,17 @@ const
   -- cycles allowed for the pipeline to empty
   DRAIN_CYCLES: 32;
 
+  -- starvation watch of the stuck VC configuration
+  URGENT_WAIT: 6;
+  HINT_WAIT: 3;
+
+  -- cycles that the front flit of port 0 VC 1 may wait there, one hold of
+  -- the watch by VC 0 and one watch of VC 1 up to the end of its urgency
+  STARVE_BOUND: 4 * URGENT_WAIT + 1;
+
   -- 0 pipeline: port 0 VC 1 goes to output 1 and no VC becomes urgent
   -- 1 starvation: port 0 VC 1 goes to output 0 and a VC may become urgent
+  -- 2 stuck VC: port 0 has its watch and its VC 0 may never be served
   CONFIG: 0;
 
   -- 0 correct
@@ -34,6 +46,9 @@ const
   -- 8 no second candidate at the urgent first candidate's output
   -- 9 no priority for urgent bids at the outputs
   -- 10 a VC whose front flit is read in this cycle may become urgent
+  -- 11 watch held until the flit is read, counting only cycles with a hint
+  -- 12 no urgency time-out
+  -- 13 watch count frozen in cycles without a credit hint
   VARIANT: 0;
 
 type
@@ -43,10 +58,13 @@ type
   cand_t: 0..1;
   fifo_count_t: 0..FIFO_DEPTH;
   fifo_index_t: 0..FIFO_DEPTH - 1;
-  down_count_t: 0..DOWN_DEPTH;
+  down_count_t: 0..RATE_DEPTH;
   wait_t: 0..FAIR_BOUND;
   loss_t: 0..URGENT_LOSSES;
   miss_t: 0..URGENT_MISSES;
+  watch_count_t: 0..2 * URGENT_WAIT - 1;
+  hint_count_t: 0..HINT_WAIT - 1;
+  starve_t: 0..STARVE_BOUND;
 
   kind_t: enum { BODY, HEAD, TAIL, SINGLE };
 
@@ -96,6 +114,12 @@ type
     vc: vc_t;
   end;
 
+  watch_t: record
+    vc: vc_t;
+    count: watch_count_t;
+    idle: hint_count_t;
+  end;
+
 var
   -- sources and ports
   source_in_packet: array [port_t] of array [vc_t] of boolean;
@@ -107,6 +131,8 @@ var
   out_q: array [port_t] of out_t;
   vc_pointer: array [port_t] of vc_t;
   urgent: array [port_t] of urgent_t;
+  watch: array [port_t] of watch_t;
+  hint: array [output_t] of boolean;
 
   -- top
   credit: array [output_t] of down_count_t;
@@ -124,6 +150,7 @@ var
   lost_count: wait_t;
   urgent_lost: array [port_t] of loss_t;
   urgent_missed: array [port_t] of miss_t;
+  starve_wait: starve_t;
 
 -- Port 0 sends packets on VC 0 to output 0 and single-flit packets on VC 1.
 -- Port 1 sends packets of one or two flits on VC 0 to output 0. Every output
@@ -133,14 +160,51 @@ var
 -- configuration port 0 VC 1 goes to output 0, where the packet of one of
 -- port 0's VCs can hold the output VC that the other VC's urgent head waits
 -- for, and port 0 VC 0 sends packets of one or two flits.
-function vc1_output(): output_t;
+--
+-- In the stuck VC configuration port 0 sends single-flit packets on both
+-- VCs. Port 0 VC 0 and port 1 VC 1 go to output 1, whose receiver may keep
+-- its credits and where port 1 may hold back the tail of its packet for
+-- ever. Port 0 VC 1 and port 1 VC 0 go to output 0, whose receiver returns
+-- every credit in the cycle after its flit arrives, and port 1 writes the
+-- tail of a packet there as soon as its FIFO has room.
+function flit_output(p: port_t; v: vc_t): output_t;
 begin
-  return CONFIG = 0 ? 1 : 0;
+  if CONFIG = 2 then
+    return (p = 0) = (v = 0) ? 1 : 0;
+  end;
+  return p = 0 & v = 1 & CONFIG = 0 ? 1 : 0;
+end;
+
+function single_only(p: port_t; v: vc_t): boolean;
+begin
+  if CONFIG = 2 then
+    return p = 0;
+  end;
+  return v = 1;
 end;
 
 function short_packets(p: port_t): boolean;
 begin
   return p = 1 | CONFIG = 1;
+end;
+
+-- Only port 1 VC 0 fills its FIFO in the stuck VC configuration, which
+-- keeps the state space within reach.
+function stuck_inputs(flit0: 0..3; flit1: 0..3): boolean;
+var
+  tail_due: boolean;
+begin
+  if flit0 = 2 & fifo[0][0].count > 0 | flit0 = 3 & fifo[0][1].count > 0
+     | flit1 = 3 & fifo[1][1].count > 0 then
+    return false;
+  end;
+  tail_due := source_in_packet[1][0] & fifo[1][0].count < FIFO_DEPTH;
+  return flit0 != 1 & (flit1 = 1 | !tail_due);
+end;
+
+function down_depth(o: output_t): down_count_t;
+begin
+  return CONFIG = 2 & o = 0 ? RATE_DEPTH : DOWN_DEPTH;
 end;
 
 function opens_packet(kind: kind_t): boolean;
@@ -197,17 +261,22 @@ begin
     vc_pointer[p] := 0;
     urgent[p].valid := false;
     undefine urgent[p].vc;
+    watch[p].vc := 0;
+    watch[p].count := 0;
+    watch[p].idle := 0;
     urgent_lost[p] := 0;
     urgent_missed[p] := 0;
   end;
   lost_count := 0;
+  starve_wait := 0;
 
   for j: output_t do
-    credit[j] := DOWN_DEPTH;
+    credit[j] := down_depth(j);
+    hint[j] := true;
     owner[j].busy := false;
     undefine owner[j].port;
     avail_one_q[j] := true;
-    avail_two_q[j] := DOWN_DEPTH >= 2;
+    avail_two_q[j] := down_depth(j) >= 2;
     avail_owner_q[j].busy := false;
     undefine avail_owner_q[j].port;
     first_port[j] := 0;
@@ -229,6 +298,7 @@ var
   new_bid_urgent: array [port_t] of boolean;
   new_pointer: array [port_t] of vc_t;
   new_urgent: array [port_t] of urgent_t;
+  new_watch: array [port_t] of watch_t;
   new_lost: array [port_t] of loss_t;
   new_missed: array [port_t] of miss_t;
   new_gnt: array [port_t] of grant_t;
@@ -265,6 +335,9 @@ var
   granted: boolean;
   urgent_bid: boolean;
   available: boolean;
+  ready: boolean;
+  credited: boolean;
+  moved: boolean;
   last_port: port_t;
   j: output_t;
   v: vc_t;
@@ -339,6 +412,11 @@ begin
         end;
       end;
 
+      -- In the stuck VC configuration a VC bids only with a credit hint.
+      if eligible[u] & CONFIG = 2 then
+        eligible[u] := hint[fifo[p][u].entry[position].out];
+      end;
+
       if eligible[u] then
         wanted[u].valid := true;
         wanted[u].vc := u;
@@ -402,9 +480,56 @@ begin
       end;
     end;
 
-    -- one urgent VC, held until its front flit is read
+    -- starvation watch of port 0, in VC order
+    new_watch[p] := watch[p];
     new_urgent[p] := urgent[p];
-    if urgent[p].valid then
+    if CONFIG = 2 & p = 0 then
+      v := watch[p].vc;
+      ready := fifo[p][v].count > 0;
+      credited := false;
+      if ready then
+        credited := hint[fifo[p][v].entry[0].out];
+      end;
+      moved := popped[p][v] | !ready;
+      if VARIANT != 11 then
+        if watch[p].count = 2 * URGENT_WAIT - 1 & VARIANT != 12 then
+          moved := true;
+        end;
+        if !credited & watch[p].idle = HINT_WAIT - 1 then
+          moved := true;
+        end;
+      end;
+
+      if moved then
+        new_watch[p].vc := (v + 1) % VCS;
+        new_watch[p].count := 0;
+        new_watch[p].idle := 0;
+      else
+        if VARIANT = 11 then
+          if credited & watch[p].count < URGENT_WAIT then
+            new_watch[p].count := watch[p].count + 1;
+          end;
+        elsif VARIANT = 13 then
+          if credited then
+            new_watch[p].count := watch[p].count + 1;
+          end;
+        elsif VARIANT != 12 | watch[p].count < URGENT_WAIT then
+          new_watch[p].count := watch[p].count + 1;
+        end;
+        if VARIANT != 11 then
+          new_watch[p].idle := credited ? 0 : watch[p].idle + 1;
+        end;
+      end;
+
+      new_urgent[p].valid := new_watch[p].count >= URGENT_WAIT;
+      if new_urgent[p].valid then
+        new_urgent[p].vc := new_watch[p].vc;
+      else
+        undefine new_urgent[p].vc;
+      end;
+
+    -- one urgent VC, held until its front flit is read
+    elsif urgent[p].valid then
       if popped[p][urgent[p].vc] then
         new_urgent[p].valid := false;
         undefine new_urgent[p].vc;
@@ -600,7 +725,7 @@ begin
               "unmasked urgent bid lost to a bid without urgency";
             assert urgent_lost[p] < URGENT_LOSSES "unmasked urgent bid lost too often";
             new_lost[p] := urgent_lost[p] + 1;
-          elsif available then
+          elsif available & CONFIG = 1 then
             assert urgent_missed[p] < URGENT_MISSES "urgent flit missed its output VC";
             new_missed[p] := urgent_missed[p] + 1;
           end;
@@ -613,10 +738,20 @@ begin
     end;
   end;
 
+  -- bound of the waiting VC beside the stuck one
+  if CONFIG = 2 then
+    if fifo[0][1].count > 0 & !popped[0][1] then
+      assert starve_wait < STARVE_BOUND "waiting VC not read within STARVE_BOUND";
+      starve_wait := starve_wait + 1;
+    else
+      starve_wait := 0;
+    end;
+  end;
+
   -- availability registered a cycle ahead, without this cycle's grants
   for o: output_t do
     if returned[o] then
-      assert credit[o] < DOWN_DEPTH "credit for a counter at DOWN_DEPTH";
+      assert credit[o] < down_depth(o) "credit for a counter at DOWN_DEPTH";
       new_credit[o] := new_credit[o] + 1;
     end;
     avail_one_q[o] := credit[o] + (returned[o] ? 1 : 0) >= 1;
@@ -632,7 +767,7 @@ begin
       assert flit.out = o "flit on the wrong output";
       last_port := grant_delayed[o].port;
 
-      assert down_held[o] < DOWN_DEPTH "flit for a full downstream buffer";
+      assert down_held[o] < down_depth(o) "flit for a full downstream buffer";
       down_held[o] := down_held[o] + 1;
       if opens_packet(flit.kind) then
         assert !receiver[o].busy "head inside another packet on the output VC";
@@ -694,13 +829,18 @@ begin
       if source_in_packet[p][v] then
         flit.kind := last | short_packets(p) ? TAIL : BODY;
       else
-        flit.kind := last | v = 1 ? SINGLE : HEAD;
+        flit.kind := last | single_only(p, v) ? SINGLE : HEAD;
       end;
-      flit.out := p = 0 & v = 1 ? vc1_output() : 0;
+      flit.out := flit_output(p, v);
       source_in_packet[p][v] := flit.kind = HEAD | flit.kind = BODY;
       fifo[p][v].entry[fifo[p][v].count] := flit;
       fifo[p][v].count := fifo[p][v].count + 1;
     end;
+  end;
+
+  -- credit hint, registered at the top and again in the port
+  for o: output_t do
+    hint[o] := CONFIG != 2 | credit[o] > 0;
   end;
 
   -- registers
@@ -709,6 +849,7 @@ begin
   bid_urgent := new_bid_urgent;
   vc_pointer := new_pointer;
   urgent := new_urgent;
+  watch := new_watch;
   urgent_lost := new_lost;
   urgent_missed := new_missed;
   gnt := new_gnt;
@@ -726,11 +867,11 @@ begin
             & (forall v: vc_t do fifo[p][v].count = 0 & !source_in_packet[p][v] end)
           end)
          & (forall o: output_t do
-              credit[o] = DOWN_DEPTH & !owner[o].busy & !grant_delayed[o].valid
+              credit[o] = down_depth(o) & !owner[o].busy & !grant_delayed[o].valid
             end);
 end;
 
--- A cycle in which the sources only finish open packets, no VC becomes
+-- A cycle in which the sources only finish open packets, no VC is made
 -- urgent and every held downstream entry returns its credit.
 procedure drain_cycle();
 var
@@ -739,7 +880,7 @@ begin
   for p: port_t do
     arrive[p] := VCS;
     for v: vc_t do
-      if source_in_packet[p][v] & fifo[p][v].count < FIFO_DEPTH then
+      if arrive[p] = VCS & source_in_packet[p][v] & fifo[p][v].count < FIFO_DEPTH then
         arrive[p] := v;
       end;
     end;
@@ -752,10 +893,13 @@ end;
 -- flit written into each port and a credit returned on each output. The flit
 -- of port 0 is none (0), one that keeps a packet on VC 0 open (1), one that
 -- closes it (2) or a single flit on VC 1 (3), and that of port 1 is none (0),
--- open (1) or close (2). A VC may become urgent whenever the port has no
+-- open (1), close (2) or the next flit of the packet on VC 1 (3). In the
+-- starvation configuration a VC may become urgent whenever the port has no
 -- urgent VC and the VC's front flit is ready and not read in that cycle,
--- which covers every value of URGENT_WAIT.
-ruleset starve0: 0..VCS; starve1: boolean; flit0: 0..3; flit1: 0..2;
+-- which covers every value of URGENT_WAIT. In the stuck VC configuration
+-- port 0 has no flit 1, and output 0 returns a credit in every cycle in
+-- which it holds a flit.
+ruleset starve0: 0..VCS; starve1: boolean; flit0: 0..3; flit1: 0..3;
         return0: boolean; return1: boolean do
   rule "clock"
     (starve0 = VCS | CONFIG = 1 & !urgent[0].valid & fifo[0][starve0].count > 0
@@ -763,15 +907,17 @@ ruleset starve0: 0..VCS; starve1: boolean; flit0: 0..3; flit1: 0..2;
     & (!starve1 | CONFIG = 1 & !urgent[1].valid & fifo[1][0].count > 0
                   & (!granted_last(1, 0) | VARIANT = 10))
     & (flit0 = 0 | fifo[0][flit0 = 3 ? 1 : 0].count < FIFO_DEPTH)
-    & (flit1 = 0 | fifo[1][0].count < FIFO_DEPTH)
+    & (flit1 = 0 | fifo[1][flit1 = 3 ? 1 : 0].count < FIFO_DEPTH)
     & (flit0 != 2 | !short_packets(0) | !source_in_packet[0][0])
     & (flit1 != 2 | !source_in_packet[1][0])
+    & (CONFIG = 2 ? stuck_inputs(flit0, flit1) : flit1 != 3)
     & (!return0 | down_held[0] > 0)
     & (!return1 | down_held[1] > 0)
+    & (CONFIG != 2 | return0 = (down_held[0] > 0))
   ==>
   begin
     clock(flit0 = 0 ? VCS : (flit0 = 3 ? 1 : 0), flit0 >= 2,
-          flit1 = 0 ? VCS : 0, flit1 = 2,
+          flit1 = 0 ? VCS : (flit1 = 3 ? 1 : 0), flit1 = 2,
           starve0, starve1, return0, return1);
   end;
 end;
@@ -783,7 +929,7 @@ invariant "credits conserved"
            gnt[p].valid & bid_prev[p][gnt[p].sel].out = o
          end) ? 1 : 0)
       + (grant_delayed[o].valid ? 1 : 0)
-      = DOWN_DEPTH
+      = down_depth(o)
   end;
 
 invariant "urgent VC holds a flit"
@@ -807,6 +953,8 @@ var
   saved_out: array [port_t] of out_t;
   saved_pointer: array [port_t] of vc_t;
   saved_urgent: array [port_t] of urgent_t;
+  saved_watch: array [port_t] of watch_t;
+  saved_hint: array [output_t] of boolean;
   saved_credit: array [output_t] of down_count_t;
   saved_owner: array [output_t] of owner_t;
   saved_one: array [output_t] of boolean;
@@ -820,6 +968,7 @@ var
   saved_lost: wait_t;
   saved_urgent_lost: array [port_t] of loss_t;
   saved_urgent_missed: array [port_t] of miss_t;
+  saved_starve_wait: starve_t;
   cycles: 0..DRAIN_CYCLES;
 begin
   saved_source := source_in_packet;
@@ -831,6 +980,8 @@ begin
   saved_out := out_q;
   saved_pointer := vc_pointer;
   saved_urgent := urgent;
+  saved_watch := watch;
+  saved_hint := hint;
   saved_credit := credit;
   saved_owner := owner;
   saved_one := avail_one_q;
@@ -844,6 +995,7 @@ begin
   saved_lost := lost_count;
   saved_urgent_lost := urgent_lost;
   saved_urgent_missed := urgent_missed;
+  saved_starve_wait := starve_wait;
 
   cycles := 0;
   while !drained() & cycles < DRAIN_CYCLES do
@@ -861,6 +1013,8 @@ begin
   out_q := saved_out;
   vc_pointer := saved_pointer;
   urgent := saved_urgent;
+  watch := saved_watch;
+  hint := saved_hint;
   credit := saved_credit;
   owner := saved_owner;
   avail_one_q := saved_one;
@@ -874,4 +1028,5 @@ begin
   lost_count := saved_lost;
   urgent_lost := saved_urgent_lost;
   urgent_missed := saved_urgent_missed;
+  starve_wait := saved_starve_wait;
 end;

@@ -61,6 +61,7 @@ case $mode in
         run credit_link 0 pass
         run alloc_pipeline 0 pass 0
         run alloc_pipeline 0 pass 1
+        run alloc_pipeline 0 pass 2
         ;;
     variants)
         run credit_link 1 fail
@@ -71,6 +72,9 @@ case $mode in
         done
         for variant in 5 6 7 8 9 10; do
             run alloc_pipeline $variant fail 1
+        done
+        for variant in 11 12 13; do
+            run alloc_pipeline $variant fail 2
         done
         ;;
     *)
