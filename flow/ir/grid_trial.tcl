@@ -15,21 +15,8 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  foreach bterm [[$block findNet $net] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-  }
-}
+source flow/ir/strip_grid.tcl
+strip_grid $block
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
