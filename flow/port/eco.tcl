@@ -1,6 +1,6 @@
 # turret_port repair on the routed database, in three sessions
-# (PORT_ECO_STEP):
-#   extract  parasitics of the detailed route's database
+# (PORT_ECO_STEP) and two rounds (PORT_ECO_ROUND):
+#   extract  parasitics of the round's routed database
 #   repair   slew, setup and hold at SS and FF on those parasitics, the
 #            changed cells legalized and their nets given global routes
 #   route    detailed route of the changed nets
@@ -11,12 +11,29 @@
 # over the 320 ps slew limit at SS (44 at FF, among them the scan enable at
 # the group table's clock gates), where the global route's repair had left
 # -5.1 ps and no slew miss on its estimate. The final stage's threshold
-# swaps keep the interface's cells and found nothing to swap. Each session
-# writes a file of its own: build/port/eco_extracted.spef,
-# build/port/eco_repaired.odb, build/port/eco.odb.
+# swaps keep the interface's cells and found nothing to swap.
+#
+# The second round repairs what the first round's route costs. A resized
+# cell's nets are routed again whole, and on the build of the starvation
+# watch's repair the first round read +10.1 ps at SS on its estimates and
+# the final database -22.9 ps, from gnt_sel through a 35-load buffer net
+# that the round had routed again. Round 1 reads build/port/droute.odb and
+# writes build/port/eco.odb, round 2 reads that and writes
+# build/port/eco2.odb, each session with files of its own under the
+# round's prefix.
 source flow/common/stage.tcl
 set step $::env(PORT_ECO_STEP)
-set report build/port/eco.rpt
+set round $::env(PORT_ECO_ROUND)
+if {$round == 1} {
+  set input build/port/droute.odb
+  set prefix build/port/eco
+} elseif {$round == 2} {
+  set input build/port/eco.odb
+  set prefix build/port/eco2
+} else {
+  error "PORT_ECO_ROUND is $round, not 1 or 2"
+}
+set report $prefix.rpt
 
 proc append_report {text} {
   set file [open $::report a]
@@ -28,20 +45,20 @@ proc append_report {text} {
 if {$step eq "extract"} {
   # A session of its own: extraction drops the router's patches from the
   # wires that it reads, so no database is written here.
-  file delete build/port/eco_repaired.odb build/port/eco.odb
-  load_stage build/port/droute.odb
+  file delete ${prefix}_repaired.odb $prefix.odb
+  load_stage $input
   extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef build/port/eco_extracted.spef
+  write_spef ${prefix}_extracted.spef
   exit 0
 }
 
 if {$step eq "repair"} {
-  load_stage_corners build/port/droute.odb
+  load_stage_corners $input
   set block [ord::get_db_block]
   set microns [$block getDbUnitsPerMicron]
   set_routing_layers -signal M2-M6 -clock M4-M6
   foreach corner {SS FF} {
-    read_spef -corner $corner build/port/eco_extracted.spef
+    read_spef -corner $corner ${prefix}_extracted.spef
   }
   # The port delays count from the registers' mean clock arrival, which
   # the SDC measures when it is read: read after the extracted wires.
@@ -61,18 +78,18 @@ if {$step eq "repair"} {
       $label [worst_slack -max -corner SS] [worst_slack -min -corner FF] [slew_misses SS] [slew_misses FF]]
   }
   set file [open $report w]
-  puts $file "turret_port repair on the routed database"
+  puts $file "turret_port repair on the routed database, round $round"
   close $file
-  append_report [timing_line "before repair, extracted parasitics of build/port/droute.odb"]
+  append_report [timing_line "before repair, extracted parasitics of $input"]
 
   # global routes
   # The global router skips nets that are already routed, so the detailed
   # route's guides are loaded as its routes, their M1 boxes dropped (the
   # router, held to M2 and up, reads them as a segment that is neither
   # horizontal nor vertical; the top's repair stage met GRT-0265 there).
-  write_guides build/port/eco_all.guide
-  set all_guides [open build/port/eco_all.guide]
-  set guides [open build/port/eco.guide w]
+  write_guides ${prefix}_all.guide
+  set all_guides [open ${prefix}_all.guide]
+  set guides [open $prefix.guide w]
   set dropped 0
   while {[gets $all_guides line] >= 0} {
     if {[string match "* M1" $line]} {
@@ -83,9 +100,9 @@ if {$step eq "repair"} {
   }
   close $all_guides
   close $guides
-  file delete build/port/eco_all.guide
+  file delete ${prefix}_all.guide
   puts "guides: $dropped M1 boxes dropped"
-  read_guides build/port/eco.guide
+  read_guides $prefix.guide
   global_route -start_incremental
 
   # cells and connections before repair
@@ -199,7 +216,7 @@ if {$step eq "repair"} {
   # read over it again: an unchanged net keeps its extracted wire.
   estimate_parasitics -placement
   foreach corner {SS FF} {
-    read_spef -corner $corner build/port/eco_extracted.spef
+    read_spef -corner $corner ${prefix}_extracted.spef
   }
 
   # repair
@@ -274,7 +291,7 @@ if {$step eq "repair"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file build/port/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
 
   global_connect
   check_supplies
@@ -282,7 +299,7 @@ if {$step eq "repair"} {
   append_report "changes: [llength $changes] cells, [dict size $touched] nets routed again"
   append_report [join [lsort $changes] \n]
   report_stage $report
-  write_db build/port/eco_repaired.odb
+  write_db ${prefix}_repaired.odb
   exit 0
 }
 
@@ -290,11 +307,11 @@ if {$step eq "route"} {
   # Detailed route of the nets without wires. A net that the router stops
   # on for a pin without access point (DRT-1231) is unrouted too, and the
   # make rule starts this session again (exit code 3).
-  load_stage build/port/eco_repaired.odb
+  load_stage ${prefix}_repaired.odb
   set block [ord::get_db_block]
   set_routing_layers -signal M2-M6 -clock M4-M6
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc build/port/eco_drc.rpt \
+  set failed [catch {detailed_route -output_drc ${prefix}_drc.rpt \
     -droute_end_iter 64 -or_seed 42 -verbose 1} message]
   set log [utl::teeStringEnd]
   if {$failed} {
@@ -308,23 +325,23 @@ if {$step eq "route"} {
       error "DRT-1231 at $pin, whose net [$net getName] is already unrouted"
     }
     odb::dbWire_destroy [$net getWire]
-    write_db build/port/eco_repaired.odb
+    write_db ${prefix}_repaired.odb
     append_report "detailed route stopped with DRT-1231 at $pin, net [$net getName] unrouted for the next session"
     exit 3
   }
-  set file [open build/port/eco_drc.rpt]
+  set file [open ${prefix}_drc.rpt]
   set markers [regexp -all {violation type:} [read $file]]
   close $file
   append_report "detailed route of the changed nets: $markers violations left by the router"
   if {$markers > 0} {
-    write_db build/port/eco_unchecked.odb
-    error "$markers detailed-route violations (see build/port/eco_drc.rpt)"
+    write_db ${prefix}_unchecked.odb
+    error "$markers detailed-route violations (see ${prefix}_drc.rpt)"
   }
   if {![design_is_routed]} {
     error "unrouted nets after detailed routing"
   }
-  check_antennas -report_file build/port/eco_antennas.rpt
-  write_db build/port/eco.odb
+  check_antennas -report_file ${prefix}_antennas.rpt
+  write_db $prefix.odb
   exit 0
 }
 

@@ -7,7 +7,7 @@
 # missing), so no database is written here after it.
 source flow/common/stage.tcl
 source flow/common/vt_swap.tcl
-load_stage_corners build/port/eco.odb
+load_stage_corners build/port/eco2.odb
 
 # fill
 # Decap first, where the rows have room, then plain fillers. Each threshold

@@ -23,7 +23,8 @@ PORT_INPUTS_hold := $(PORT_BUILD)/cts.odb flow/port/hold.tcl flow/common/stage.t
 PORT_INPUTS_groute := $(PORT_BUILD)/hold.odb flow/port/groute.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_droute := $(PORT_BUILD)/groute.odb flow/port/droute.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_eco := $(PORT_BUILD)/droute.odb flow/port/eco.tcl flow/common/stage.tcl flow/port/func.sdc
-PORT_INPUTS_final := $(PORT_BUILD)/eco.odb flow/port/final.tcl flow/port/swaps.tcl flow/common/stage.tcl flow/common/vt_swap.tcl flow/port/func.sdc
+PORT_INPUTS_eco2 := $(PORT_BUILD)/eco.odb flow/port/eco.tcl flow/common/stage.tcl flow/port/func.sdc
+PORT_INPUTS_final := $(PORT_BUILD)/eco2.odb flow/port/final.tcl flow/port/swaps.tcl flow/common/stage.tcl flow/common/vt_swap.tcl flow/port/func.sdc
 PORT_INPUTS_gds := $(PORT_BUILD)/final.def flow/common/stream.sh flow/common/gds_prefix.py
 PORT_INPUTS_extract := $(PORT_BUILD)/final.odb flow/port/extract.tcl flow/common/stage.tcl
 PORT_INPUTS_views := $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef $(PORT_BUILD)/turret_port.gds flow/port/views.tcl flow/port/view_checks.tcl flow/common/stage.tcl flow/port/func.sdc
@@ -53,7 +54,7 @@ endef
 port_openroad = $(PORT_TIME) -o $(PORT_BUILD)/logs/$(1).time $(PORT_OPENROAD) flow/port/$(1).tcl
 
 .PHONY: port-synth port-floorplan port-pins port-pdn port-scan port-place-global port-place
-.PHONY: port-cts port-hold port-groute port-droute port-eco port-final port-gds port-extract port-early-views port-timing port-views port-check port-picture
+.PHONY: port-cts port-hold port-groute port-droute port-eco port-eco2 port-final port-gds port-extract port-early-views port-timing port-views port-check port-picture
 
 port-synth:
 	$(call port_run,synth,$(PORT_ORFS) clean_synth \
@@ -106,23 +107,28 @@ port-droute: port-groute
 	$(call port_run,droute,$(PORT_TIME) -o $(PORT_BUILD)/logs/droute.time \
 	  openroad -no_init -no_splash -exit -threads $(PORT_ROUTE_THREADS) flow/port/droute.tcl)
 
-# repair on the routed database (flow/port/eco.tcl): extraction, repair
-# and the changed nets' detailed route, each in a session of its own. A
-# route session that exits with 3 has unrouted a net for DRT-1231 and is
-# run again, five times at most.
-port_eco_step = PORT_ECO_STEP=$(1) $(PORT_OPENROAD) flow/port/eco.tcl
-port-eco: port-droute
-	$(call port_run,eco,$(PORT_TIME) -o $(PORT_BUILD)/logs/eco.time bash -c '\
-	  $(call port_eco_step,extract) && $(call port_eco_step,repair) || exit 1; \
+# repair on the routed database (flow/port/eco.tcl), in two rounds: each
+# runs extraction, repair and the changed nets' detailed route, each in a
+# session of its own. A route session that exits with 3 has unrouted a net
+# for DRT-1231 and is run again, five times at most.
+port_eco_step = PORT_ECO_ROUND=$(1) PORT_ECO_STEP=$(2) $(PORT_OPENROAD) flow/port/eco.tcl
+port_eco_round = $(PORT_TIME) -o $(PORT_BUILD)/logs/$(2).time bash -c '\
+	  $(call port_eco_step,$(1),extract) && $(call port_eco_step,$(1),repair) || exit 1; \
 	  for attempt in 1 2 3 4 5; do \
-	    PORT_ECO_STEP=route openroad -no_init -no_splash -exit -threads $(PORT_ROUTE_THREADS) flow/port/eco.tcl; \
+	    PORT_ECO_ROUND=$(1) PORT_ECO_STEP=route openroad -no_init -no_splash -exit -threads $(PORT_ROUTE_THREADS) flow/port/eco.tcl; \
 	    status=$$?; [ $$status -eq 3 ] || break; \
-	  done; exit $$status')
+	  done; exit $$status'
+port-eco: port-droute
+	$(call port_run,eco,$(call port_eco_round,1,eco))
 	@cat $(PORT_BUILD)/eco.rpt | grep -v "^  "
+
+port-eco2: port-eco
+	$(call port_run,eco2,$(call port_eco_round,2,eco2))
+	@cat $(PORT_BUILD)/eco2.rpt | grep -v "^  "
 
 # fill and the choice of threshold swaps, then the swaps with the final
 # database, and GDS
-port-final: port-eco
+port-final: port-eco2
 	$(call port_run,final,$(call port_openroad,final) && $(PORT_OPENROAD) flow/port/swaps.tcl)
 
 # The block's via cells get its name as a prefix (flow/common/gds_prefix.py),
