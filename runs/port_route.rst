@@ -714,3 +714,66 @@ then also held checks for the survivors 18, 22 and 31, which read the
 partitions' bid pins through the top's hierarchy, and sign-off refuses a
 testbench that reaches inside the design (``bench/inside``). Those checks
 were taken out again; the three mutants survive (README, Status).
+
+Build of the starvation watch's repair on the grown grid
+========================================================
+
+The partition of commit 3391371 (the starvation watch's repair and the
+grid of 0.408 um M5 pairs every 1.62 um with 0.416 um M6 straps) was built
+from an empty folder by ``make port-views`` on 27 December, beside the
+testbench and model work at 4 to 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+     - time
+   * - synthesis, floorplan, grid
+     - 23,694 cells, 3,100.0 um2; 259 of 869 M6 tracks free for the top
+     - 1 min
+   * - placement
+     - 24,459 cells, 3,503.6 um2, 59.6% of the core
+     - 2 min
+   * - clock tree, hold repair
+     - setup +8.6 ps, hold +10.0 ps on estimates
+     - 5 min
+   * - global route and repair
+     - overflow 0 after more extra iterations than on the old grid;
+       M3 63.2%, M4 61.7%, M5 34.4% of the derated tracks (58.1%, 56.5%,
+       23.6% before), M5's resources 34% fewer; -121.6 ps before repair,
+       +12.0 ps setup and +15.0 ps hold after it
+     - 26 min
+   * - detailed route, 8 threads
+     - 20,776 violations after the first pass (14,241 on the old grid),
+       9 after the 6th iteration, 0 after the 8th; 15.3 GB
+     - 85 min
+   * - repair on the routed database
+     - before: setup -9.8 ps at SS, hold +9.8 ps at FF, no pin over the
+       slew limit; four slew repeaters; after, on estimates, +10.1 ps and
+       +10.0 ps; 22 cells, 66 nets routed again, one DRT-1231 rerun,
+       0 violations; 16.5 GB
+     - 58 min
+   * - fill and threshold swaps
+     - setup -22.9 ps at SS before the swaps, -10.5 ps after 17, hold
+       +10.4 ps at FF
+     - 1 min
+
+The final database misses setup at SS on two outputs of the send stage:
+
+- ``u_send.xd_flit[82]`` -10.5 ps and ``u_send.xd_flit[74]`` -6.5 ps, both
+  from ``gnt_sel``. The path runs through the grant's buffer tree
+  (``place3685``, 18 loads, then ``place3684``, 35 loads, then
+  ``place3683``, 26 loads) into an OA211 and NOR2 and a BUFx6f before the
+  register. The wire from ``place3684`` to ``place3683`` takes 55.8 ps
+  (185 ps slew at the pin), and the last wire into the register 48.5 ps.
+- The repair had resized ``place3683`` (BUFx3 to BUFx4). A resized cell's
+  nets lose their wires and are routed again whole, so the 35-load net was
+  routed once more among finished wires, where its estimate had been the
+  detailed route's own guides. The threshold swaps keep the interface's
+  cells, so they could not reach the path.
+
+The repair stage now runs a second round on the first round's routed
+database (``make port-eco2``, commit 4ca1e65), as the top's repair rounds
+do, and the final stage reads its result. This build is being run again
+from the repair stage.

@@ -20,67 +20,66 @@ Status).
 
 ## Status
 
-The RTL changed at commit 11fe818, which ends the freeze for three faults
-that the testbench now shows at the top's pins: a flit could starve in
-allocation while its output kept working, a route drop waited for as long
-as its port was granted in every cycle, and a port with four busy VCs fell
-short of one flit per cycle. Each port now has an urgent VC that the top
-serves first, the next packet's head is bid as a follow-on, and drops read
-beside sends (specification, "Bids and allocation"). The testbench's
-full-load workload now carries 8 flits a cycle on diverting traffic, and the
-top's Liberty times the AXI4-Lite pins against `clk`.
+The RTL changed at commit e21b576. The starvation watch no longer lets a VC
+that cannot be served hold its port's only watch: it counts every waiting
+cycle and moves on after 256 cycles of urgency or 32 cycles in a row
+without a credit hint (specification, "Bids and allocation", section
+"Starvation"). This follows the allocation repair of commit 11fe818 (urgent
+VC, head follow-on, drops beside sends). The testbench's starvation cases
+beside a stuck VC fail on the RTL before e21b576 and pass on it, and the
+allocation model's new stuck VC configuration checks the bound.
 
-The partition of this RTL is laid out and signed off: a clean checkout of
-commit d242a1b built by `make signoff` from an empty folder, then the new
-repair stage on its routed database (`make port-eco`, commit 909e8b6),
-and its whole sign-off run on a checkout with the files of commit 1f02fa7
-gives SIGNOFF PASS, 27 checks, written to `runs/signoff.csv` (record "Port partition clock tree and routing", section
-"Build of the repaired allocation RTL"). The top is not signed off. Its
-build of this RTL ran on the partition's views from before the repair
-stage, and was in its detailed route when these figures were written (record
-"Top level clock tree and routing", section "Release 1.1, second
-attempt"). Early power and IR maps on that top's global-route database
-show that both power grids miss their IR shares on VDD at full load, so
-both grids have to grow and both levels be built again before release 1.1.
+Both power grids grew at commit 495ba0a, because on the full-load power of
+the repaired RTL both missed their IR shares on VDD. The top has M8 pairs
+and M7 straps every 5.4 um a rail over the columns, the partition 0.408 um
+M5 pairs every 1.62 um and 0.416 um M6 straps. Trials of both grids on
+earlier databases meet every share (record "Top level power grid",
+sections "Top grid trials against the early power" and "Both grids
+together"). None of it is signed off yet.
+
+The partition of commit 3391371 on the new grid was routed with 0
+violations, but its final database missed setup at SS by 10.5 ps at two
+send outputs, after a repair round that had routed a 35-load net again
+(record "Port partition clock tree and routing", last section). The
+repair stage now has a second round (commit 4ca1e65), and the partition
+was being built again from that stage when these figures were written. The
+top of this RTL and grid has not been built. Release 1.1 waits for both.
 
 Figures marked "previous RTL" come from the signed-off builds of the RTL
-before commit 11fe818 (partition on the wider grid, top run 15 with its
-third repair round). Figures marked "early" come from the top's
-global-route database of 27 December with the partition before its repair
-stage (record "Top level power grid", section "Early maps of the repaired
-allocation RTL at full load"). The rest are of the current partition build
-or of this commit's RTL.
+before commit 11fe818. Figures marked "early" come from the top's
+global-route database of 27 December on the old grids, with the partition
+before its repair stage. Figures marked "first build" come from the
+partition build of commit 3391371 before its second repair round. The rest
+are of this commit's RTL.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
 | conflict-free throughput | 100% of every output | 100% (`test=perm`), and one port with four busy VCs 1,000 flits in 1,000 cycles | testbench, RTL |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench, RTL |
-| starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | longest wait 293 cycles in the starvation cases, against the testbench's 400 | `test=contention`, RTL |
+| starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | longest wait 293 cycles in the starvation cases against the testbench's 400, and 309 beside a stuck VC against 432 and 912 (316, 567 and 305 in `+sweep`) | `test=contention`, RTL |
 | testbench runs | all pass | 12 of 12 on the RTL at both levels; on the partition's netlist in its sign-off run (`gatesim`, 24 items) | `signoff`, in CI |
 | coverage | 90% of lines and branches | partition 100% (347 lines, 152 branches); top 100% (705 lines, 260 branches) | `signoff`, in CI |
-| mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%), on commit 54d8ba5; partition's draw 27 of 30 (90%, limit 85%), 18 of 20 in control (90%), on commit 1f02fa7 | `signoff`, in CI (top), partition sign-off run |
-| cells per partition | about 23,800 synthesized (specification, sizes) | 23,822 synthesized, 27,076 placed after the tree, repair and the repair stage (sign-off's count) | partition sign-off run |
+| mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%), on commit 54d8ba5; partition's draw of commit e21b576's RTL with the bench before commit 4338d7c 27 of 30, 17 of 20 in control; the checks of 4338d7c catch 18, 22, 31, 108 and 109 on the draw's netlist, so 101 is the only survivor left (sign-off not yet run on them) | `signoff`, in CI (top), partition sign-off run |
+| cells per partition | about 23,700 synthesized (specification, sizes) | 23,694 synthesized, 27,066 placed after the repair round (first build) | `make port-views` |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
 | die areas | partition at most 6,300 um2, top at most 82,000 um2 | 6,187 um2 (partition sign-off run) and 81,600 um2 (the top's floorplan of 27 December) | partition sign-off run, `make rip-place` |
-| partition setup and hold, routed | at least 0 | setup +1.7 ps at SS, hold +11.4 ps at FF, no pin over the slew limit | partition sign-off run |
-| partition insertion delay | at most 250 ps at SS | 243.5 ps at SS (mean register arrival), skew 24.7 ps | partition sign-off run |
+| partition setup and hold, routed | at least 0 | first build: setup -10.5 ps at SS (missed), hold +10.4 ps at FF, on the final database; not signed off | `make port-views`, partition sign-off run |
+| partition insertion delay | at most 250 ps at SS | not signed off; previous build 243.5 ps at SS | partition sign-off run |
 | top setup and hold | at least 0 | not signed off; global route of 27 December, after repair, on estimates: -23.2 ps at SS, hold +5.1 ps at FF; previous RTL func setup +1.5 ps at SS, hold +11.2 ps at FF | top sign-off run |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | early: partition 0.486% VDD and 0.504% VSS, missed; top 3.007% VDD, missed, and 2.157% VSS; sums 3.493% VDD, missed, and 2.661% VSS (`signoff/pending`) | `make power ir-port ir-rip` |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | trials of the new grids with the early power: partition 0.237% VDD and 0.340% VSS, top 1.514% and 1.771%, sums 1.752% and 2.111%; early maps on the old grids missed on VDD at both levels (`signoff/pending`) | `make ir-grid-trial ir-rip-grid-trial`, later `make power ir-port ir-rip` |
 | power ratios | idle at most 15%, two ports at most 40% of full load | early: full load 86.754 mW at 8.000 flits a cycle, idle 4.27%, two ports 28.91% at 2.000 flits a cycle | `make power` |
 | gated flops | at least 95% | 99.35% whole block (early: the top of 27 December, before routing) | `make power` |
 | SLVT share | at most 35% | not built; previous RTL 16.00% whole block | `make power` |
 | scan shift through every chain | passes | not built; passed on the previous RTL | `make scan-sim` |
 | four-state reset | no control output unknown | not built; passed on the previous RTL | `make reset-sim` |
 | flat timing | met | not built; previous RTL met in both modes (func SS setup +1.5 ps) | `make flat-timing` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks) on commit 1f02fa7; top not signed off | sign-off runs (`--record`), `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | neither level of this RTL signed off; the partition of commit 1f02fa7's RTL passed (27 checks) | sign-off runs (`--record`), `runs/signoff.csv` |
 
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
   table (`doc/`), and the Murphi models (`make model`, outside CI).
-- The RTL of commit 11fe818 at the function level: every testbench run,
-  coverage and mutants in CI.
-- The partition of this RTL, laid out and signed off (SIGNOFF PASS, 27
-  checks, on commit 1f02fa7), with the repair stage on its routed database.
+- The RTL of commit e21b576 at the function level: every testbench run,
+  coverage and the top's mutants in CI.
 - The project's own scripts, each seen to fail on a bad input: scan shift
   and four-state reset simulations (`make scan-sim reset-sim`), IR maps
   (`make ir-rip ir-port`), flat timing (`make flat-timing`), power ratios,
@@ -93,39 +92,31 @@ What is closed:
   functional nets (`flow/rip/eco.tcl`).
 
 What is open (`signoff/pending` lists the IR misses):
-- The top of this RTL is not signed off. Its build of 27 December ran on
-  the partition's views from before the repair stage, and was in its
-  detailed route (20,210 violations after the first pass) when these
-  figures were written. Before release 1.1 the grids grow (next item), both
-  levels are built again by `make signoff`, the top is signed off in both
-  modes, with flat timing, power, the gated-flop and SLVT shares, the IR
-  maps, scan shift and the four-state reset simulation on the final
-  databases, and `signoff run --release` runs on each level.
-- IR at full load misses on VDD at both levels on the early maps: the
-  partition reads 0.486% VDD and 0.504% VSS against its 0.375% share,
-  worst at its spine edge among the crossbar data output buffers; the top
-  reads 3.007% VDD against 2.625%, worst at the south strip's output
-  buffers, and 2.157% VSS; summed, 3.493% VDD against the 3% of the
-  requirements. Full load draws 86.754 mW at 8.000 flits a cycle, 1.20
-  times the old workload's power, and both grids were sized on the old
-  workload. Grid trials on the partition (record "Top level power grid",
-  section "Partition grid trials against the early power") meet its share
-  only with 0.408 um M5 pairs every 1.62 um and 0.416 um M6 straps (0.323%
-  and 0.327%), about half of M5; none has been placed or routed, and the
-  top's grid has had no trial.
-- The partition's setup margin at sign-off is thin: +1.7 ps at SS after
-  the repair stage, whose own reading on its extraction was +4.3 ps. The
-  stage's stops (router markers left, unrouted nets, a repeater missing from
-  the database) have not been run on a bad input.
-- The partition's mutant draw on commit 1f02fa7 leaves three survivors
-  (27 of 30 caught, which passes the limit of 85%): 18 (an urgent
-  request of a just-popped VC), 22 (the credit hint of a front body read
-  from a stale route) and 31 (the speculative mark of a bid behind a pop).
-  Checks that catch all three were written, but they read the partitions'
-  bid pins from inside the design, which sign-off's `design` check refuses
-  (`bench/inside`), so they are not in the testbench. Checks at the top's
-  own pins are still to be found. In control, 102 (the starvation watch's
-  reset) and 110 (a group-table clock gate's write term) survive.
+- Neither level of the RTL of commit e21b576 is signed off. The partition
+  is being built again from its repair stage, now two rounds (commit
+  4ca1e65), after its first build missed setup by 10.5 ps at SS. The top
+  has not been built on this RTL and the new grids. Before release 1.1 the
+  top is built and signed off in both modes, with flat timing, power, the
+  gated-flop and SLVT shares, the IR maps, scan shift and the four-state
+  reset simulation on the final databases, and `signoff run --release`
+  runs on each level.
+- IR at full load: the early maps on the old grids missed on VDD at both
+  levels (partition 0.486% against 0.375%, top 3.007% against 2.625%, sum
+  3.493% against 3%). The new grids meet every share in trials on earlier
+  databases (partition 0.237% VDD and 0.340% VSS, top 1.514% and 1.771%),
+  but no map of a build on them exists yet, so the rows `ir-port` and
+  `ir-rip` stay in `signoff/pending`. The partition's new grid leaves M5
+  34% fewer routing resources, and its detailed route needed 20,776
+  violations' worth of repair after the first pass against 14,241 before;
+  the top's new grid has not been placed or routed.
+- The repair stage's stops (router markers left, unrouted nets, a repeater
+  missing from the database) have not been run on a bad input.
+- The partition's mutant draw of commit e21b576's RTL leaves only 101 in
+  control (the starvation watch's reset) once the checks of commit 4338d7c
+  count, which catch 18, 22, 31, 108 and 109 on the draw's netlist; a
+  sign-off run on them is still to come. Mutant 101 leaves only the watch's
+  starting VC after reset, which the specification does not fix and no
+  bound depends on, so no test at the pins can see it.
 - The top's repair rounds place slew repeaters in the shift round too
   (commit d6b9337), for the net that the release attempt's build missed
   setup on (`u_cong.cg_remote[41]`, -48.7 ps at SS after the second round
@@ -163,7 +154,14 @@ What is open (`signoff/pending` lists the IR misses):
   cycles after it is presented, not the 6 of the credit loop, because the
   wake term reads the registered credit hint. The specification's clock
   gating section ("set by `cg_credit`") can be read either way; neither was
-  changed.
+  changed. A port that wakes this way can also bid a cycle after a busy
+  port whose flit arrived later, which reverses their least-recently-granted
+  outcome; the new checks of commit 4338d7c send their second flit late to
+  stay clear of it.
+- The allocation model's stuck VC configuration fails its bound with
+  `URGENT_WAIT` 4 or 5, where an owner's tail frees the output VC only
+  after the urgency has ended; the specification's bound states that
+  condition, and the RTL's 256 cycles meet it in every testbench case.
 - On the RTL before the repair, a port whose input VCs share an output VC
   on one output fell to 0.58 to 0.97 flits a cycle there, because the
   blocked VC kept the port's only bid at that output. The repaired RTL was
@@ -210,7 +208,7 @@ Other targets, from the repository root:
 | `make tb-run` | every testbench run, built with Verilator |
 | `make model` | both Murphi models and their broken variants (outside CI) |
 | `make port-place`, `make port-early-views` | partition through placement, and views of the placed partition |
-| `make port-views` | partition to GDS, with the repair stage on its routed database (`make port-eco`: extraction, slew repeaters, electrical, setup and hold repair, route of the changed nets), and its Liberty, LEF, netlist, SPEF and SDC in `build/port/views` |
+| `make port-views` | partition to GDS, with the repair stage on its routed database in two rounds (`make port-eco port-eco2`: extraction, slew repeaters, electrical, setup and hold repair, route of the changed nets), and its Liberty, LEF, netlist, SPEF and SDC in `build/port/views` |
 | `make rip-place`, `make rip-timing` | top through placement |
 | `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-eco2`, `make rip-eco3`, `make rip-fill`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database in three rounds, each on the previous one's extracted wires (the first two in func: extraction, clock reroute, buffer moves and splits, slew repeaters, clock-gate swap and delay, electrical, setup and hold repair, route of the changed nets; the third slew repeaters and hold in shift, with the nets of functional paths within 100 ps of setup left out of the hold repair), fill with the final netlist and parasitics, threshold swaps on the filled database, GDS; runs 9 to 14 routed and repaired at 14 threads, the default of `RIP_THREADS` (results repeat at a fixed thread count) |
 | `make flat-timing` | flat timing of both levels' final netlists in OpenSTA, both modes, SS and FF |
