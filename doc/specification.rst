@@ -582,7 +582,7 @@ The link gate is placed near the outer edge so that ``lk_valid`` reaches its
 enable early in the cycle. The partition routes on M1 to M6 and leaves every
 third M6 track free, as a routing blockage inside and as open tracks in its
 abstract, for the top's buses over it, except the free tracks that its M6
-supply straps cover (259 of its 869 M6 tracks stay free). Its power grid
+supply straps cover (269 of its 869 M6 tracks stay free). Its power grid
 has M1 rails and M5 and M6 straps, with the supply pins on M6.
 
 Top

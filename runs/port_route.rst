@@ -775,5 +775,10 @@ The final database misses setup at SS on two outputs of the send stage:
 
 The repair stage now runs a second round on the first round's routed
 database (``make port-eco2``, commit 4ca1e65), as the top's repair rounds
-do, and the final stage reads its result. This build is being run again
-from the repair stage.
+do, and the final stage reads its result.
+
+The build was stopped in its repair stage, because the 0.416 um M6 straps
+of its grid leave the top 259 of 869 M6 tracks (29.8%), under the 30% of
+the partition's placement check, which CI's partition flow step reported.
+The grid keeps the 0.408 um M5 pairs every 1.62 um and goes back to
+0.288 um M6 straps, and the partition is built again from its grid stage.

@@ -752,6 +752,13 @@ and the top's map on that database, both with the early full-load power:
      - 2.111%
      - 3%
 
+The 0.416 um M6 straps cover three of the top's free M6 tracks each, in
+place of two, and left 259 of the partition's 869 M6 tracks free, under
+the 30% that the partition's placement check asks for the top's third
+(CI's partition flow step failed on it). With 0.288 um M6 straps and the
+same M5 pairs the trial reads 0.239% VDD and 0.354% VSS, so the partition
+keeps its 0.288 um straps and only its M5 pairs grow.
+
 The top grid's M7 straps at 5.4 um feed the partition's M6 pins at 110
 points a rail in place of 60. The partition's worst pins stay at its spine
 edge (``output474`` at 109.7, 14.6 um on VDD, a filler at 110.2, 19.2 um on

@@ -9,7 +9,7 @@ namespace eval port_grid {
   # The flow's widths and pitch, in um
   variable m5_width 0.408
   variable m5_pitch 1.62
-  variable m6_width 0.416
+  variable m6_width 0.288
   # Cut columns of each M2-M5 via stack. A stack as wide as a 0.312 um M5
   # strap covers seven M3 tracks, and with such stacks under every strap the
   # partition's detailed route left 29 M3 violations after eleven passes.

@@ -13,15 +13,16 @@ global_connect
 check_supplies
 
 # grid (flow/port/grid.tcl)
-# The M6 straps are 0.416 um wide, each centred on a track of index 2 mod 3,
-# so that a strap covers the top's free track at its centre and the free
-# tracks three above and below it, within the wide-metal spacing, as the
-# 0.288 um straps of earlier builds did. The M5 pairs are 0.408 um wide,
-# every 1.62 um. Against the full-load power of the repaired allocation, the
-# earlier grid (0.312 um pairs every 2.16 um, 0.288 um M6) read 0.486% on VDD
-# at the spine edge, and this one 0.323%, within the 0.375% share (runs
-# record "Top level power grid"). The pairs cover about 55% of M5, where the
-# routed partition used 16% of its M5 tracks.
+# The M6 straps are 0.288 um wide, each starting just below a track of
+# index 2 mod 3, so that a strap covers two of the top's free tracks within
+# the wide-metal spacing. A 0.416 um strap covers three, which left 259 of
+# 869 M6 tracks free, under the third that the top needs. The M5 pairs are
+# 0.408 um wide, every 1.62 um. Against the full-load power of the repaired
+# allocation and fed from the top's grid of 5.4 um M7 straps, the grid
+# trial read 0.239% VDD and 0.354% VSS at the spine edge, within the 0.375%
+# share; with 0.312 um pairs every 2.16 um it read 0.370% and 0.511% (runs
+# record "Top level power grid"). The pairs cover about 55% of M5, where
+# the routed partition used 16% of its M5 tracks.
 source flow/port/grid.tcl
 port_grid::draw $port_grid::m5_width $port_grid::m5_pitch $port_grid::m6_width $port_grid::stack_columns
 puts "M3 shapes of the M2-M5 stacks (width um, count): [port_grid::m3_stack_widths]"
