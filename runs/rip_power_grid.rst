@@ -764,3 +764,44 @@ points a rail in place of 60. The partition's worst pins stay at its spine
 edge (``output474`` at 109.7, 14.6 um on VDD, a filler at 110.2, 19.2 um on
 VSS). These are trials on earlier databases. The figures of record come
 from the maps of the builds on these grids.
+
+The new top grid in placement and global route
+----------------------------------------------
+
+A trial build of the top (``make rip-groute`` in a build folder of its
+own, on the views of the first partition build of commit 3391371) drew the
+new grid without a pdngen error, and ``make rip-bumps`` on it writes the
+same 440 bump points that the sign-off configuration holds. Its global
+placement then stopped in RePlAce with GPL-0305 (divergence: the density
+penalty grew to 1e31 and more while the overflow stayed near 0.27 to 0.29),
+both at 6 threads and at the flow's 14. The routability-driven passes read
+a weighted congestion of 1.25 to 2.30 and inflated the cells by 41.6%
+(1,783 um2), where the build of 27 December on the old grid read 1.45 to
+1.53 and inflated them by 24.4% and converged.
+
+The new grid itself routes: on the placed and routed top of 27 December,
+with its wires removed and either grid drawn again, the flow's global
+route settings give overflow 0 on both.
+
+.. list-table:: Global route of the top of 27 December with its grid drawn again
+   :header-rows: 1
+
+   * - grid
+     - M3 / M5 / M7 resources
+     - M3 / M5 / M7 usage
+     - extra iterations
+     - overflow
+   * - old
+     - 1,127,312 / 835,628 / 2,128,544
+     - 37.7% / 35.9% / 18.8%
+     - 11
+     - 0
+   * - new
+     - 1,121,160 / 829,692 / 2,070,761
+     - 38.0% / 36.3% / 19.7%
+     - 18
+     - 0
+
+So the divergence is in the placer's routability loop, which derates M2
+to M7 by 0.25 where the global route stage derates M6 and M7 by 0, and not
+in the grid's room for wires. It has not been mended.

@@ -29,21 +29,30 @@ VC, head follow-on, drops beside sends). The testbench's starvation cases
 beside a stuck VC fail on the RTL before e21b576 and pass on it, and the
 allocation model's new stuck VC configuration checks the bound.
 
-Both power grids grew at commit 495ba0a, because on the full-load power of
-the repaired RTL both missed their IR shares on VDD. The top has M8 pairs
-and M7 straps every 5.4 um a rail over the columns, the partition 0.408 um
-M5 pairs every 1.62 um and 0.416 um M6 straps. Trials of both grids on
-earlier databases meet every share (record "Top level power grid",
-sections "Top grid trials against the early power" and "Both grids
-together"). None of it is signed off yet.
+Both power grids grew, because on the full-load power of the repaired RTL
+both missed their IR shares on VDD. The top has M8 pairs and M7 straps
+every 5.4 um a rail over the columns and the strips around them (commit
+495ba0a), and the partition 0.408 um M5 pairs every 1.62 um with its
+0.288 um M6 straps (commit c215720). Trials of both grids on earlier
+databases meet every share (record "Top level power grid", sections "Top
+grid trials against the early power" and "Both grids together"). None of
+it is signed off yet.
 
-The partition of commit 3391371 on the new grid was routed with 0
-violations, but its final database missed setup at SS by 10.5 ps at two
-send outputs, after a repair round that had routed a 35-load net again
-(record "Port partition clock tree and routing", last section). The
-repair stage now has a second round (commit 4ca1e65), and the partition
-was being built again from that stage when these figures were written. The
-top of this RTL and grid has not been built. Release 1.1 waits for both.
+The first partition build of commit 3391371, on 0.416 um M6 straps, was
+routed with 0 violations, but its final database missed setup at SS by
+10.5 ps at two send outputs after a repair round that had routed a 35-load
+net again, and its M6 straps left the top only 29.8% of the M6 tracks,
+under the placement check's 30% (record "Port partition clock tree and
+routing", last section). The repair stage now has a second round (commit
+4ca1e65), and the partition was being built again from its grid stage, on
+0.288 um M6, when these figures were written.
+
+The top of this RTL and grid has not been built. A trial build to global
+placement on the first partition build's views stopped in RePlAce
+(GPL-0305, divergence), at 6 threads and at the flow's 14: the
+routability-driven placement inflated the cells by 41.6%, against 24.4%
+on the old grid. The new top grid is therefore not yet usable as it
+stands. Release 1.1 waits for both levels.
 
 Figures marked "previous RTL" come from the signed-off builds of the RTL
 before commit 11fe818. Figures marked "early" come from the top's
@@ -66,7 +75,7 @@ are of this commit's RTL.
 | partition setup and hold, routed | at least 0 | first build: setup -10.5 ps at SS (missed), hold +10.4 ps at FF, on the final database; not signed off | `make port-views`, partition sign-off run |
 | partition insertion delay | at most 250 ps at SS | not signed off; previous build 243.5 ps at SS | partition sign-off run |
 | top setup and hold | at least 0 | not signed off; global route of 27 December, after repair, on estimates: -23.2 ps at SS, hold +5.1 ps at FF; previous RTL func setup +1.5 ps at SS, hold +11.2 ps at FF | top sign-off run |
-| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | trials of the new grids with the early power: partition 0.237% VDD and 0.340% VSS, top 1.514% and 1.771%, sums 1.752% and 2.111%; early maps on the old grids missed on VDD at both levels (`signoff/pending`) | `make ir-grid-trial ir-rip-grid-trial`, later `make power ir-port ir-rip` |
+| static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | trials of the new grids with the early power: partition 0.239% VDD and 0.354% VSS, top 1.514% and 1.771%, sums 1.753% and 2.125%; early maps on the old grids missed on VDD at both levels (`signoff/pending`) | `make ir-grid-trial ir-rip-grid-trial`, later `make power ir-port ir-rip` |
 | power ratios | idle at most 15%, two ports at most 40% of full load | early: full load 86.754 mW at 8.000 flits a cycle, idle 4.27%, two ports 28.91% at 2.000 flits a cycle | `make power` |
 | gated flops | at least 95% | 99.35% whole block (early: the top of 27 December, before routing) | `make power` |
 | SLVT share | at most 35% | not built; previous RTL 16.00% whole block | `make power` |
@@ -93,9 +102,11 @@ What is closed:
 
 What is open (`signoff/pending` lists the IR misses):
 - Neither level of the RTL of commit e21b576 is signed off. The partition
-  is being built again from its repair stage, now two rounds (commit
-  4ca1e65), after its first build missed setup by 10.5 ps at SS. The top
-  has not been built on this RTL and the new grids. Before release 1.1 the
+  is being built again from its grid stage (0.288 um M6) with the repair
+  stage's second round (commit 4ca1e65), after its first build missed
+  setup by 10.5 ps at SS. The top has not been built on this RTL and the
+  new grids, and its global placement diverges on the new top grid
+  (GPL-0305; see Status), which has to be understood and mended first. Before release 1.1 the
   top is built and signed off in both modes, with flat timing, power, the
   gated-flop and SLVT shares, the IR maps, scan shift and the four-state
   reset simulation on the final databases, and `signoff run --release`
@@ -103,12 +114,13 @@ What is open (`signoff/pending` lists the IR misses):
 - IR at full load: the early maps on the old grids missed on VDD at both
   levels (partition 0.486% against 0.375%, top 3.007% against 2.625%, sum
   3.493% against 3%). The new grids meet every share in trials on earlier
-  databases (partition 0.237% VDD and 0.340% VSS, top 1.514% and 1.771%),
+  databases (partition 0.239% VDD and 0.354% VSS, top 1.514% and 1.771%),
   but no map of a build on them exists yet, so the rows `ir-port` and
-  `ir-rip` stay in `signoff/pending`. The partition's new grid leaves M5
-  34% fewer routing resources, and its detailed route needed 20,776
-  violations' worth of repair after the first pass against 14,241 before;
-  the top's new grid has not been placed or routed.
+  `ir-rip` stay in `signoff/pending`. With 0.288 um M6 the partition's
+  trial reads 0.354% VSS against 0.375%, a thin margin. The partition's
+  new M5 pairs leave M5 34% fewer routing resources, and its first
+  detailed route had 20,776 violations after the first pass against
+  14,241 before, and ended at 0.
 - The repair stage's stops (router markers left, unrouted nets, a repeater
   missing from the database) have not been run on a bad input.
 - The partition's mutant draw of commit e21b576's RTL leaves only 101 in
