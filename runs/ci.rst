@@ -47,3 +47,13 @@ in seconds: lock 0, lint 6, signoff_steps 10, port_function 96,
 rip_function 138, port_coverage 117, rip_coverage 117, mutants 380,
 port_flow 277, port_gated 0, flow_bad_inputs 43, port_early 25, rip_synth
 75, rip_early 28.
+
+On a clean clone of commit 745dbc2 with an empty HOME (27 December, beside
+the partition's detailed route at 8 threads and a top trial at 6): 14
+passed, 0 failed. Step times in seconds: lock 0, lint 6, signoff_steps 10,
+port_function 120, rip_function 179, port_coverage 170, rip_coverage 153,
+mutants 445, port_flow 304, port_gated 0, flow_bad_inputs 52, port_early
+46, rip_synth 94, rip_early 35. The clone of commit 2c64dcb before it had
+failed port_flow (259 of 869 M6 tracks free, under the 30% of the
+partition's placement check) and with it rip_synth and rip_early, which
+read the partition's early views.
