@@ -66,8 +66,8 @@ are of this commit's RTL.
 | conflict-free throughput | 100% of every output | 100% (`test=perm`), and one port with four busy VCs 1,000 flits in 1,000 cycles | testbench, RTL |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench, RTL |
 | starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | longest wait 293 cycles in the starvation cases against the testbench's 400, and 309 beside a stuck VC against 432 and 912 (316, 567 and 305 in `+sweep`) | `test=contention`, RTL |
-| testbench runs | all pass | 12 of 12 on the RTL at both levels; on the partition's netlist in its sign-off run (`gatesim`, 24 items) | `signoff`, in CI |
-| coverage | 90% of lines and branches | partition 100% (347 lines, 152 branches); top 100% (705 lines, 260 branches) | `signoff`, in CI |
+| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commit 745dbc2; on a partition netlist only for the previous RTL (`gatesim`, 24 items, partition sign-off run of commit 1f02fa7) | `signoff`, in CI |
+| coverage | 90% of lines and branches | partition 100% of lines and branches, top 100%, in CI on commit 745dbc2 | `signoff`, in CI |
 | mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%), survivors 26 and 102 as before, in CI on commit 745dbc2; partition's draw of commit e21b576's RTL with the bench before commit 4338d7c 27 of 30, 17 of 20 in control; the checks of 4338d7c catch 18, 22, 31, 108 and 109 on the draw's netlist, so 101 is the only survivor left (sign-off not yet run on them) | `signoff`, in CI (top), partition sign-off run |
 | cells per partition | about 23,700 synthesized (specification, sizes) | 23,694 synthesized, 27,066 placed after the repair round (first build) | `make port-views` |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
