@@ -804,4 +804,37 @@ route settings give overflow 0 on both.
 
 So the divergence is in the placer's routability loop, which derates M2
 to M7 by 0.25 where the global route stage derates M6 and M7 by 0, and not
-in the grid's room for wires. It has not been mended.
+in the grid's room for wires. Two scratch placements of the same trial
+build converged. Without ``-routability_driven`` the placement ends in
+about five minutes. With the global route stage's own adjustments (M2 0.5,
+M3 to M5 0.25, M6 and M7 0, and 0.67 on M6 over each partition) in place
+of the 0.25 on M2 to M7, it converges with 60.1% inflation. That second
+placement went on through the flow's stages at 6 threads to the global
+route:
+
+.. list-table:: Top trial on the new grid, placement with the global route's adjustments
+   :header-rows: 1
+
+   * - figure
+     - trial
+     - build of 27 December, old grid
+   * - after the clock tree's repair, SS setup / TNS
+     - -48.1 ps / -2.79 ns
+     - -42.2 ps / -1.69 ns
+   * - global route overflow, wirelength
+     - 0, 1,206,955 um
+     - 0, 1,195,547 um
+   * - before the global route's repair, SS setup / TNS
+     - -154.9 ps / -11.91 ns
+     - -92.4 ps / -4.74 ns
+   * - after it, SS setup / TNS, FF hold
+     - -48.9 ps / -0.33 ns, -0.1 ps
+     - -23.2 ps / -0.04 ns, +5.1 ps
+
+The worst paths after the repair run into the partitions' congestion
+inputs (``u_port7/cg_level[12]`` -48.9 ps, ``u_port3/cg_remote[49]``
+-37.8 ps), the class of path that the top's repair rounds have mended on
+earlier builds, and the AXI read-data gate's enable on ``axi_clk``
+(-18.4 ps). The trial read the first partition build's views (0.416 um M6
+pins, -10.5 ps inside), so its timing is no figure of record. Neither
+placement setting is in the flow yet.

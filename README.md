@@ -51,8 +51,11 @@ The top of this RTL and grid has not been built. A trial build to global
 placement on the first partition build's views stopped in RePlAce
 (GPL-0305, divergence), at 6 threads and at the flow's 14: the
 routability-driven placement inflated the cells by 41.6%, against 24.4%
-on the old grid. The new top grid is therefore not yet usable as it
-stands. Release 1.1 waits for both levels.
+on the old grid. With the global route stage's own layer adjustments in
+the placer's routability loop the same trial converged and reached the
+global route with overflow 0, at -48.9 ps setup at SS after repair
+(record "Top level power grid", last section), but no setting is in the
+flow yet. Release 1.1 waits for both levels.
 
 Figures marked "previous RTL" come from the signed-off builds of the RTL
 before commit 11fe818. Figures marked "early" come from the top's
