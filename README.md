@@ -13,10 +13,10 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ![turret_rip routed, run 15 with its third repair round](runs/rip_routed.png)
 
-The partition's picture is its build of the repaired allocation RTL after
-the repair stage on its routed database. The top's picture is still run 15
-with its third repair round, of the RTL before the allocation repair (see
-Status).
+The partition's picture is its signed-off build of the allocation repair
+(commit 1f02fa7), before the starvation watch's repair and the new grid.
+The top's picture is still run 15 with its third repair round, of the RTL
+before the allocation repair (see Status).
 
 ## Status
 
