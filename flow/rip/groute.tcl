@@ -13,26 +13,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-# routing resources
-# The cells' pins take much of M2. Over the partitions the abstract leaves
-# every third M6 track and all of M7 to the top; the router reads the
-# partition's thin M6 blockages as no blockage at all, so the two tracks in
-# three that they close are taken off by a region adjustment over each
-# partition. M6 and M7 get no adjustment elsewhere: with 0.25 on both,
-# the rebuilt top's global route took the runs from the spine to the south
-# register strip around the partitions through the channels and the east
-# edge (430 um of wire on a net whose pins lie 105 um apart), and read
-# -148.1 ps setup at SS before repair; with none, on the same placement,
-# -83.5 ps and 9% less wire, with no overflow.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer M6 -adjustment 0.67
-}
+# routing resources (routing_resources in flow/rip/load.tcl)
+routing_resources
 
 # The router's own limit stops a run that does not converge. With
 # -allow_congestion it still writes its report, and the overflow that it

@@ -265,6 +265,30 @@ proc join_fences {} {
   puts "buffers joined to their fences: $joined"
 }
 
+# Global routing resources, for the global route and for the placer's
+# congestion estimate alike, so that the two agree. The cells' pins take
+# much of M2. Over the partitions the abstract leaves every third M6 track
+# and all of M7 to the top; the router reads the partition's thin M6
+# blockages as no blockage at all, so the two tracks in three that they
+# close are taken off by a region adjustment over each partition. M6 and M7
+# get no adjustment elsewhere: with 0.25 on both, the rebuilt top's global
+# route took the runs from the spine to the south register strip around the
+# partitions through the channels and the east edge (430 um of wire on a net
+# whose pins lie 105 um apart), and read -148.1 ps setup at SS before
+# repair; with none, on the same placement, -83.5 ps and 9% less wire, with
+# no overflow.
+proc routing_resources {} {
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3-M5 0.25
+  set_global_routing_layer_adjustment M6-M7 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer M6 -adjustment 0.67
+  }
+}
+
 # Worst setup and hold slack at each loaded corner, and setup TNS, in ps
 proc timing_summary {label} {
   set line [format "%s: setup TNS %.1f ps" $label [total_negative_slack -max]]
