@@ -7,7 +7,7 @@
 # missing), so no database is written here after it.
 source flow/common/stage.tcl
 source flow/common/vt_swap.tcl
-load_stage_corners build/port/eco2.odb
+load_stage_corners build/port/clock.odb
 
 # fill
 # Decap first, where the rows have room, then plain fillers. Each threshold
@@ -49,30 +49,28 @@ proc report_line {text} {
 # the extraction stage's rules, and each endpoint under the margin at SS
 # takes its worst path's RVT and LVT cells to SLVT, undone where FF hold
 # loses (flow/common/vt_swap.tcl).
-set ::clock_tree_built 1
-read_constraints flow/port/func.sdc
-set_propagated_clock [all_clocks]
+# The port delays count from the registers' mean clock arrival, which the
+# SDC measures when it is read, so it is read after the extracted wires: read
+# before them, on estimates, it took another reference, and this stage read
+# +0.4 ps at SS where sign-off read -12.7 ps from gnt_sel into
+# u_send.xd_flit[101].
 extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
 write_spef build/port/final_swaps.spef
 foreach corner {SS FF} {
   read_spef -corner $corner build/port/final_swaps.spef
 }
 file delete build/port/final_swaps.spef
+set ::clock_tree_built 1
+read_constraints flow/port/func.sdc
+set_propagated_clock [all_clocks]
 set vt_margin 5.0
-# Cells on the interface's paths (from the data inputs to the first
-# registers, and from the last registers to the outputs, those registers
-# included) are kept, so that the swaps leave the timing views' arcs and
-# checks as they were, and the top built on the views stays valid.
-set interface {}
-foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -flat -only_cells] \
-                [get_fanin -to [all_outputs] -flat -only_cells]] {
-  lappend interface [get_full_name $cell]
-}
-set interface [lsort -unique $interface]
-report_line "interface cells kept: [llength $interface]"
+# Cells on the interface's paths are swapped too: the timing views are
+# written from the final database, and the top is built on them. (The
+# interface was kept while the top was built on earlier views; the misses of
+# the last two builds were on gnt_sel's buffer tree, an interface path.)
 report_line [format "before swaps: setup %.1f ps at SS, hold %.1f ps at FF, cells by flavour %s" \
   [worst_slack -max -corner SS] [worst_slack -min -corner FF] [vt_counts]]
-set swapped [vt_setup_swaps SS FF $vt_margin 8 report_line $interface]
+set swapped [vt_setup_swaps SS FF $vt_margin 8 report_line {}]
 sta::delays_invalid
 report_line [format "after %d swaps: setup %.1f ps at SS, hold %.1f ps at FF, cells by flavour %s" \
   [dict size $swapped] [worst_slack -max -corner SS] [worst_slack -min -corner FF] [vt_counts]]

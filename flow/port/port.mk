@@ -24,7 +24,8 @@ PORT_INPUTS_groute := $(PORT_BUILD)/hold.odb flow/port/groute.tcl flow/common/st
 PORT_INPUTS_droute := $(PORT_BUILD)/groute.odb flow/port/droute.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_eco := $(PORT_BUILD)/droute.odb flow/port/eco.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_eco2 := $(PORT_BUILD)/eco.odb flow/port/eco.tcl flow/common/stage.tcl flow/port/func.sdc
-PORT_INPUTS_final := $(PORT_BUILD)/eco2.odb flow/port/final.tcl flow/port/swaps.tcl flow/common/stage.tcl flow/common/vt_swap.tcl flow/port/func.sdc
+PORT_INPUTS_clock := $(PORT_BUILD)/eco2.odb flow/port/clock_slew.tcl flow/common/stage.tcl flow/port/func.sdc
+PORT_INPUTS_final := $(PORT_BUILD)/clock.odb flow/port/final.tcl flow/port/swaps.tcl flow/common/stage.tcl flow/common/vt_swap.tcl flow/port/func.sdc
 PORT_INPUTS_gds := $(PORT_BUILD)/final.def flow/common/stream.sh flow/common/gds_prefix.py
 PORT_INPUTS_extract := $(PORT_BUILD)/final.odb flow/port/extract.tcl flow/common/stage.tcl
 PORT_INPUTS_views := $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef $(PORT_BUILD)/turret_port.gds flow/port/views.tcl flow/port/view_checks.tcl flow/common/stage.tcl flow/port/func.sdc
@@ -54,7 +55,7 @@ endef
 port_openroad = $(PORT_TIME) -o $(PORT_BUILD)/logs/$(1).time $(PORT_OPENROAD) flow/port/$(1).tcl
 
 .PHONY: port-synth port-floorplan port-pins port-pdn port-scan port-place-global port-place
-.PHONY: port-cts port-hold port-groute port-droute port-eco port-eco2 port-final port-gds port-extract port-early-views port-timing port-views port-check port-picture
+.PHONY: port-cts port-hold port-groute port-droute port-eco port-eco2 port-clock port-final port-gds port-extract port-early-views port-timing port-views port-check port-picture
 
 port-synth:
 	$(call port_run,synth,$(PORT_ORFS) clean_synth \
@@ -126,9 +127,19 @@ port-eco2: port-eco
 	$(call port_run,eco2,$(call port_eco_round,2,eco2))
 	@cat $(PORT_BUILD)/eco2.rpt | grep -v "^  "
 
+# clock repeaters for register clock pins over the clock slew limit on the
+# routed database (flow/port/clock_slew.tcl): extraction, repair and the
+# changed nets' detailed route, each in a session of its own
+port_clock_step = PORT_CLOCK_STEP=$(1) $(PORT_OPENROAD) flow/port/clock_slew.tcl
+port-clock: port-eco2
+	$(call port_run,clock,$(PORT_TIME) -o $(PORT_BUILD)/logs/clock.time bash -c '\
+	  $(call port_clock_step,extract) && $(call port_clock_step,repair) \
+	  && PORT_CLOCK_STEP=route openroad -no_init -no_splash -exit -threads $(PORT_ROUTE_THREADS) flow/port/clock_slew.tcl')
+	@cat $(PORT_BUILD)/clock.rpt | grep -v "^    "
+
 # fill and the choice of threshold swaps, then the swaps with the final
 # database, and GDS
-port-final: port-eco2
+port-final: port-clock
 	$(call port_run,final,$(call port_openroad,final) && $(PORT_OPENROAD) flow/port/swaps.tcl)
 
 # The block's via cells get its name as a prefix (flow/common/gds_prefix.py),

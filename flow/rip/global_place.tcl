@@ -85,23 +85,23 @@ set cells [unit_cone {u_axi_slave u_core_regs u_cong u_reset u_clkdiv}]
 set height [expr {max(10.0, [cell_area $cells] / (0.4 * ($right - $left)))}]
 fence north $cells $left [expr {$die_top - 2 - $height}] $right [expr {$die_top - 2}]
 
-# The routability mode's congestion estimate is a global route with the
-# global route's own resources (routing_resources in flow/rip/load.tcl),
-# and, as there, the partitions are taken as ordinary cells while it runs:
-# as blocks, the router merges each one's obstructions on a layer into one
-# rectangle, which closes M6 over them. With the blocks closed and 0.25 on
-# M2 to M7, every routability iteration read 59% of the die's tiles
-# overflowed, whatever the cells did; the placer inflated them 24% on the
-# grid of release 1.0 and, with the M7 straps over the columns, diverged
-# (GPL-0305) at 42%. Taken as cells, the first iteration read 2.8% of the
-# tiles overflowed and the last 2.5%, with 37% inflation, and the placement
-# converged.
+# Timing-driven placement without the routability mode. The mode's
+# congestion estimate is a global route, and as in the global route stage
+# the partitions are taken as cells while it runs (as blocks, the router
+# merges each one's obstructions on a layer into one rectangle, which closes
+# M6 over them, and every iteration read 59% of the die's tiles
+# overflowed). Taken as cells, with the global route's resources
+# (routing_resources), the estimate read 2.7% of the tiles overflowed at
+# its first iteration and 2.5 to 2.7% at each of the next seven, whatever
+# the inflation: the congestion that it sees does not move with the cells.
+# The inflation of 27 to 37% that it left then kept the descent from
+# reaching its overflow target: on the grid with M7 straps over the columns
+# the placement diverged (GPL-0305) at the flow's 14 threads, where a trial
+# at 6 threads had converged. Without the mode it converges at 14 threads
+# (10.5% more area from timing-driven repair). The global route stage, with
+# 30 congestion iterations, is the judge of congestion.
 set_routing_layers -signal M2-M7 -clock M4-M7
-routing_resources
-set partition [[ord::get_db] findMaster turret_port]
-$partition setType CORE
-global_placement -density 0.60 -timing_driven -routability_driven
-$partition setType BLOCK
+global_placement -density 0.60 -timing_driven
 
 report_spine_cuts
 write_db $rip_build/3_1_global_place.odb
