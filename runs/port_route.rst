@@ -782,3 +782,128 @@ of its grid leave the top 259 of 869 M6 tracks (29.8%), under the 30% of
 the partition's placement check, which CI's partition flow step reported.
 The grid keeps the 0.408 um M5 pairs every 1.62 um and goes back to
 0.288 um M6 straps, and the partition is built again from its grid stage.
+
+Build on 0.288 um M6 with two repair rounds and clock repeaters
+================================================================
+
+The partition of commit c215720's grid (0.408 um M5 pairs every 1.62 um,
+0.288 um M6 straps) was built by ``make port-views`` from its grid stage on
+27 and 28 December, with the repair stage's two rounds (commit 4ca1e65).
+The routing stages ran at 8 threads, beside top trials at 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+     - time
+   * - synthesis, floorplan, grid
+     - 23,694 cells, 3,100.0 um2; 269 of 869 M6 tracks free for the top
+       (31.0%)
+     - 1 min
+   * - placement
+     - 24,459 cells, 3,503.6 um2 (59.6%)
+     - 2 min
+   * - clock tree and hold repair
+     - median register latency 258.7 ps; after hold repair setup +8.6 ps,
+       hold +10.0 ps
+     - 7 min
+   * - global route and repair
+     - before repair setup -110.3 ps, hold -44.3 ps; after it +9.6 ps and
+       -3.9 ps; 27,328 cells, 3,898.1 um2
+     - 31 min
+   * - detailed route, 8 threads
+     - 21,266 violations after the first pass, 11 after the 4th
+       iteration, 0 after the 9th; 22.7 GB
+     - 88 min
+   * - repair, round 1
+     - before: setup -26.6 ps at SS, hold +5.8 ps at FF on extracted
+       wires; five slew repeaters; after, on estimates, +1.5 ps and
+       +10.2 ps; 59 cells, 170 nets routed again, 0 violations; 16.3 GB
+     - 55 min
+   * - repair, round 2
+     - before: -36.4 ps and +9.1 ps; two slew repeaters; after, on
+       estimates, -0.0 ps and +10.4 ps; 38 cells, 135 nets, 0 violations;
+       12.5 GB
+     - 52 min
+   * - fill and threshold swaps (first final stage)
+     - +0.4 ps at SS and +10.4 ps at FF as this stage then read them; 12
+       swaps
+     - 1 min
+
+The first sign-off run on that final database (``signoff run
+signoff/turret_port.toml --record``, 28 December) ended SIGNOFF FAIL with
+25 checks passed and two failed:
+
+- ``slack``: -12.7 ps at SS from ``gnt_sel`` into ``u_send.xd_flit[101]``,
+  through the grant's buffer tree (``place3685``, 18 loads, ``place3684``,
+  35 loads, ``place3683``, 26 loads). The final stage had read the SDC
+  before the extracted wires, so its port delays counted from a reference
+  register taken on estimates, and it read +0.4 ps; with the SDC read after
+  the extracted wires OpenSTA read -12.66 ps, as sign-off did. Its swaps
+  also kept every interface cell, and this path is one.
+- ``clocks``: 14 register clock pins over the 60 ps slew limit at TT, up to
+  126.56 ps, on two leaf nets: ``clknet_1_0__leaf_clk_regs`` (ten pins,
+  from 60.3 to 126.6 ps; 44 um of M3 and 26 um of M2 in a net whose pins
+  lie 54 um apart, already so in the detailed route's database) and
+  ``clknet_3_5__leaf_u_route.stage_clk`` (four pins at 81 ps; 37 um of M3
+  and 14 um of M2).
+
+Both were mended in the flow (commit 6ec8439), and the stages from the
+second round on ran again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+     - time
+   * - clock repeaters (``make port-clock``)
+     - 15 register clock pins over 57 ps at TT on extracted wires; three
+       BUFx12f leaf buffers, at the centres of groups of 2, 9 and 4 pins;
+       0 pins over 57 ps on estimates after them; 0 violations after the
+       route of the changed nets; 21.9 GB
+     - 47 min
+   * - fill and threshold swaps
+     - before the swaps -12.7 ps at SS, +10.4 ps at FF; 52 swaps to SLVT
+       (among them ``place3685``, ``place3684`` and ``_27574_`` on the
+       grant's tree); after them +1.5 ps and +10.4 ps; 27,367 cells
+     - 1 min
+
+On the final database and its SPEF, OpenSTA at TT read no register clock
+pin over 50 ps.
+
+The sign-off run on the final database (``signoff run
+signoff/turret_port.toml --record``, 28 December, 20 minutes at 4 cores
+beside the top's build) ended **SIGNOFF PASS** with 27 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+   * - setup at SS (func)
+     - +4.1 ps, ``cg_remote[20]`` into ``g_fifo[0].u_fifo.g_entry[0].ovc_q[0]``
+   * - hold at FF (func and shift)
+     - +10.45 ps, a scan path within ``g_fifo[7]``
+   * - clock slew at TT
+     - 46.9 ps at most, 0 of 3,988 pins over 60 ps
+   * - port skew at SS
+     - 22.2 ps (mean port-register arrival 268 ps from the clock source,
+       driving cell included)
+   * - mutants, partition draw
+     - 30 of 30, 19 of 20 in control (survivor 101, the starvation watch's
+       reset)
+   * - gate-level simulation, coverage, equivalence, DRC, LVS, IR (ideal
+       supplies)
+     - pass
+   * - power on ``test=workload`` at TT
+     - 3.458 mW
+   * - cells, area
+     - 21,593 cells without buffers and ties; cell area 3,906.7 um2, die
+       6,187.2 um2
+
+The views' mean register arrival from ``clk`` at SS is 238.8 ps at a
+10 ps clock slew and 250.8 ps at 110 ps
+(``build/port/views/turret_port_ss_insertion.txt``); the top's tree
+delivered about 67 ps in its last build, where it is about 246 ps.

@@ -1,4 +1,5 @@
 name,figure,value
+turret_port,bench_alloc_stuck_max_cycles,309
 turret_port,bench_alloc_wait_max_cycles,293
 turret_port,bench_drop_credit_cycles,6
 turret_port,bench_drop_stream_flits_in_200,200
@@ -10,18 +11,18 @@ turret_port,bench_single_flit_4_ports_in_1000,1000
 turret_port,bench_single_flit_8_ports_in_1000,1000
 turret_port,bench_twoport_flits_per_cycle,2
 turret_port,bench_workload_flits_per_cycle,8
-turret_port,cell_area_um2,3917.31
+turret_port,cell_area_um2,3906.65
 turret_port,core_area_um2,5919.48
 turret_port,die_area_um2,6187.17
 turret_port,excepted_endpoints,0
 turret_port,exceptions,4
-turret_port,hold_slack_ns,0.011361
+turret_port,hold_slack_ns,0.01045
 turret_port,period_ns,1
-turret_port,power_mw,3.38742
-turret_port,setup_slack_ns,0.001693
-turret_port,synth_cells,23822
-turret_port,timed_endpoints,16600
-turret_port,wire_length_um,185107
+turret_port,power_mw,3.45849
+turret_port,setup_slack_ns,0.004096
+turret_port,synth_cells,23694
+turret_port,timed_endpoints,16620
+turret_port,wire_length_um,194089
 turret_rip,bench_head_latency_cycles,7
 turret_rip,bench_port_rate_pct,100
 turret_rip,cell_area_um2,4781.76
