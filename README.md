@@ -13,10 +13,10 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ![turret_rip routed, run 15 with its third repair round](runs/rip_routed.png)
 
-The partition's picture is its signed-off build of the allocation repair
-(commit 1f02fa7), before the starvation watch's repair and the new grid.
-The top's picture is still run 15 with its third repair round, of the RTL
-before the allocation repair (see Status).
+The partition's picture is its signed-off build of this RTL on the grown
+grid (sign-off run of 28 December on commit 6ec8439's flow). The top's
+picture is still run 15 with its third repair round, of the RTL before the
+allocation repair (see Status).
 
 ## Status
 
@@ -35,48 +35,45 @@ every 5.4 um a rail over the columns and the strips around them (commit
 495ba0a), and the partition 0.408 um M5 pairs every 1.62 um with its
 0.288 um M6 straps (commit c215720). Trials of both grids on earlier
 databases meet every share (record "Top level power grid", sections "Top
-grid trials against the early power" and "Both grids together"). None of
-it is signed off yet.
+grid trials against the early power" and "Both grids together"); no map of
+a final database on them exists yet.
 
-The first partition build of commit 3391371, on 0.416 um M6 straps, was
-routed with 0 violations, but its final database missed setup at SS by
-10.5 ps at two send outputs after a repair round that had routed a 35-load
-net again, and its M6 straps left the top only 29.8% of the M6 tracks,
-under the placement check's 30% (record "Port partition clock tree and
-routing", last section). The repair stage now has a second round (commit
-4ca1e65), and the partition was being built again from its grid stage, on
-0.288 um M6, when these figures were written.
+The partition of this RTL and grid is signed off: SIGNOFF PASS with 27
+checks on 28 December (record "Port partition clock tree and routing",
+section "Build on 0.288 um M6 with two repair rounds and clock
+repeaters"). Its flow gained a stage of clock repeaters on the routed
+database and a final stage that reads the SDC after the extracted wires
+(commit 6ec8439), after a first sign-off run of the same build failed on
+setup (-12.7 ps at SS) and on clock slew (14 pins up to 126.6 ps at TT).
 
-The top of this RTL and grid has not been built. A trial build to global
-placement on the first partition build's views stopped in RePlAce
-(GPL-0305, divergence), at 6 threads and at the flow's 14: the
-routability-driven placement inflated the cells by 41.6%, against 24.4%
-on the old grid. With the global route stage's own layer adjustments in
-the placer's routability loop the same trial converged and reached the
-global route with overflow 0, at -48.9 ps setup at SS after repair
-(record "Top level power grid", last section), but no setting is in the
-flow yet. Release 1.1 waits for both levels.
+The top is not signed off. Its global placement on the new grid diverged
+(GPL-0305) in the routability mode, also once the partitions were taken as
+cells for its congestion estimate (commit e736c1e), so it now places
+timing-driven only (commit 6ec8439; record "Top level clock tree and
+routing", section "Global placement on the new grids"). The top's build on
+the signed-off partition's views was started from synthesis on 28 December
+and was in its clock tree stages when these figures were written
+(placement converged in 169 s; clock tree: partition insertion 247.2 ps at
+SS, the top's registers' mean 440.2 ps). Release 1.1 waits for the top.
 
 Figures marked "previous RTL" come from the signed-off builds of the RTL
 before commit 11fe818. Figures marked "early" come from the top's
 global-route database of 27 December on the old grids, with the partition
-before its repair stage. Figures marked "first build" come from the
-partition build of commit 3391371 before its second repair round. The rest
-are of this commit's RTL.
+before its repair stage. The rest are of this commit's RTL.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
 | conflict-free throughput | 100% of every output | 100% (`test=perm`), and one port with four busy VCs 1,000 flits in 1,000 cycles | testbench, RTL |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench, RTL |
 | starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | longest wait 293 cycles in the starvation cases against the testbench's 400, and 309 beside a stuck VC against 432 and 912 (316, 567 and 305 in `+sweep`) | `test=contention`, RTL |
-| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commit 745dbc2; on a partition netlist only for the previous RTL (`gatesim`, 24 items, partition sign-off run of commit 1f02fa7) | `signoff`, in CI |
+| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commit 745dbc2; on the partition's final netlist 24 of 24 (`gatesim`, partition sign-off run of 28 December) | `signoff`, in CI |
 | coverage | 90% of lines and branches | partition 100% of lines and branches, top 100%, in CI on commit 745dbc2 | `signoff`, in CI |
-| mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%), survivors 26 and 102 as before, in CI on commit 745dbc2; partition's draw of commit e21b576's RTL with the bench before commit 4338d7c 27 of 30, 17 of 20 in control; the checks of 4338d7c catch 18, 22, 31, 108 and 109 on the draw's netlist, so 101 is the only survivor left (sign-off not yet run on them) | `signoff`, in CI (top), partition sign-off run |
-| cells per partition | about 23,700 synthesized (specification, sizes) | 23,694 synthesized, 27,066 placed after the repair round (first build) | `make port-views` |
+| mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%), survivors 26 and 102 as before, in CI on commit 745dbc2; partition's draw 30 of 30 (100%), 19 of 20 in control (95%), survivor 101 (partition sign-off run of 28 December) | `signoff`, in CI (top), partition sign-off run |
+| cells per partition | about 23,700 synthesized (specification, sizes) | 23,694 synthesized, 27,367 in the final database before fill | `make port-views` |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
-| die areas | partition at most 6,300 um2, top at most 82,000 um2 | 6,187 um2 (partition sign-off run) and 81,600 um2 (the top's floorplan of 27 December) | partition sign-off run, `make rip-place` |
-| partition setup and hold, routed | at least 0 | first build: setup -10.5 ps at SS (missed), hold +10.4 ps at FF, on the final database; not signed off | `make port-views`, partition sign-off run |
-| partition insertion delay | at most 250 ps at SS | not signed off; previous build 243.5 ps at SS | partition sign-off run |
+| die areas | partition at most 6,300 um2, top at most 82,000 um2 | 6,187.2 um2 (partition sign-off run of 28 December) and 81,600 um2 (the top's floorplan of 27 December) | partition sign-off run, `make rip-place` |
+| partition setup and hold, routed | at least 0 | setup +4.1 ps at SS, hold +10.45 ps at FF, clock slew 46.9 ps at TT (partition sign-off run of 28 December) | `make port-views`, partition sign-off run |
+| partition insertion delay | at most 250 ps at SS | 238.8 to 250.8 ps at SS for a clock slew of 10 to 110 ps at `clk`, about 246 ps at the 67 ps that the top's tree delivered (views of the final database) | `make port-views` |
 | top setup and hold | at least 0 | not signed off; global route of 27 December, after repair, on estimates: -23.2 ps at SS, hold +5.1 ps at FF; previous RTL func setup +1.5 ps at SS, hold +11.2 ps at FF | top sign-off run |
 | static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | trials of the new grids with the early power: partition 0.239% VDD and 0.354% VSS, top 1.514% and 1.771%, sums 1.753% and 2.125%; early maps on the old grids missed on VDD at both levels (`signoff/pending`) | `make ir-grid-trial ir-rip-grid-trial`, later `make power ir-port ir-rip` |
 | power ratios | idle at most 15%, two ports at most 40% of full load | early: full load 86.754 mW at 8.000 flits a cycle, idle 4.27%, two ports 28.91% at 2.000 flits a cycle | `make power` |
@@ -85,7 +82,7 @@ are of this commit's RTL.
 | scan shift through every chain | passes | not built; passed on the previous RTL | `make scan-sim` |
 | four-state reset | no control output unknown | not built; passed on the previous RTL | `make reset-sim` |
 | flat timing | met | not built; previous RTL met in both modes (func SS setup +1.5 ps) | `make flat-timing` |
-| sign-off | SIGNOFF PASS at both levels | neither level of this RTL signed off; the partition of commit 1f02fa7's RTL passed (27 checks) | sign-off runs (`--record`), `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks (28 December, flow of commit 6ec8439); top: not signed off | sign-off runs (`--record`), `runs/signoff.csv` |
 
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
@@ -104,12 +101,11 @@ What is closed:
   functional nets (`flow/rip/eco.tcl`).
 
 What is open (`signoff/pending` lists the IR misses):
-- Neither level of the RTL of commit e21b576 is signed off. The partition
-  is being built again from its grid stage (0.288 um M6) with the repair
-  stage's second round (commit 4ca1e65), after its first build missed
-  setup by 10.5 ps at SS. The top has not been built on this RTL and the
-  new grids, and its global placement diverges on the new top grid
-  (GPL-0305; see Status), which has to be understood and mended first. Before release 1.1 the
+- The top of the RTL of commit e21b576 is not signed off; its build on
+  the signed-off partition and the new grid was in its clock tree stages
+  when these figures were written. Its placement is timing-driven only
+  since commit 6ec8439, and no global route of that placement has been
+  judged yet. Before release 1.1 the
   top is built and signed off in both modes, with flat timing, power, the
   gated-flop and SLVT shares, the IR maps, scan shift and the four-state
   reset simulation on the final databases, and `signoff run --release`
@@ -121,15 +117,23 @@ What is open (`signoff/pending` lists the IR misses):
   but no map of a build on them exists yet, so the rows `ir-port` and
   `ir-rip` stay in `signoff/pending`. With 0.288 um M6 the partition's
   trial reads 0.354% VSS against 0.375%, a thin margin. The partition's
-  new M5 pairs leave M5 34% fewer routing resources, and its first
-  detailed route had 20,776 violations after the first pass against
-  14,241 before, and ended at 0.
+  new M5 pairs leave M5 34% fewer routing resources; its detailed route
+  took 88 minutes and 22.7 GB at 8 threads, and took two leaf clock nets
+  partly onto M2 and M3, which the new clock repeater stage mends after
+  the fact. The global route's clock layers (M4 to M6) did not keep them
+  off; why was not found.
+- The partition's stages after the detailed route each run a detailed
+  route of the whole block for their changed nets: 55, 52 and 47 minutes
+  for the two repair rounds and the clock repeaters.
+- The partition's final setup margin is 4.1 ps at SS, on `cg_remote[20]`;
+  the grant's buffer tree from `gnt_sel` needed 52 threshold swaps.
 - The repair stage's stops (router markers left, unrouted nets, a repeater
-  missing from the database) have not been run on a bad input.
-- The partition's mutant draw of commit e21b576's RTL leaves only 101 in
-  control (the starvation watch's reset) once the checks of commit 4338d7c
-  count, which catch 18, 22, 31, 108 and 109 on the draw's netlist; a
-  sign-off run on them is still to come. Mutant 101 leaves only the watch's
+  missing from the database) and the clock repeater stage's have not been
+  run on a bad input. The clock repeater stage repeats parts of the repair
+  stage (`flow/port/eco.tcl`): the guides' load and the route of the
+  changed nets.
+- The partition's mutant draw leaves 101 in control (the starvation
+  watch's reset), in the sign-off run of 28 December. Mutant 101 leaves only the watch's
   starting VC after reset, which the specification does not fix and no
   bound depends on, so no test at the pins can see it.
 - The top's repair rounds place slew repeaters in the shift round too
@@ -223,7 +227,7 @@ Other targets, from the repository root:
 | `make tb-run` | every testbench run, built with Verilator |
 | `make model` | both Murphi models and their broken variants (outside CI) |
 | `make port-place`, `make port-early-views` | partition through placement, and views of the placed partition |
-| `make port-views` | partition to GDS, with the repair stage on its routed database in two rounds (`make port-eco port-eco2`: extraction, slew repeaters, electrical, setup and hold repair, route of the changed nets), and its Liberty, LEF, netlist, SPEF and SDC in `build/port/views` |
+| `make port-views` | partition to GDS, with the repair stage on its routed database in two rounds (`make port-eco port-eco2`: extraction, slew repeaters, electrical, setup and hold repair, route of the changed nets) and clock repeaters for register clock pins over the clock slew limit (`make port-clock`), and its Liberty, LEF, netlist, SPEF and SDC in `build/port/views` |
 | `make rip-place`, `make rip-timing` | top through placement |
 | `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-eco2`, `make rip-eco3`, `make rip-fill`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database in three rounds, each on the previous one's extracted wires (the first two in func: extraction, clock reroute, buffer moves and splits, slew repeaters, clock-gate swap and delay, electrical, setup and hold repair, route of the changed nets; the third slew repeaters and hold in shift, with the nets of functional paths within 100 ps of setup left out of the hold repair), fill with the final netlist and parasitics, threshold swaps on the filled database, GDS; runs 9 to 14 routed and repaired at 14 threads, the default of `RIP_THREADS` (results repeat at a fixed thread count) |
 | `make flat-timing` | flat timing of both levels' final netlists in OpenSTA, both modes, SS and FF |
