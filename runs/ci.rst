@@ -57,3 +57,11 @@ mutants 445, port_flow 304, port_gated 0, flow_bad_inputs 52, port_early
 failed port_flow (259 of 869 M6 tracks free, under the 30% of the
 partition's placement check) and with it rip_synth and rip_early, which
 read the partition's early views.
+
+On a clean clone of commit 28efc94 with an empty HOME (28 December, beside
+the top's build at 14 threads): 14 passed, 0 failed, with the top's
+mutant survivors 26 and 102 as before. Step times in seconds: lock 0,
+lint 5, signoff_steps 11, port_function 102, rip_function 121,
+port_coverage 140, rip_coverage 126, mutants 381, port_flow 226,
+port_gated 0, flow_bad_inputs 54, port_early 37, rip_synth 71, rip_early
+27.

@@ -66,9 +66,9 @@ before its repair stage. The rest are of this commit's RTL.
 | conflict-free throughput | 100% of every output | 100% (`test=perm`), and one port with four busy VCs 1,000 flits in 1,000 cycles | testbench, RTL |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench, RTL |
 | starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | longest wait 293 cycles in the starvation cases against the testbench's 400, and 309 beside a stuck VC against 432 and 912 (316, 567 and 305 in `+sweep`) | `test=contention`, RTL |
-| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commit 745dbc2; on the partition's final netlist 24 of 24 (`gatesim`, partition sign-off run of 28 December) | `signoff`, in CI |
-| coverage | 90% of lines and branches | partition 100% of lines and branches, top 100%, in CI on commit 745dbc2 | `signoff`, in CI |
-| mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%), survivors 26 and 102 as before, in CI on commit 745dbc2; partition's draw 30 of 30 (100%), 19 of 20 in control (95%), survivor 101 (partition sign-off run of 28 December) | `signoff`, in CI (top), partition sign-off run |
+| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commit 28efc94; on the partition's final netlist 24 of 24 (`gatesim`, partition sign-off run of 28 December) | `signoff`, in CI |
+| coverage | 90% of lines and branches | partition 100% of lines and branches, top 100%, in CI on commit 28efc94 | `signoff`, in CI |
+| mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%), survivors 26 and 102 as before, in CI on commit 28efc94; partition's draw 30 of 30 (100%), 19 of 20 in control (95%), survivor 101 (partition sign-off run of 28 December) | `signoff`, in CI (top), partition sign-off run |
 | cells per partition | about 23,700 synthesized (specification, sizes) | 23,694 synthesized, 27,367 in the final database before fill | `make port-views` |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
 | die areas | partition at most 6,300 um2, top at most 82,000 um2 | 6,187.2 um2 (partition sign-off run of 28 December) and 81,600 um2 (the top's floorplan of 27 December) | partition sign-off run, `make rip-place` |
