@@ -51,10 +51,14 @@ The top is not signed off. Its global placement on the new grid diverged
 cells for its congestion estimate (commit e736c1e), so it now places
 timing-driven only (commit 6ec8439; record "Top level clock tree and
 routing", section "Global placement on the new grids"). The top's build on
-the signed-off partition's views was started from synthesis on 28 December
-and was in its clock tree stages when these figures were written
-(placement converged in 169 s; clock tree: partition insertion 247.2 ps at
-SS, the top's registers' mean 440.2 ps). Release 1.1 waits for the top.
+the signed-off partition's views (28 December) routed globally with
+overflow 0 but read -147.1 ps setup at SS after its repair (TNS -8.26 ns),
+on the congestion buses from `u_cong` into the south and east partitions,
+where the routability-driven trial had read -62.0 ps and the old grid's
+run -1.5 ps. It was stopped in its detailed route, and the placement is
+being judged again at global route (record "Top level clock tree and
+routing", section "Build on the signed-off partition, timing-driven
+placement"). Release 1.1 waits for the top.
 
 Figures marked "previous RTL" come from the signed-off builds of the RTL
 before commit 11fe818. Figures marked "early" come from the top's
@@ -101,11 +105,11 @@ What is closed:
   functional nets (`flow/rip/eco.tcl`).
 
 What is open (`signoff/pending` lists the IR misses):
-- The top of the RTL of commit e21b576 is not signed off; its build on
-  the signed-off partition and the new grid was in its clock tree stages
-  when these figures were written. Its placement is timing-driven only
-  since commit 6ec8439, and no global route of that placement has been
-  judged yet. Before release 1.1 the
+- The top of the RTL of commit e21b576 is not signed off. Its build on
+  the signed-off partition and the new grid misses setup by 147.1 ps at
+  SS after the global route's repair, with the timing-driven placement of
+  commit 6ec8439; the placement has to spread the spine's cells again
+  without the routability mode's divergence. Before release 1.1 the
   top is built and signed off in both modes, with flat timing, power, the
   gated-flop and SLVT shares, the IR maps, scan shift and the four-state
   reset simulation on the final databases, and `signoff run --release`
