@@ -93,6 +93,10 @@ What is closed:
   table (`doc/`), and the Murphi models (`make model`, outside CI).
 - The RTL of commit e21b576 at the function level: every testbench run,
   coverage and the top's mutants in CI.
+- The partition of that RTL on the grown grid: SIGNOFF PASS, 27 checks,
+  in its sign-off run of 28 December (`runs/signoff.csv`). Its IR map at
+  full load belongs to `make ir-port`, which reads the top's final grid,
+  and is still open.
 - The project's own scripts, each seen to fail on a bad input: scan shift
   and four-state reset simulations (`make scan-sim reset-sim`), IR maps
   (`make ir-rip ir-port`), flat timing (`make flat-timing`), power ratios,
