@@ -100,8 +100,15 @@ fence north $cells $left [expr {$die_top - 2 - $height}] $right [expr {$die_top 
 # at 6 threads had converged. Without the mode it converges at 14 threads
 # (10.5% more area from timing-driven repair). The global route stage, with
 # 30 congestion iterations, is the judge of congestion.
+# The density target is 50%: at 60%, without the mode's inflation, the
+# spine's cells packed so that the global route took the congestion buses
+# from u_cong into the south partitions the long way, and the top read
+# -147.1 ps setup at SS after the global route's repair (TNS -8.26 ns),
+# where the placement read +15.1 ps on the worst of them. At 50%, on the
+# same scan database and views, the global route had overflow 0 and read
+# -48.1 ps after its repair (TNS -0.12 ns), at 7 threads in a scratch folder.
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_placement -density 0.60 -timing_driven
+global_placement -density 0.50 -timing_driven
 
 report_spine_cuts
 write_db $rip_build/3_1_global_place.odb
