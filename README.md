@@ -55,10 +55,13 @@ the signed-off partition's views (28 December) routed globally with
 overflow 0 but read -147.1 ps setup at SS after its repair (TNS -8.26 ns),
 on the congestion buses from `u_cong` into the south and east partitions,
 where the routability-driven trial had read -62.0 ps and the old grid's
-run -1.5 ps. It was stopped in its detailed route, and the placement is
-being judged again at global route (record "Top level clock tree and
-routing", section "Build on the signed-off partition, timing-driven
-placement"). Release 1.1 waits for the top.
+run -1.5 ps. It was stopped in its detailed route. At a density target
+of 50% in place of 60% (commit a1e0dea) a scratch run on the same
+database routed globally with overflow 0 and read -48.1 ps after the
+repair (TNS -0.12 ns), and the top's build from placement on started again
+on that flow (record "Top level clock tree and routing", section "Build on
+the signed-off partition, timing-driven placement"). Release 1.1 waits for
+the top.
 
 Figures marked "previous RTL" come from the signed-off builds of the RTL
 before commit 11fe818. Figures marked "early" come from the top's
@@ -110,10 +113,14 @@ What is closed:
 
 What is open (`signoff/pending` lists the IR misses):
 - The top of the RTL of commit e21b576 is not signed off. Its build on
-  the signed-off partition and the new grid misses setup by 147.1 ps at
-  SS after the global route's repair, with the timing-driven placement of
-  commit 6ec8439; the placement has to spread the spine's cells again
-  without the routability mode's divergence. Before release 1.1 the
+  the signed-off partition and the new grid missed setup by 147.1 ps at
+  SS after the global route's repair with the placement at 60% density;
+  at 50% (commit a1e0dea) a scratch run read -48.1 ps there, which the
+  repair rounds on the routed database still have to close. The build on
+  commit a1e0dea's flow was under way when these figures were written.
+  Global placement at 50% still ends on a revert after a divergence
+  (GPL-0999, overflow 0.190), as it did at 60%; why the descent diverges
+  on the new grid was not found. Before release 1.1 the
   top is built and signed off in both modes, with flat timing, power, the
   gated-flop and SLVT shares, the IR maps, scan shift and the four-state
   reset simulation on the final databases, and `signoff run --release`
