@@ -117,7 +117,8 @@ What is open (`signoff/pending` lists the IR misses):
   SS after the global route's repair with the placement at 60% density;
   at 50% (commit a1e0dea) a scratch run read -48.1 ps there, which the
   repair rounds on the routed database still have to close. The build on
-  commit a1e0dea's flow was under way when these figures were written.
+  commit a1e0dea's flow repeated those figures at 14 threads and was in
+  its detailed route when these figures were written.
   Global placement at 50% still ends on a revert after a divergence
   (GPL-0999, overflow 0.190), as it did at 60%; why the descent diverges
   on the new grid was not found. Before release 1.1 the
