@@ -3,7 +3,7 @@ module turret_tb;
   import turret_ref_pkg::*;
 
   localparam int DEPTH = turret_pkg::FIFO_DEPTH;
-  localparam int WATCHDOG_CYCLES = 100000;
+  localparam int WATCHDOG_CYCLES = 150000;
   localparam logic [5:0] MY_GROUP = 6'd3;
   localparam logic [3:0] MY_ROUTER = 4'd2;
 
@@ -234,6 +234,11 @@ module turret_tb;
   int rx_vc[OUTPUTS][$];
   bit rx_hold[OUTPUTS * VCS];
   int rx_delay[OUTPUTS];
+
+  // slow output VCs: a slot with a period above 0 returns one credit every period cycles while it
+  // holds any, the first one period cycles after a flit reaches it empty
+  int rx_period[OUTPUTS * VCS];
+  int rx_next_return[OUTPUTS * VCS];
   int rx_jitter;
   int extra_credit[OUTPUTS];
   bit have_last[OUTPUTS];
@@ -379,6 +384,7 @@ module turret_tb;
           if (rx_occupancy[slot] >= int'(model.down_depth))
             model.fail($sformatf("output %0d VC %0d: flit with no downstream credit (%0d held, depth %0d)", j,
                                  xo_vc[j], rx_occupancy[slot], model.down_depth));
+          if (rx_occupancy[slot] == 0) rx_next_return[slot] = cycle + rx_period[slot];
           rx_occupancy[slot]++;
           rx_due[j].push_back(cycle + 2 + rx_delay[j] + (rx_jitter > 0 ? rng.below(rx_jitter + 1) : 0));
           rx_vc[j].push_back(int'(xo_vc[j]));
@@ -402,10 +408,12 @@ module turret_tb;
         continue;
       end
       foreach (rx_due[j][k]) begin
-        if (rx_due[j][k] <= cycle && !rx_hold[j * VCS + rx_vc[j][k]]) begin
+        slot = j * VCS + rx_vc[j][k];
+        if (rx_due[j][k] <= cycle && !rx_hold[slot] && rx_next_return[slot] <= cycle) begin
           xo_cr_valid[j] = 1;
           xo_cr_vc[j] = 3'(rx_vc[j][k]);
-          rx_occupancy[j * VCS + rx_vc[j][k]]--;
+          rx_occupancy[slot]--;
+          rx_next_return[slot] = cycle + rx_period[slot];
           rx_due[j].delete(k);
           rx_vc[j].delete(k);
           break;
@@ -680,6 +688,8 @@ module turret_tb;
     foreach (rx_occupancy[s]) begin
       rx_occupancy[s] = 0;
       rx_hold[s] = 0;
+      rx_period[s] = 0;
+      rx_next_return[s] = 0;
     end
     foreach (rx_due[j]) begin
       rx_due[j].delete();
@@ -998,7 +1008,11 @@ module turret_tb;
     int start;
     gen_on = 0;
     traffic_clear();
-    foreach (rx_hold[s]) rx_hold[s] = 0;
+    foreach (rx_hold[s]) begin
+      rx_hold[s] = 0;
+      rx_period[s] = 0;
+      rx_next_return[s] = 0;
+    end
     foreach (rx_delay[j]) rx_delay[j] = 0;
     rx_jitter = 0;
     start = cycle;
@@ -2152,6 +2166,7 @@ module turret_tb;
     check_counters();
     alloc_wait_cases();
     alloc_stuck_cases();
+    alloc_slow_cases();
     single_flit_case(8'h0F);
     single_flit_case(8'hFF);
     owned_vc_case();
@@ -2841,6 +2856,23 @@ module turret_tb;
   localparam int STUCK_HOLD[3] = '{HOLD_CREDITS, HOLD_OUTPUT_VC, HOLD_CREDITS};
   localparam int STUCK_PICKS[3][3] = '{'{7, 17, 36}, '{4, 23, 30}, '{2, 16, 39}};
 
+  // alloc_slow: cases B and A with output VC 0 of the contended output (2 in case B, 0 in case A)
+  // slow, its receiver returning one credit every period cycles while it holds any. Every period is
+  // longer than HINT_WAIT and the last one is longer than URGENT_WAIT, and every flit is still held to
+  // slow_bound of the period. In case B port 1 picks at random among its VCs that hold a credit.
+  localparam int HOLD_SLOW = 3;
+  localparam int SLOW_BASE_CYCLES = 400;
+  localparam int SLOW_RETURNS = 8;
+  localparam int SLOW_PERIODS[4] = '{44, 56, 64, 300};
+
+  // case and default picks of each slow case, run at every period; +sweep runs all 42 (offset 0 to 13)
+  localparam int SLOW_CASE[2] = '{1, 0};
+  localparam int SLOW_PICKS[2][2] = '{'{10, 23}, '{13, 28}};
+
+  function automatic int slow_bound(int period);
+    return SLOW_BASE_CYCLES + SLOW_RETURNS * period;
+  endfunction
+
   task automatic link_setup(logic [5:0] group, logic [3:0] router);
     reset_pulse(8, 0, null, null);
     wait_cycles(4);
@@ -2907,20 +2939,21 @@ module turret_tb;
     wait_cycles(STUCK_LEAD_CYCLES);
   endtask
 
-  task automatic alloc_case(int which, int offset, int variant, int hold, output int longest);
+  task automatic alloc_case(int which, int offset, int variant, int hold, output int longest, input int period = 0);
     turret_packet oldest;
     string what;
     int errors;
     int bound;
     link_setup(6'd21, 4'd6);
-    rng = new(10000 * hold + 1000 * (which + 1) + 10 * offset + variant);
+    rng = new(100000 * period + 10000 * hold + 1000 * (which + 1) + 10 * offset + variant);
     foreach (mac_policy[p]) mac_policy[p] = variant == 0 ? MAC_ROUND_ROBIN : variant == 1 ? MAC_RANDOM : MAC_LOWEST;
     keep_made = 1;
     errors = model.errors;
     model.max_wait = 0;
-    bound = hold_bound(hold);
+    bound = hold == HOLD_SLOW ? slow_bound(period) : hold_bound(hold);
     wait_bound = bound;
-    if (hold != HOLD_NONE) block_output_vc(hold, which == 0 ? 0 : 1);
+    if (hold == HOLD_CREDITS || hold == HOLD_OUTPUT_VC) block_output_vc(hold, which == 0 ? 0 : 1);
+    if (hold == HOLD_SLOW) rx_period[(which == 0 ? 0 : 2) * VCS] = period;
     case (which)
       0: begin
         for (int p = 1; p <= 3; p++) case_traffic(p, 0, 0, 0, 2, 2);
@@ -2937,6 +2970,7 @@ module turret_tb;
         case_traffic(4, 0, 2, 0, 3, 3);
         gen_on = 1;
         wait_cycles(30 + offset);
+        if (hold == HOLD_SLOW) mac_policy[1] = MAC_RANDOM;
         case_traffic(1, 0, 2, 0, 2, 2);
         for (int v = 1; v <= 3; v++) case_traffic(1, v, 2, v, 3, 3);
       end
@@ -2959,6 +2993,9 @@ module turret_tb;
     if (hold == HOLD_NONE)
       what = $sformatf("alloc_wait case %s offset %0d variant %0d", which == 0 ? "A" : which == 1 ? "B" : "C", offset,
                        variant);
+    else if (hold == HOLD_SLOW)
+      what = $sformatf("alloc_slow case %s with a credit every %0d cycles offset %0d variant %0d", which == 0 ? "A" : "B",
+                       period, offset, variant);
     else
       what = $sformatf("alloc_stuck case %s %s offset %0d variant %0d", which == 0 ? "A" : "B", hold_name(hold), offset,
                        variant);
@@ -3032,6 +3069,39 @@ module turret_tb;
                STUCK_CASE[kind] == 0 ? "A" : "B", hold_name(STUCK_HOLD[kind]), failed, runs, bound, most);
     end
     $display("FIGURE alloc_stuck_max_cycles %0d", worst);
+    check_counters();
+  endtask
+
+  task automatic alloc_slow_cases();
+    int longest;
+    int most;
+    int worst;
+    int failed;
+    int runs;
+    int pick;
+    int bound;
+    bit sweep;
+    sweep = $test$plusargs("sweep");
+    worst = 0;
+    foreach (SLOW_PERIODS[n]) begin
+      bound = slow_bound(SLOW_PERIODS[n]);
+      for (int kind = 0; kind < 2; kind++) begin
+        failed = 0;
+        runs = 0;
+        most = 0;
+        for (int k = 0; k < (sweep ? 42 : 2); k++) begin
+          pick = sweep ? k : SLOW_PICKS[kind][k];
+          alloc_case(SLOW_CASE[kind], pick / 3, pick % 3, HOLD_SLOW, longest, SLOW_PERIODS[n]);
+          runs++;
+          if (longest > bound) failed++;
+          if (longest > most) most = longest;
+        end
+        if (most > worst) worst = most;
+        $display("alloc_slow: case %s with a credit every %0d cycles, %0d of %0d combinations over the bound of %0d cycles, longest wait %0d",
+                 SLOW_CASE[kind] == 0 ? "A" : "B", SLOW_PERIODS[n], failed, runs, bound, most);
+      end
+    end
+    $display("FIGURE alloc_slow_max_cycles %0d", worst);
     check_counters();
   endtask
 
