@@ -285,62 +285,88 @@ granted at the same output, which puts the port last there. Or the port can
 offer another VC of its own in the cycles in which the output would choose it.
 Each port therefore watches one VC at a time, in VC order. The watch counts
 the cycles in which its VC's front flit is ready to bid and is not read, and
-when the count reaches ``URGENT_WAIT`` (256) the VC becomes urgent. The watch
-moves to the next VC, and the count starts again, in any of these cases:
+when the count reaches ``URGENT_WAIT`` (256) the VC becomes urgent and the
+watch moves on. It also moves to the next VC, and the count starts again, in
+any of these cases:
 
 * the front flit is read
 * the VC has no ready front flit
-* the VC has been urgent for ``URGENT_WAIT`` cycles
-* the front flit has had no credit hint for ``HINT_WAIT`` (32) cycles in a row
+* the VC is already urgent
+* the front flit has had no credit hint for ``HINT_WAIT`` (32) cycles in a
+  row, and its hint has not come back since the flit began to wait
 
-The last two cases keep a VC that cannot be served from holding the port's
-only watch. Its downstream may keep its credits, or another port's
-unfinished packet may own its output VC. Such a VC is watched again on the
-next round. The watch runs on the partition's main clock, so it counts no
-cycle in which the main gate is closed (see Clock gating). The gate is open
-while any flit of the port has a credit hint.
+A hint comes back when it is absent in one cycle and present in the next. The
+last case keeps a VC whose downstream keeps its credits from holding the
+watch for long, while a VC whose credits come back and go to other ports,
+however rarely, stays watched until it is urgent. No VC holds the watch for
+more than ``URGENT_WAIT`` cycles. An urgent VC stays urgent until its front
+flit is read or it has no ready front flit. The watch runs on the
+partition's main clock, and the main gate stays open while any front flit
+of the port waits (see Clock gating), so the watch counts every waiting
+cycle and every port sees a returned credit in the same cycle.
 
-The urgent VC is the port's first candidate whenever it is eligible, and
-``bid_urgent`` marks it. An urgent head is bid in every cycle in which it has
-a credit hint (its second bid stands only if the first lost), so it cannot
-fall out of step with the free cycles of its output VC. A body or tail needs
-no second bid,
-because its output VC is its own and a credit, once back, waits for it. Behind
-an urgent first candidate the second candidate may be a body or tail for the
-same output, so that the packets which hold output VCs there keep moving while
-the urgent head waits for one of them.
+In each cycle one urgent VC with a credit hint is the port's first candidate,
+and ``bid_urgent`` marks it. A VC whose hint has just come back takes the
+place ahead of the others, round robin among several, so that it is urgent
+in the cycle in which every port sees the returned credit. Otherwise the
+holder keeps the place in every cycle in which it has a hint, and a new
+holder is chosen round robin among the urgent VCs with a hint. A holder that
+keeps the place for ``URGENT_WAIT`` cycles without its flit being read loses
+its urgency, because another port's unfinished packet may own its output VC,
+and is marked urgent again by a later round of the watch. An urgent head is
+bid again in the cycle after its urgent bid (that second bid stands only if
+the first lost), so while it holds the place it cannot fall out of step with
+the free cycles of its output VC. A body or tail needs no second bid,
+because its output VC is its own and a credit, once back, waits for it.
+Behind an urgent first candidate the second candidate may be a body or tail
+for the same output, so that the packets which hold output VCs there keep
+moving while the urgent head waits for one of them. The port registers both
+masks that steer the first candidate (urgent VCs without a hint in the last
+cycle, and the holder), so the credit hint reaches the bid registers by the
+same path as without urgency.
 
 Each output serves unmasked urgent bids ahead of all others. Among them it
 keeps a second least-recently-granted order over the ports, which only urgent
 grants move, so the port's other grants at that output do not put its urgent
 bid back. An urgent bid is always the port's first candidate, so it is
-accepted whenever it wins. The bound that follows, which the allocation model
-checks, is this: once a VC is urgent, its bid loses in a cycle in which it is
-unmasked only to another port's urgent bid, and at most seven times, since
-each port that wins moves behind it in the urgent order. The bid is unmasked
-while a credit is left and the output VC is free (head) or its own (body,
-tail). An output VC that is owned by another packet becomes free after that
-packet's tail, and the urgent head then takes it ahead of every head without
-urgency. Only in the first cycles of urgency, before its bids reach the top,
-can a head without urgency still take it.
+accepted whenever it wins. Once a VC is urgent, its bid loses in a cycle in
+which it is unmasked only to another port's urgent bid, and at most seven
+times, since each port that wins moves behind it in the urgent order. The bid
+is unmasked while a credit is left and the output VC is free (head) or its
+own (body, tail). An output VC that is owned by another packet becomes free
+after that packet's tail, and the urgent head then takes it ahead of every
+head without urgency.
 
-A flit that holds a legal bid is granted in bounded time if two conditions
-hold for its own output VC: a credit hint appears at least once in every
-``HINT_WAIT`` cycles, and while the flit is urgent, packets of other ports
-that own the output VC release it within its ``URGENT_WAIT`` urgent cycles.
-Nothing is assumed about the port's other VCs. The flit's VC is watched
-within one round of the watch, in which every other VC holds the watch for at
-most 2 x ``URGENT_WAIT`` cycles, and for at most ``HINT_WAIT`` cycles if it
-has no credit hint. The flit then becomes urgent after ``URGENT_WAIT``
-cycles and is granted within the urgent bound above. A flit whose output VC
-stays owned by another port's unfinished packet cannot be granted. It loses
-its urgency and is held to the bound again once the packet ends.
+Let C be the longest time between two credits that the downstream returns
+for the flit's output VC, and L the length of the longest packet that takes
+that output VC. A flit that holds a legal bid sees its hint come back within
+C cycles. From then on the watch reaches its VC within one round, in which
+every other VC holds the watch for at most ``URGENT_WAIT`` cycles, and keeps
+it until it is urgent, so the flit is urgent within C + 8 x ``URGENT_WAIT``
+cycles. Once urgent, it is its port's urgent candidate at every return of a
+credit to its output VC in which no other urgent VC of the port sees its own
+hint come back. Such a return that finds the output VC free is lost only to
+another port's urgent bid, at most seven times, and each packet that wins one
+owns the output VC for at most L further returns. Without another urgent VC
+of its port at the same time, the flit is therefore granted within
+C + 8 x ``URGENT_WAIT`` + 8 x (L + 1) x C cycles, at any value of C. The
+allocation model checks this bound at a smaller scale (see Protocol models).
+No bound is derived here for a port whose other urgent VCs see their hints
+come back in the same cycles, where the round robin among them decides. A
+flit whose output VC stays owned by another port's unfinished packet cannot
+be granted. It loses its urgency and is held to the bound again once the
+packet ends.
 
 The testbench's run ``contention`` holds every flit of its starvation cases to
 400 cycles from its arrival to its crossbar output. Where another VC of the
 same port cannot be served, the bound grows by that VC's longest hold of the
 watch: 432 cycles beside a VC whose downstream keeps its credits, and 912
-cycles beside a VC whose output VC another port's unfinished packet owns.
+cycles beside a VC whose output VC another port's unfinished packet owns. A
+VC whose hint came back once before its downstream kept its credits holds the
+watch for up to ``URGENT_WAIT`` cycles, so beside it the bound is 656 cycles,
+which no run of the testbench tries. Where the flit's own output VC gets a credit back only every C cycles, which
+the same run tries at 44, 56, 64 and 300 cycles, it holds every flit to
+400 + 8 x C cycles.
 
 The bid carries the input VC (``bid_vc``) and the output VC (``bid_ovc``). The
 top uses the input VC for ownership and for the follow-on check, and the
@@ -489,8 +515,8 @@ everything else and is enabled by
   reset | ``in_q`` valid | ``wake_q`` | ``busy_q`` | ``cfg_valid``
 
 ``busy_q`` is set when, after a clock edge, any route stage, bid, grant in
-flight, ``out_q`` or dropped packet is still in progress. It resets to 1 and
-clears once all of them are idle. ``wake_q`` is set when a FIFO holds an
+flight, ``out_q`` or dropped packet is still in progress, or a ready front
+flit waits in a FIFO. It resets to 1 and clears once all of them are idle. ``wake_q`` is set when a FIFO holds an
 eligible flit whose output VC has a credit by ``cg_credit``. The reset
 register, ``in_q``'s valid bit, the pending-credit counts, the link credit
 registers, ``busy_q`` and ``wake_q`` run on the ungated clock. Below the root

@@ -4,10 +4,12 @@
 // cycle t is allocated by the top in t+1 and its grant arrives in t+2, when
 // prev_select still names it. A VC already in bid_q may bid its next flit as a
 // follow-on, which stands only if the earlier bid wins, and an urgent head is
-// bid again, which stands only if the earlier bid loses. One VC at a time is
-// watched, and if its front flit waits URGENT_WAIT cycles it becomes urgent:
-// it is bid first and the top serves it ahead of other bids. Every per-VC
-// decision is made for both outcomes of the grant, which only selects at the end.
+// bid again, which stands only if the earlier bid loses. A watch visits the VCs
+// in turn and marks a VC urgent once its front flit has waited URGENT_WAIT
+// cycles. An urgent VC stays urgent until that flit is read, and each cycle one
+// urgent VC with a credit hint is bid first and served by the top ahead of other
+// bids. Every per-VC decision is made for both outcomes of the grant, which only
+// selects at the end.
 module turret_vc_arb
   import turret_pkg::*;
 (
@@ -57,19 +59,29 @@ module turret_vc_arb
   logic [NUM_VCS-1:0] popping;
   logic [1:0] bid_credit;
 
-  // starvation watch
+  // starvation watch and urgent VCs
   localparam int URGENT_WAIT = 256;
   localparam int HINT_WAIT = 32;
   localparam int WAIT_W = $clog2(URGENT_WAIT);
   localparam int HINT_W = $clog2(HINT_WAIT);
   logic [2:0] watch;
-  logic [WAIT_W:0] watch_count;
+  logic [WAIT_W-1:0] watch_count;
   logic [HINT_W-1:0] hint_count;
+  logic watch_full;
   logic watch_done;
-  logic urgent_on;
-  logic [NUM_VCS-1:0] urgent;
   logic [NUM_VCS-1:0] front_ready;
   logic [NUM_VCS-1:0] front_credit;
+  logic [NUM_VCS-1:0] last_credit;
+  logic [NUM_VCS-1:0] returned;
+  logic [NUM_VCS-1:0] urgent_vc;
+  logic [NUM_VCS-1:0] candidates;
+  logic [NUM_VCS-1:0] hungry;
+  logic [NUM_VCS-1:0] holder;
+  logic [NUM_VCS-1:0] urgent_mark;
+  logic [NUM_VCS-1:0] urgent_upper;
+  logic holder_hint;
+  logic [WAIT_W-1:0] hold_count;
+  logic hold_expired;
   logic [NUM_VCS-1:0] held_upper;
 
   // per VC, both alternatives: index 0 when the VC is not popped, 1 when it is
@@ -88,6 +100,7 @@ module turret_vc_arb
   logic [2:0][1:0] next_head;
   logic [2:0][1:0] next_tail;
   logic [2:0] next_urgent;
+  logic [NUM_VCS-1:0] fresh_pick;
   logic [2:0][1:0][NUM_VCS-1:0] next_select;
   logic [2:0][NUM_VCS-1:0] next_upper;
   logic [1:0] outcome;
@@ -169,7 +182,7 @@ module turret_vc_arb
       // The next packet's head may follow a tail, with its own route.
       assign follow_body = stand && !tail_q && later_present;
       assign follow_head = stand && tail_q && later_present && later_type[0] && later_ready;
-      assign again = stand && urgent[v] && p == 0 && fresh_head;
+      assign again = stand && bid_urgent && bid_select[0][v] && p == 0 && fresh_head;
       assign fresh_head = slot_type[v][p][0];
       assign fresh_ready = !fresh_head || (slot_routed[v][p] && !slot_drop[v][p]);
 
@@ -240,14 +253,13 @@ module turret_vc_arb
   end
 
   // starvation watch
-  // The watch counts every cycle in which its VC's front flit waits, and the
-  // flit is urgent from the count of URGENT_WAIT on. The watch moves to the
-  // next VC when that flit is read or none is ready, and also after another
-  // URGENT_WAIT cycles of urgency or HINT_WAIT cycles in a row without a credit
-  // hint, because a VC that cannot be served must not hold the port's only
-  // watch.
-  assign watch_done = popping[watch] || !front_ready[watch] || (&watch_count)
-                      || (!front_credit[watch] && hint_count == HINT_W'(HINT_WAIT - 1));
+  // The watch gives up a VC after HINT_WAIT cycles in a row without a credit
+  // hint, so that a VC whose downstream keeps its credits cannot hold it. A VC
+  // whose hint has come back while its front flit waited is kept, because its
+  // credits come back and go to other ports, however slowly.
+  assign watch_full = watch_count == WAIT_W'(URGENT_WAIT - 1);
+  assign watch_done = popping[watch] || !front_ready[watch] || urgent_vc[watch] || watch_full
+                      || (!returned[watch] && !front_credit[watch] && hint_count == HINT_W'(HINT_WAIT - 1));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -264,9 +276,55 @@ module turret_vc_arb
     end
   end
 
-  assign urgent_on = watch_count[WAIT_W];
+  // credit returns and urgency
+  // A flit that becomes ready with its hint already present has seen no return.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_credit <= '1;
+      returned <= '0;
+      urgent_vc <= '0;
+    end else begin
+      last_credit <= front_credit | ~front_ready;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        returned[v] <= (returned[v] || front_credit[v] && !last_credit[v]) && front_ready[v] && !popping[v];
+        urgent_vc[v] <= (urgent_vc[v] || watch == 3'(v) && watch_full) && front_ready[v] && !popping[v]
+                        && !(hold_expired && holder[v]);
+      end
+    end
+  end
 
-  assign urgent = urgent_on ? NUM_VCS'(1) << watch : '0;
+  // Each cycle one urgent VC with a credit hint is bid first, as urgent. A VC
+  // whose hint has just come back goes first (hungry: urgent without a hint in
+  // the last cycle), so that it is urgent in the cycle in which every port sees
+  // the returned credit. Otherwise the holder keeps the place while it has a
+  // hint, so an urgent head stays in step with the free cycles of its output
+  // VC. A holder gives up its urgency after URGENT_WAIT cycles with a hint and
+  // without being read, because another port's packet may keep its output VC.
+  // Both masks are registered to keep the hint's mux out of the bid path.
+  assign candidates = urgent_vc & front_ready & front_credit;
+  assign holder_hint = (holder & candidates) != '0;
+  assign hold_expired = holder_hint && hold_count == WAIT_W'(URGENT_WAIT - 1);
+  assign urgent_mark = hungry | holder;
+
+  // A VC that the grant may pop in this cycle bid two cycles ago with a hint
+  // and is left out, so the fresh pick serves every grant outcome.
+  assign fresh_pick = round_robin(alt_eligible[0] & hungry & ~prev_select[0] & ~prev_select[1], urgent_upper);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hungry <= '0;
+      holder <= '0;
+      hold_count <= '0;
+    end else begin
+      hungry <= urgent_vc & front_ready & ~front_credit & ~popping;
+      if (holder_hint && !hold_expired) begin
+        hold_count <= hold_count + 1'b1;
+      end else begin
+        holder <= hold_expired ? '0 : round_robin(candidates & ~popping, urgent_upper);
+        hold_count <= '0;
+      end
+    end
+  end
 
   // The pointer moves past a fresh first pick. Behind an urgent first pick it
   // moves past the second one a cycle late, from bid_q, which keeps the
@@ -286,6 +344,7 @@ module turret_vc_arb
     logic [5:0] cand_port [NUM_VCS];
     logic [2:0] cand_ovc [NUM_VCS];
     logic [NUM_VCS-1:0] second_if [NUM_VCS];
+    logic [NUM_VCS-1:0] held_request;
     logic [NUM_VCS-1:0] urgent_request;
     logic [NUM_VCS-1:0] first;
     logic [NUM_VCS-1:0] second;
@@ -313,7 +372,8 @@ module turret_vc_arb
     // first pick in parallel. Behind an urgent first pick a body or tail may
     // aim at the same output, because the urgent bid can stay masked for long
     // and must not hold back the packets that own output VCs there.
-    assign urgent_request = request & urgent & ~popped;
+    assign held_request = request & holder & ~popped;
+    assign urgent_request = fresh_pick != '0 ? fresh_pick : held_request;
     assign first = urgent_request != '0 ? urgent_request : round_robin(request, upper);
 
     for (genvar f = 0; f < NUM_VCS; f++) begin : g_second
@@ -323,7 +383,7 @@ module turret_vc_arb
         if (v == f) begin : g_self
           assign allowed[v] = 1'b0;
         end else begin : g_other
-          assign allowed[v] = request[v] && (cand_port[v][5:3] != cand_port[f][5:3] || urgent[f] && !cand_type[v][0]);
+          assign allowed[v] = request[v] && (cand_port[v][5:3] != cand_port[f][5:3] || urgent_mark[f] && !cand_type[v][0]);
         end
       end
 
@@ -395,6 +455,7 @@ module turret_vc_arb
       bid_select <= '0;
       prev_select <= '0;
       upper <= '1;
+      urgent_upper <= '1;
     end else begin
       bid_valid <= next_valid[outcome];
       bid_spec <= next_spec[outcome];
@@ -407,6 +468,7 @@ module turret_vc_arb
       bid_select <= next_select[outcome];
       prev_select <= bid_select;
       upper <= next_upper[outcome];
+      urgent_upper <= fresh_pick != '0 ? ~((fresh_pick << 1) - 1'b1) : urgent_upper;
     end
   end
 
@@ -418,7 +480,10 @@ module turret_vc_arb
   assign drop_pop = main_open ? drop_select : '0;
 
   // gate control
-  assign active = (|next_valid[outcome]) || (|bid_valid) || (|drop_request);
+  // A waiting flit keeps the gate open, so that the watch counts its cycles
+  // and the port sees a returned credit in the same cycle as the other ports,
+  // even while no flit of the port has a hint.
+  assign active = (|next_valid[outcome]) || (|bid_valid) || (|drop_request) || (|front_ready);
   assign wake = |wake_request;
 
 endmodule

@@ -102,8 +102,9 @@ port-groute: port-hold
 	$(call port_run,groute,$(call port_openroad,groute))
 	@head -n 3 $(PORT_BUILD)/groute.rpt
 
-# Detailed routing takes most of the flow's time, so it gets more threads.
-PORT_ROUTE_THREADS := 8
+# Detailed routing takes most of the flow's time, so it gets more threads:
+# the partition is built ahead of the top, with the machine to itself.
+PORT_ROUTE_THREADS := 14
 port-droute: port-groute
 	$(call port_run,droute,$(PORT_TIME) -o $(PORT_BUILD)/logs/droute.time \
 	  openroad -no_init -no_splash -exit -threads $(PORT_ROUTE_THREADS) flow/port/droute.tcl)
