@@ -135,3 +135,93 @@ Not run: the top's clock tree and routing, and sign-off of either level with
 the repaired RTL. The rows "before the repair" are from a scratch build of the RTL of
 commit f96c2d2 on the same machine (partition early views and top
 placement), not from the signed-off builds.
+
+Slow output VC: urgency per VC
+==============================
+
+With an output VC whose downstream returned a credit only every 44 to 64
+cycles, each taken by another port, a flit of that output VC was never
+granted in cases A and B of the testbench's run ``contention``
+(``alloc_slow``, commit 2c93cf2). Two causes showed in the traces. The watch
+gave the VC up after ``HINT_WAIT`` cycles without a hint, so its count
+started again every few dozen cycles and never reached ``URGENT_WAIT``. And
+a port whose only waiting VC had no hint closed its main gate, so its watch
+stood still and it saw a returned credit a cycle after the ports whose gate
+was open. The mend (commit a3a115c) keeps a VC watched once its hint has
+come back, marks it urgent until its flit is read, bids one urgent VC with
+a hint first each cycle (a VC whose hint has just come back ahead of the
+holder), and keeps the main gate open while a front flit waits.
+
+Each variant was synthesized and placed by the partition's flow
+(``make port-place``) in a scratch checkout. The placement column is the
+worst setup slack after placement's repair, at SS on estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant of ``turret_vc_arb``
+     - synthesized area (um2)
+     - placement
+   * - before the mend (commit e21b576)
+     - 3,100.0
+     - +7.0 ps (``xd_flit[107]``)
+   * - urgent pick from the hint in the same cycle
+     - 3,144.0
+     - -7.2 ps (``bid_port[7]``)
+   * - registered steering masks, a round robin in each grant outcome
+     - 3,199.0
+     - -3.5 ps (``bid_spec[1]``)
+   * - one round robin for all outcomes
+     - 3,169.3
+     - +1.8 ps (``bid_tail[0]``)
+   * - the same with the gate held open (committed)
+     - 3,138.9
+     - +0.05 ps (``bid_port[7]``)
+
+The first variant put the hint's 64-way mux and a round robin ahead of the
+bid registers. Registering the masks that steer the first candidate (urgent
+VCs without a hint in the last cycle, and the holder) took them off that
+path. A variant without the ``HINT_WAIT`` case (3,139.5 um2) held the watch
+256 cycles beside a VC whose downstream keeps its credits, and the stuck VC
+cases then waited 531 cycles against the specification's 432, so the case
+stayed with a flag per VC for a returned hint.
+
+At the floorplan's 60% the committed variant needed 201 rows, and a
+partition over 200 rows makes the top's die exceed its 82,000 um2 limit, so
+the floorplan now targets 61% (199 rows, 110.70 x 55.35 um, 6,127 um2,
+62.9% after placement).
+
+Testbench, run ``contention``, default picks (two per case and period), on
+the RTL before and after the mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit every
+     - limit (400 + 8 x period)
+     - case B before, after
+     - case A before, after
+   * - 44 cycles
+     - 752
+     - 1,054 (2 of 2 over), 415
+     - 1,056 (2 of 2 over), 616
+   * - 56 cycles
+     - 848
+     - 1,144 (2 of 2), 394
+     - 1,152 (2 of 2), 784
+   * - 64 cycles
+     - 912
+     - 1,214 (2 of 2), 448
+     - 1,211 (2 of 2), 769
+   * - 300 cycles
+     - 2,800
+     - 3,106 (2 of 2), 2,076
+     - 3,099 (2 of 2), 2,673
+
+Under ``+sweep`` all 336 combinations pass after the mend, longest waits
+423, 618, 394, 784, 450, 773, 2,081 and 2,682 cycles in the order of the
+table. Before it, 39, 32, 27, 42, 39, 14, 30 and 13 of each 42 failed. The
+other cases of the run after the mend: ``alloc_wait`` 293 cycles,
+``alloc_stuck`` 333 cycles with held credits and 287 with a held output VC.
+The sweep after the mend ran in a scratch copy of the bench that skips the
+run's other cases, built with its C++ at -O0, which changes run time only.

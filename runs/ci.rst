@@ -65,3 +65,14 @@ lint 5, signoff_steps 11, port_function 102, rip_function 121,
 port_coverage 140, rip_coverage 126, mutants 381, port_flow 226,
 port_gated 0, flow_bad_inputs 54, port_early 37, rip_synth 71, rip_early
 27.
+
+On a clean clone of commit a3a115c with an empty HOME (28 December, on a
+new machine, beside the partition's clock tree stage at 4 threads): 14
+passed, 0 failed. The top's mutant draw changed with the starvation mend:
+survivors 21, 23 and 29 of the whole draw and 100 and 103 of the control
+set, all in the limits. Step times in seconds: lock 1, lint 13,
+signoff_steps 10, port_function 373, rip_function 548, port_coverage 385,
+rip_coverage 325, mutants 1,069, port_flow 968, port_gated 1,
+flow_bad_inputs 91, port_early 50, rip_synth 133, rip_early 60. The
+testbench's runs each build one C++ file of 15.7 MB, which takes most of
+these times on this machine (25 minutes for `make tb-build` alone).
