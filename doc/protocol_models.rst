@@ -12,10 +12,11 @@ at which requests collide.
 
 ``make model`` generates each verifier with ``rumur --threads 4``, compiles it
 with ``cc -O2 -mcx16`` and runs it in ``build/model``.
-It then builds every broken variant listed below and fails unless each one
-reports an error. The target is not part of CI. A model or variant whose
-result is not as expected, or that cannot be generated or compiled, fails the
-target.
+It then builds every broken variant listed below and expects each one to
+report an error. Every run prints one line, and the target fails at the end
+if any model or variant gave another result than expected. A model that
+cannot be generated or compiled stops the target at once. The target is not
+part of CI.
 
 Credit link model
 =================
@@ -65,28 +66,30 @@ Allocation pipeline model
 ``model/alloc_pipeline.m`` advances the whole pipeline by one clock cycle per
 rule. It holds every register that the specification names between VC
 arbitration and the crossbar output: ``bid_q``, ``bid_urgent`` and
-``bid_prev`` in each port, the port's urgent VC, the grant register
-(``gnt_valid``, ``gnt_sel``), ``out_q``, the delayed grant that selects the
-crossbar, the credit counter and owner of each output VC, the availability
-register with its correction by the grant register, both
+``bid_prev`` in each port, the port's urgent VC flags (``urgent_vc``), the
+grant register (``gnt_valid``, ``gnt_sel``), ``out_q``, the delayed grant that
+selects the crossbar, the credit counter and owner of each output VC, the
+availability register with its correction by the grant register, both
 least-recently-granted orders of each output and the VC pointer of each port.
 The inputs of a cycle are one flit written into each port, one credit
-returned on each output and the VC that each port makes urgent, all chosen
-freely.
+returned on each output and, in the starvation configuration, the urgency of
+each port's VCs, all chosen freely.
 
 In the first two configurations below the starvation watch is not
 modelled. A port without an urgent VC may instead make any VC urgent whose
-front flit is in its FIFO and is not read in that cycle, which covers every
-watch order and every value of ``URGENT_WAIT`` at once. The credit hint is
-not modelled there either, so an urgent VC always holds one. The stuck VC
-configuration models both.
+front flit is in its FIFO and is not read in that cycle, and the same input
+may end the urgency of its urgent VC. This covers every watch order, every
+value of ``URGENT_WAIT`` and every moment of the holder time-out at once. The
+credit hint is not modelled there either, so an urgent VC always holds one
+and is always the port's urgent pick. The later configurations model the
+watch, the credit hint and the urgent pick of port 0.
 
 Every output has one output VC. In the first two configurations input VC 0 of
 both ports goes to output 0, port 1 uses VC 0 only and sends packets of one or
 two flits, and port 0 sends single-flit packets on VC 1. A model with urgent
 VCs, port 0 VC 1 at either output and long packets on port 0 VC 0 passed 3
 million states in five minutes on 2 threads without finishing, so the model
-runs in three configurations, selected by the constant ``CONFIG``:
+runs in seven configurations, selected by the constant ``CONFIG``:
 
 .. list-table:: Configurations of the allocation pipeline model
    :header-rows: 1
@@ -113,20 +116,68 @@ runs in three configurations, selected by the constant ``CONFIG``:
      - port 0's watch
      - port 0 VC 0 may never be served, and port 0 VC 1 must still be read
        within ``STARVE_BOUND`` cycles
+   * - 3, one stuck packet
+     - as 2
+     - as 2
+     - port 0's watch
+     - as 2, but port 1 VC 1 sends one packet only
+   * - 4, slow credits
+     - output 0, single-flit packets
+     - output 1, single-flit packets
+     - port 0's watch
+     - output 0 returns a credit within ``SLOW_SHORT`` cycles, and port 0 VC
+       1 must be read within ``SLOW_BOUND_SHORT`` cycles
+   * - 5, slow credits
+     - as 4
+     - as 4
+     - port 0's watch
+     - as 4 with ``SLOW_LONG`` and ``SLOW_BOUND_LONG``
+   * - 6, slow credits beside a stuck packet
+     - as 4
+     - as 4
+     - port 0's watch
+     - 4 with the stuck packet of 3, bound ``STUCK_SLOW_BOUND``
 
 The pipeline configuration stands for the RTL as long as no VC has waited
 ``URGENT_WAIT`` cycles.
 
-In the stuck VC configuration port 0 holds the watch as the RTL builds it: the
-watched VC, the count of cycles in which its front flit waits and the count of
-cycles in a row without a credit hint. The VC is urgent from a count of
-``URGENT_WAIT``. The watch moves to the next VC when the front flit is read,
-when the VC holds no flit, at the count of 2 x ``URGENT_WAIT`` - 1 and in the
-``HINT_WAIT``-th cycle in a row without a hint. The hint of an output is its
-credit counter above zero, registered once more, because ``cg_credit`` is
-registered at the top and again in the port. Every VC bids only when the
-output of its flit has a hint. Port 1 has no watch and never becomes urgent.
-The model uses ``URGENT_WAIT`` 6 and ``HINT_WAIT`` 3.
+Watch and urgent pick
+---------------------
+
+From configuration 2 on, port 0 holds the watch as the RTL builds it: the
+watched VC, the count of cycles in which its front flit waits and the count
+of cycles in a row without a credit hint. Each VC also has its urgent flag,
+its ``returned`` flag and its hint of the cycle before (``last_credit``), and
+the port has the holder of the urgent pick, its count and the round-robin
+pointer over urgent VCs (``urgent_pointer``). The model uses ``URGENT_WAIT``
+6 and ``HINT_WAIT`` 3. The hint of an output is its credit counter above
+zero, registered once more, because ``cg_credit`` is registered beside the
+counter and again in the port. Every VC bids only when the output of its
+flit has a hint. Port 1 has no watch and never becomes urgent.
+
+The watch moves to the next VC when the front flit is read, when the VC
+holds no flit, when the VC is already urgent, at the count of
+``URGENT_WAIT`` - 1, which makes the VC urgent, and in the ``HINT_WAIT``-th
+cycle in a row without a hint, unless the VC's ``returned`` flag is set.
+That flag is set when the hint is absent in one cycle and present in the
+next while the front flit waits, and it is cleared with the urgent flag when
+the flit is read or the VC has no flit. The count of cycles without a hint
+is held at zero once the flag is set, because it is not read again before
+the watch moves on. This keeps the state space smaller and changes no
+result.
+
+In each cycle the urgent pick is an urgent VC with a hint whose hint was
+absent in the cycle before (round-robin among several), else the holder if
+it has a hint, else the next urgent VC with a hint. A cycle with such a
+fresh pick leaves the holder and its count alone. In any other cycle the
+pick becomes the holder, and its count goes up when it was already the
+holder. A holder that is picked with the count at ``URGENT_WAIT`` - 1 loses
+its urgency. The pick is bid first and marked ``bid_urgent``, and an urgent
+head is bid again in the next cycle only if its bid in ``bid_q`` is that
+urgent first bid.
+
+Stuck VC and one stuck packet
+-----------------------------
 
 Port 0 sends single-flit packets on both VCs. VC 0, the stuck VC, goes to
 output 1. Its receiver may keep every credit for ever, and port 1 VC 1 sends
@@ -139,24 +190,49 @@ drops. Port 1 VC 0 sends packets of one or two flits to output 0 and writes
 each tail as soon as its FIFO has room. At that depth port 1 can keep output
 0 VC 0 owned in every cycle in which a bid of VC 1 without urgency reaches the
 top, which is how such a flit starves. To keep the state space small, only
-port 1 VC 0 holds more than one flit at a time.
+port 1 VC 0 holds more than one flit at a time. In configuration 3 port 1 VC
+1 starts with the head of its only packet in its FIFO, and its tail may come
+at any time or never.
 
-The bound follows from the specification's rule. When a flit reaches the
-front of VC 1, the watch may have just moved to VC 0, which can hold it for 2
-x ``URGENT_WAIT`` cycles. VC 1 is then urgent after ``URGENT_WAIT`` cycles
-and bids with urgency for ``URGENT_WAIT`` cycles. Its last urgent bid is
-allocated a cycle later and the flit is read in the cycle after that. The
-flit therefore waits (is the front flit and is not read) for at most 4 x
-``URGENT_WAIT`` + 1 = 25 cycles (``STARVE_BOUND``).
+``STARVE_BOUND`` follows from the watch. When a flit reaches the front of VC
+1, the watch may have just moved to VC 0, which keeps it for at most
+``URGENT_WAIT`` cycles. VC 1 is then urgent after its own ``URGENT_WAIT``
+cycles. It holds the urgent pick for at most ``URGENT_WAIT`` + 1 cycles (one
+round-robin pick and ``URGENT_WAIT`` cycles as holder), its last urgent bid
+is allocated a cycle later and the flit is read in the cycle after that. The
+flit therefore waits for at most 3 x ``URGENT_WAIT`` + 3 = 21 cycles. This
+rests on port 1 releasing output 0 VC 0 in a cycle in which the urgent bid is
+at the top, within those ``URGENT_WAIT`` + 1 cycles. Configuration 3 passes
+with 21 and fails with 20, so the bound is exact there. Configuration 2
+fails at every bound (see Open failures).
 
-The rule needs packets of other ports that own the output VC to release it
-within the urgent cycles. With ``URGENT_WAIT`` 4 or 5 they do not, and the
-bound fails (after 732,324 and 875,238 states, on 2 threads). Port 1's head
-takes output 0 VC 0 in the first urgent cycle, before the urgent bid reaches
-the top. Port 1's tail there then loses the port's accept to a flit of its
-own VC 1 for output 1, so the output VC is free again only after the urgency
-has ended. With ``URGENT_WAIT`` 6 the release falls within the urgent
-cycles, and the RTL's 256 leaves a wide margin.
+Slow credits
+------------
+
+In configurations 4 to 6 the receivers trade places. Output 0 has
+``DOWN_DEPTH`` entries and returns a credit in any cycle in which it holds a
+flit, but at most ``SLOW_SHORT`` (5) or ``SLOW_LONG`` (8) cycles after its
+last one. A counter of the cycles since that return is part of the state.
+Output 1 has ``RATE_DEPTH`` entries and returns every credit in the cycle
+after its flit arrives. Port 1 VC 0 sends packets of one or two flits to
+output 0 as before, so port 1 takes credits and owns the output VC there
+while the hint of VC 1 is absent for longer than ``HINT_WAIT``. Port 1 VC 1
+is idle in configurations 4 and 5. In configuration 6 it holds the stuck
+packet of configuration 3, so VC 0 can be urgent for ever with a hint that
+never drops, beside the slow VC 1.
+
+``SLOW_BOUND`` is 2 x ``URGENT_WAIT`` + 4 x ``SLOW``. A flit that reaches
+the front of VC 1 while its hint is absent has no ``returned`` flag, so the
+watch may give it up after ``HINT_WAIT`` cycles. Its hint has come back at
+most two gaps of ``SLOW`` after it reached the front, and from then on the
+watch keeps it. It waits for at most one watch of VC 0 and its own watch, 2
+x ``URGENT_WAIT``, and becomes urgent. Port 1's tail may then own the output
+VC and take the next credit, and port 1's next head may take the one after
+that, before the urgent head takes a third, which adds two more gaps. The
+model passes with 32 and 44 cycles for ``SLOW`` 5 and 8 and fails with 31
+and 43, so the bound is exact at both gaps. Beside the stuck packet the
+bound adds one hold of the urgent pick by VC 0, ``URGENT_WAIT`` + 1
+(``STUCK_SLOW_BOUND``, 39).
 
 .. list-table:: Properties of the allocation pipeline model
    :header-rows: 1
@@ -170,53 +246,102 @@ cycles, and the RTL's 256 leaves a wide margin.
        VC as in the credit link model
    * - credits
      - a counter is never lowered below zero or raised above its depth
-       (``DOWN_DEPTH``, or ``RATE_DEPTH`` at output 0 of the stuck VC
-       configuration); counter, flits in flight and downstream entries sum
+       (``DOWN_DEPTH``, or ``RATE_DEPTH`` at the output that returns every
+       credit at once); counter, flits in flight and downstream entries sum
        to that depth
    * - fairness
      - in the pipeline configuration, a bid of port 1 at output 0 that
        passes the mask loses at most 4 evaluations in a row (``FAIR_BOUND``)
    * - urgent bid
-     - an unmasked urgent bid for the urgent VC's front flit is refused only
+     - an unmasked urgent bid for an urgent VC's front flit is refused only
        when the output grants another port's urgent bid, and at most
-       ``URGENT_LOSSES`` times (``PORTS`` - 1, so 1) while the VC is urgent
+       ``URGENT_LOSSES`` times (``PORTS`` - 1, so 1) while the port has an
+       urgent VC
    * - urgent flit in step
-     - in the starvation configuration, while a VC is urgent, there is at
-       most ``URGENT_MISSES`` cycle (1) in which the output VC is available
+     - in the starvation configuration, while a VC is urgent, there are at
+       most ``URGENT_MISSES`` cycles (2) in which the output VC is available
        to its front flit (a credit left, the output VC free for a head or
        its own for a body or tail) but the flit has no urgent bid at the top
        and is not granted
-   * - bound beside a stuck VC
-     - in the stuck VC configuration, the front flit of port 0 VC 1 is read
-       after at most ``STARVE_BOUND`` cycles (25) in which it waits
+   * - bound of the waiting VC
+     - from configuration 2 on, the front flit of port 0 VC 1 is read after
+       at most ``STARVE_BOUND`` (21), ``SLOW_BOUND_SHORT`` (32),
+       ``SLOW_BOUND_LONG`` (44) or ``STUCK_SLOW_BOUND`` (39) cycles in which
+       it waits, by configuration
    * - urgent VC
      - an urgent VC always holds a flit
    * - deadlock
      - from every reachable state, a run in which the sources only close
-       their open packets, no VC becomes urgent other than by the watch of
-       the stuck VC configuration and the receivers return every credit at
-       once empties the pipeline within 32 cycles (``DRAIN_CYCLES``)
+       their open packets, no VC becomes urgent other than by the watch and
+       the receivers return every credit at once empties the pipeline within
+       32 cycles (``DRAIN_CYCLES``)
 
 Together the two urgent checks give the specification's bound for two
-ports. The one cycle allowed without an urgent bid comes at the start of an
-urgency, before the VC's first urgent bid reaches the top. With
-``URGENT_MISSES`` 0 the starvation configuration fails there, and with
-``URGENT_LOSSES`` 0 it fails on a loss to the other port's urgent bid. The
-in-step check assumes that an urgent VC always holds a credit hint, so the
-stuck VC configuration, where the hint is registered and can be stale, does
-not make it.
+ports. The two cycles allowed without an urgent bid come at the start of an
+urgency. One passes before the VC's first urgent bid reaches the top. The
+other follows when the VC's last bid without urgency is still in
+``bid_q`` in its first urgent cycle: that bid stands, and since it was not
+the urgent first bid, the head is not bid again, so the VC has no bid in
+that cycle at all. With ``URGENT_MISSES`` 1 the starvation configuration
+fails there (after 5,411 states), and with ``URGENT_LOSSES`` 0 it fails on a
+loss to the other port's urgent bid (after 3,658 states). The in-step check
+assumes that an urgent VC always holds a credit hint and is the port's only
+urgent VC, so the later configurations, where neither holds, do not make it.
 
 The deadlock check is a rule that runs this drain on a copy of the state and
 then restores it. Rumur's own ``liveness`` check was tried first and did not
 finish within ten minutes on this model.
 
+Open failures
+-------------
+
+Configurations 2 and 6 fail with the urgent pick as it stands, at every
+bound. In both the model reaches a state in which port 0 VC 1 waits, and the
+same state (apart from the wait count) again some cycles later, so the flit
+can wait for ever. Both loops come from two parts of the rule working
+together. Only one urgent VC per port is bid with urgency, and an urgent head
+is bid again only when its bid in ``bid_q`` was the port's urgent first
+bid. Each change of the pick therefore costs the VC that lost it one or two
+cycles without an urgent bid at the top, while its holder count or the
+other VC's hold runs on. The counterexamples are scenarios A14 and A15 below.
+
+In configuration 2 (stuck VC) the state repeats after 22 cycles. VC 0's
+hint comes back two cycles before output 0 VC 0 becomes free, so VC 0 takes
+the pick, and VC 1 is bid once without urgency and then not at all. Port 1's
+next head takes the output VC, its tail loses port 1's accept to its own VC
+1, and VC 1 loses its urgency as holder two cycles before that tail is
+granted. A run with a bound of 60 showed the loop.
+
+In configuration 6 (slow credits beside a stuck packet) the state repeats
+after 17 cycles. VC 0 holds the pick with a hint that never drops, times out
+and is urgent again ``URGENT_WAIT`` cycles later. VC 1 is bid with urgency
+only in the cycle in which its hint comes back, and that bid is masked,
+because port 1's packet owns the output VC and its tail takes the returned
+credit. VC 0 is the pick again in the next cycle, so VC 1's head is bid
+again without urgency and then not at all, and port 1's next head takes the
+next credit on the hint that is still up.
+
+An ``again`` term that bids every urgent head again whose bid stands,
+whether or not it was the urgent first bid, was tried as a fix. With it
+configurations 2 and 6 pass with 21 and 39, all other configurations pass,
+the starvation configuration passes with ``URGENT_MISSES`` 1, and variants
+11 and 13 still fail. Variant 12 then passes configuration 3, because the
+urgent VC that is not the pick keeps a bid at the top in every cycle without
+the time-out. In the RTL the same ``again`` term, keyed on the per-VC urgent
+flag, and a narrower one keyed on the two registered steering masks (hungry
+VCs and the holder), both took the testbench's throughput case of one port
+on two outputs, one shared, to 93% of cycles against its 94% (run
+``contention``), so neither was kept and the failures stay open.
+
 Results
 =======
 
-The allocation runs used 4 threads on the shared build machine
-(``run_model.sh`` in check mode, 6 min 59 s in all with the credit link model
-and the builds). The variants mode took 8 min 11 s, of which variants 11 to
-13 ran for 71 s, 115 s and 168 s.
+``make model`` ran on the shared build machine with 4 threads for each
+verifier, while other jobs kept it busy, and took 22 min 13 s with the
+builds. The check runs took 879 s of that and the variants 202 s. No run
+took more than 249 s. Configurations 2 and 6 fail, as described in Open
+failures, so the target fails. The state counts of failing runs are those
+explored before the first error.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -233,29 +358,57 @@ and the builds). The variants mode took 8 min 11 s, of which variants 11 to
      - 2
      - 1,003,717
      - 6,329,754
-     - 11 s
+     - 16 s
      - no error
    * - allocation pipeline, ``CONFIG`` 0
      - 2
      - 2
-     - 617,306
-     - 6,835,427
-     - 73 s
+     - 330,321
+     - 3,837,330
+     - 65 s
      - no error
    * - allocation pipeline, ``CONFIG`` 1
      - 2
      - 2
-     - 619,885
-     - 8,227,073
-     - 97 s
+     - 662,050
+     - 16,789,356
+     - 249 s
      - no error
    * - allocation pipeline, ``CONFIG`` 2
      - 2
      - 2, output 0 4
-     - 2,516,067
-     - 15,564,649
-     - 220 s
+     - 1,483,832
+     - 8,538,819
+     - 200 s
+     - waiting VC not read within its bound
+   * - allocation pipeline, ``CONFIG`` 3
+     - 2
+     - 2, output 0 4
+     - 410,945
+     - 2,238,224
+     - 51 s
      - no error
+   * - allocation pipeline, ``CONFIG`` 4
+     - 2
+     - 2, output 1 4
+     - 198,896
+     - 987,372
+     - 28 s
+     - no error
+   * - allocation pipeline, ``CONFIG`` 5
+     - 2
+     - 2, output 1 4
+     - 336,826
+     - 1,735,543
+     - 45 s
+     - no error
+   * - allocation pipeline, ``CONFIG`` 6
+     - 2
+     - 2, output 1 4
+     - 1,750,883
+     - 8,275,357
+     - 225 s
+     - waiting VC not read within its bound
 
 What the models leave out
 =========================
@@ -270,20 +423,20 @@ full FIFO is treated as an error, so the ``DROP_FULL`` path is not exercised.
 The allocation model was cut down until each configuration finished in a
 few minutes. It leaves out:
 
-* the credit hint ``cg_credit`` and the starvation watch outside the stuck VC
-  configuration, so there the port bids as if every output VC had a credit
-  and the top masks the bid, and the time until a VC becomes urgent is not
-  checked;
-* in the stuck VC configuration, the watch of port 1, so the waiting VC's
-  urgent bid never meets another urgent bid;
-* the hint exit of the waiting VC, whose hint never drops, and a receiver at
-  output 0 that holds its credits for a while;
+* the credit hint ``cg_credit`` and the starvation watch in the first two
+  configurations, so there the port bids as if every output VC had a credit
+  and the top masks the bid, the time until a VC becomes urgent is not
+  checked, and a port never has two urgent VCs;
+* from configuration 2 on, the watch of port 1, so the urgent bids of port 0
+  never meet another port's urgent bid;
+* more than two VCs in a port, so at most two VCs compete for the urgent
+  pick and every round-robin among urgent VCs is between two;
+* a receiver that holds its credits at output 0 beside the stuck VC in
+  configurations 2 and 3, and slow credits at output 1;
 * a stuck VC on port 1, and more than one flit in the FIFOs of port 0 and of
   port 1 VC 1, so these VCs make no follow-on bids;
-* a bound beside a VC without credits that is tighter than the one beside a
-  VC without a free output VC. The hint exit is not needed for
-  ``STARVE_BOUND``, because the urgency time-out also ends a hold after 2 x
-  ``URGENT_WAIT`` cycles, so no variant removes it;
+* further packets of port 1 VC 1 in configurations 3 and 6, and any packet
+  of it in configurations 4 and 5;
 * route stages, link credits and drops, since a flit may be written into any
   FIFO that is not full in any cycle, so a drop read beside a send is not
   covered;
@@ -302,6 +455,17 @@ few minutes. It leaves out:
   tail;
 * reset and register writes.
 
+The model's urgent pick differs from the RTL of commit a3a115c in one
+respect that was found after the runs and not checked: the model keeps the
+holder, and its count, unchanged in a cycle with a fresh pick, where the RTL
+chooses a new holder in any cycle in which the holder has no hint and
+counts every cycle in which it has one.
+
+Only the granted bid of ``bid_prev`` is kept, and the urgent order of each
+output stands still from configuration 2 on, where only port 0 has urgent
+bids. Neither changes a result. The first takes the pipeline
+configuration from 617,306 to 330,321 states.
+
 Decisions the specification does not state
 ==========================================
 
@@ -310,7 +474,7 @@ added to the TURRET-RIP specification (Bids and allocation).
 
 1. Follow-on bids have no priority in the candidate order. The two
    candidates are taken from the VC pointer like any other bids, after the
-   urgent VC.
+   urgent pick.
 2. A flit that the top masks or does not choose does not count as a loss for
    ``FAIR_BOUND``. Only a bid that passed the mask and was not accepted
    counts.
@@ -322,11 +486,27 @@ added to the TURRET-RIP specification (Bids and allocation).
 4. A watched VC whose front flit is read in a cycle does not become urgent
    in that cycle, even if its count reaches ``URGENT_WAIT`` then. Otherwise
    it would be urgent for its next flit or with an empty FIFO, and it would
-   hold the port's urgent VC until a flit of it is read (variant 10).
+   stay urgent until a flit of it is read (variant 10).
 5. Behind an urgent first candidate the VC pointer moves past a fresh second
    candidate one cycle late, taken from ``bid_q``, in a cycle in which the
    new first candidate is not a fresh bid without urgency (which moves the
    pointer past itself).
+6. The holder's count goes up only in cycles in which the holder is picked,
+   stands still in a cycle with a fresh pick, and starts again when the
+   holder has no hint in a cycle without a fresh pick, because another VC
+   then becomes the holder. A holder therefore loses its urgency only after
+   ``URGENT_WAIT`` cycles in a row with a hint, not counting fresh picks,
+   and is the urgent pick for at most ``URGENT_WAIT`` + 1 cycles in a row.
+7. One round-robin pointer serves both the choice among fresh VCs and the
+   choice among urgent VCs with a hint. It moves past every pick except the
+   holder's.
+8. A flit that becomes ready while its hint is present has not seen a
+   return, and neither has one whose hint comes back in the cycle in which
+   it becomes ready.
+9. An urgent head is bid again only when its bid in ``bid_q`` was the
+   port's urgent first bid, so an urgent VC can go one cycle without any
+   bid when it becomes the pick (``URGENT_MISSES`` 2, and the open failures
+   above).
 
 Ownership kept per port alone, in place of {port, input VC}, was also tried
 in the credit link model and found no error there, because a head always
@@ -337,13 +517,24 @@ Broken variants and testbench scenarios
 
 Each model has a constant ``VARIANT``. ``make model`` runs each nonzero value
 and expects an error. Variants 1 to 4 of the allocation model run in its
-pipeline configuration, variants 5 to 10 in its starvation configuration and
-variants 11 to 13 in its stuck VC configuration.
+pipeline configuration, variants 5 to 10 in its starvation configuration,
+variant 11 in both slow credit configurations without the stuck packet,
+variant 12 in the one stuck packet configuration and variant 13 in the
+slow credit configuration with ``SLOW_SHORT``.
 The state counts of the variants are those explored
 before the first error and change a little from run to run, because the
 threads race to it. The counterexamples are written below as testbench
 scenarios. Cycle numbers follow the specification's pipeline (bid registered
 in cycle 3 of a flit, allocation in cycle 4, FIFO read in cycle 5).
+
+An urgent pick without the preference for a VC whose hint has just come
+back, so that the holder keeps the place, was also tried. It passes
+configurations 3, 4 and 5, because there at most one urgent VC has a hint
+that comes and goes. It fails configuration 2, and configuration 6 at 32
+cycles, as the rule itself does. With the ``again`` term of Open failures it
+passes configuration 6 at 50 cycles.
+No configuration of this size shows that preference to be needed, so it
+has no variant.
 
 .. list-table:: Broken variants
    :header-rows: 1
@@ -357,7 +548,7 @@ in cycle 3 of a flit, allocation in cycle 4, FIFO read in cycle 5).
      - 1
      - a single-flit packet takes ownership like a head
      - owner does not match the receiver
-     - 59
+     - 73
    * - credit link
      - 2
      - the enable bit loads the counts on every write of 1
@@ -367,77 +558,81 @@ in cycle 3 of a flit, allocation in cycle 4, FIFO read in cycle 5).
      - 3
      - FIFO reads of a dropped packet raise no pending credit
      - link credits not conserved
-     - 58
+     - 60
    * - allocation pipeline
      - 1
      - a follow-on bid is granted without the grant of the cycle before
      - flit sent differs from the flit granted
-     - 172
+     - 194
    * - allocation pipeline
      - 2
      - availability is not corrected by the grant register
      - head granted on an owned output VC
-     - 108
+     - 92
    * - allocation pipeline
      - 3
      - the VC pointer moves past the first choice of every bid
      - available bid lost too often
-     - 513,370
+     - 307,608
    * - allocation pipeline
      - 4
      - the next packet's head is bid behind an unresolved tail without
        ``bid_spec``
      - flit sent differs from the flit granted
-     - 935
+     - 160
    * - allocation pipeline
      - 5
      - a bid without ``bid_spec`` is not masked after a grant of the same
        port and input VC
      - grant for an empty FIFO
-     - 781
+     - 2,732
    * - allocation pipeline
      - 6
      - the urgent VC is not put first but taken and passed by the VC
        pointer like any other
      - urgent flit missed its output VC
-     - 26,785
+     - 86,508
    * - allocation pipeline
      - 7
      - an urgent head with an unresolved bid is not bid again
      - urgent flit missed its output VC
-     - 5,010
+     - 5,943
    * - allocation pipeline
      - 8
      - no second candidate for the output of an urgent first candidate
      - traffic does not drain
-     - 6,620
+     - 4,885
    * - allocation pipeline
      - 9
      - the outputs give urgent bids no priority
      - unmasked urgent bid lost to a bid without urgency
-     - 14,325
+     - 8,723
    * - allocation pipeline
      - 10
      - a watched VC whose front flit is read in the cycle can become urgent
      - urgent VC without a flit
-     - 1,459
-   * - allocation pipeline
+     - 136
+   * - allocation pipeline, ``CONFIG`` 4
      - 11
-     - the watch stays on a VC until its front flit is read or none is
-       ready, counts only cycles with a credit hint, and an urgent VC stays
-       urgent until its flit is read
-     - waiting VC not read within ``STARVE_BOUND``
-     - 936,867
+     - the watch gives a VC up after ``HINT_WAIT`` cycles without a hint
+       even when its hint has come back while the flit waited
+     - waiting VC not read within its bound
+     - 242,056
+   * - allocation pipeline, ``CONFIG`` 5
+     - 11
+     - as above
+     - waiting VC not read within its bound
+     - 391,428
    * - allocation pipeline
      - 12
-     - no urgency time-out
-     - waiting VC not read within ``STARVE_BOUND``
-     - 1,371,000
+     - no holder time-out
+     - waiting VC not read within its bound
+     - 207,334
    * - allocation pipeline
      - 13
      - the watch count stands still in cycles without a credit hint
-     - waiting VC not read within ``STARVE_BOUND``
-     - 1,859,657
+     - waiting VC not read within its bound
+     - 228,556
 
 L1, single-flit packet and ownership
 ------------------------------------
@@ -607,41 +802,117 @@ normal order. Expected: VC 0 does not become urgent and the watch moves on.
 With variant 10 VC 0 becomes urgent with an empty FIFO and holds port 1's
 urgent VC until another flit of VC 0 is read.
 
-A11, waiting VC beside a VC without a free output VC
-----------------------------------------------------
+A11, waiting flit at an output with slow credits
+------------------------------------------------
 
-Set ``DOWN_DEPTH`` to 8 and let output 0 return every credit at once. Port 1
-sends a head on VC 1 to output 1 and holds back its tail. Port 0 then sends
-a single-flit packet S0 on VC 0 to output 1 and a single-flit packet S1 on
-VC 1 to output 0, so that port 0's watch is on VC 0 when S1 reaches the
-front of its FIFO. Other ports keep output 0 VC 0 owned with packets of a
-head and a tail, each head bid as a follow-on behind the last tail. In the
-model port 1 does this alone on its VC 0, because its source is not held
-back by link credits. At the pins it takes several ports, since one VC
-brings at most ``FIFO_DEPTH`` flits per link credit loop. Expected: VC 0 is urgent after
-``URGENT_WAIT`` cycles and gives up the watch ``URGENT_WAIT`` cycles later,
-VC 1 becomes urgent after another ``URGENT_WAIT`` cycles, and S1 is taken in
-the next cycle in which output 0 VC 0 is free, within the specification's
-bound beside a VC whose output VC another port's unfinished packet owns.
-With variant 11 VC 0 keeps the watch and its urgency until port 1's tail for
-output 1 arrives. In the meantime S1 has no urgency and its bids reach the
-top only in cycles in which the other ports' packets own output 0 VC 0. In
-the model S1 then waited more than 25 cycles (``STARVE_BOUND``).
+Set ``DOWN_DEPTH`` to 2 and let output 0's downstream return its credits
+slowly, up to ``SLOW`` cycles apart and often two close together. Port 1
+sends packets of a head and a tail on VC 0 to output 0, each head bid as a
+follow-on behind the tail before it. Port 0 sends a single-flit packet S1 on
+VC 1 to output 0, and single-flit packets on VC 0 to an output that takes
+them at once. Expected: the hint of S1's output VC drops for longer than
+``HINT_WAIT`` cycles between credits, but once it has come back while S1
+waits, the watch keeps VC 1, VC 1 becomes urgent ``URGENT_WAIT`` cycles
+later, and S1 waits for at most 2 x ``URGENT_WAIT`` + 4 x ``SLOW`` cycles.
+With variant 11 the watch gives VC 1 up at every visit, S1 never becomes
+urgent, and port 1's tail and the head behind it take each pair of credits,
+while S1's bids without urgency reach the top when no credit is left. In the
+model the state repeats, so S1 waits for ever.
 
-A12, urgency without a time-out
+A12, urgent VC that keeps the pick
+----------------------------------
+
+Port 1 sends a head on VC 1 to output 1 and holds back its tail, and output
+1 keeps a credit, so port 0 VC 0's single-flit packet S0 for output 1 waits
+with a hint and cannot be served. Port 0 VC 1's single-flit packet S1 for
+output 0 meets port 1's packets of a head and a tail on VC 0 there, as in
+A11 but with credits returned at once. Expected: VC 0 becomes urgent, holds
+the urgent pick for ``URGENT_WAIT`` + 1 cycles and loses its urgency, and S1
+is urgent by then and waits for at most 3 x ``URGENT_WAIT`` + 3 cycles.
+With variant 12 VC 0 keeps the pick for as long as its hint stays, S1 is bid
+as candidate 1 without urgency, and port 1 owns output 0 VC 0 in the cycles
+in which S1's bids reach the top.
+
+A13, watch count without a hint
 -------------------------------
 
-The stimulus of A11. Expected as in A11. With variant 12 VC 0 becomes urgent
-as it should but stays urgent until port 1's tail for output 1 arrives, and
-S1 starves as with variant 11.
+The stimulus of A11. Expected as in A11. With variant 13 VC 1's watch count
+stands still while S1 has no hint, so VC 1 becomes urgent only after
+``URGENT_WAIT`` cycles with a hint, and S1 waits longer than the bound.
 
-A13, stuck VC whose credit hint comes and goes
-----------------------------------------------
+A14, urgent flit that loses the pick at its output VC's release
+---------------------------------------------------------------
 
-Port 0 VC 0 sends single-flit packets to output 1, whose receiver holds its
-credits so that the hint of output 1 drops for ``HINT_WAIT`` - 1 cycles at a
-time, and S1 on port 0 VC 1 meets the traffic at output 0 of A11. Expected: VC 0 holds the watch for at most 2
-x ``URGENT_WAIT`` cycles, counted with or without a hint. With variant 13
-VC 0's count stands still in the cycles without a hint, the hint comes back
-before ``HINT_WAIT`` cycles in a row have passed, and VC 0 holds the watch
-for longer than 2 x ``URGENT_WAIT`` cycles, so S1 on VC 1 misses its bound.
+This scenario and the next are the open failures. They are written as
+tests, and with the present rule both fail.
+
+Port 1 sends packets of a head and a tail on VC 1 to output 1, and output
+1's downstream holds its credits for a few cycles at a time, so port 0 VC
+0's single-flit packets for output 1 wait and their hint comes and goes.
+Port 1 also sends packets of a head and a tail on VC 0 to output 0, which
+returns every credit at once, each head bid as a follow-on behind the tail
+before it. Port 0 VC 1 holds S1 for output 0. In the model's loop, with
+cycle n the one in which VC 0's hint comes back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - n - 2
+     - VC 0 and VC 1 are urgent, VC 1 holds the urgent pick and VC 0 has no
+       hint; port 1's packet owns output 0 VC 0
+   * - n
+     - VC 0's hint comes back, so VC 0 is the pick and is bid first with
+       urgency, and S1 is bid as candidate 1 without urgency
+   * - n + 1
+     - port 1's tail is granted and S1's bid is masked; S1 is the pick
+       again but makes no bid, because its bid in ``bid_q`` was not the
+       urgent first bid
+   * - n + 2
+     - output 0 VC 0 is free and S1 has no bid at the top, so port 1's
+       next head, bid as a follow-on behind its tail, takes the output VC
+   * - n + 3 to n + 5
+     - S1 is bid with urgency and masked; in n + 5 port 1's tail loses
+       port 1's accept to port 1's head for output 1
+   * - n + 5
+     - S1's holder count runs out and VC 1 loses its urgency, two cycles
+       before port 1's tail is granted
+   * - n + 6 on
+     - the watch gives VC 0, which holds a new flit, and VC 1
+       ``URGENT_WAIT`` cycles each, and the pattern starts again
+
+Expected by the specification: S1 waits for at most 3 x ``URGENT_WAIT`` + 3
+cycles. With the present rule the model's state repeats every 22 cycles.
+
+A15, slow urgent flit beside an urgent VC that keeps its hint
+-------------------------------------------------------------
+
+The stimulus of A11, and in addition port 1's head on VC 1 owns output 1
+with its tail held back, while output 1 returns its credits at once. Port 0
+VC 0 then holds the urgent pick with a hint that never drops, loses its
+urgency after ``URGENT_WAIT`` + 1 cycles and is urgent again
+``URGENT_WAIT`` cycles later. S1 on VC 1 is urgent. In the model's loop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - n
+     - output 0 returns a credit while port 1's tail waits for one
+   * - n + 2
+     - S1's hint comes back, S1 is the pick and is bid with urgency
+   * - n + 3
+     - S1's bid is masked, because port 1's packet owns output 0 VC 0, and
+       port 1's tail takes the credit; VC 0 is the pick again, and S1 is
+       bid again without urgency
+   * - n + 4
+     - S1 has no bid, because its last bid was not the urgent first bid;
+       output 0 returns another credit
+   * - n + 5
+     - port 1's next head, bid on the hint that is still up, takes the
+       credit and the output VC
+
+Expected by the specification: S1 waits for at most ``STUCK_SLOW_BOUND``
+cycles. With the present rule the model's state repeats every 17 cycles.

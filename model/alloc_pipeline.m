@@ -16,23 +16,43 @@ const
   -- evaluations that an unmasked urgent bid may lose, one for each other port
   URGENT_LOSSES: PORTS - 1;
 
-  -- cycles in which an urgent flit could pass the mask but has no urgent bid
-  URGENT_MISSES: 1;
+  -- cycles in which an urgent flit could pass the mask but has no urgent
+  -- bid, before its first urgent bid reaches the top and while its last bid
+  -- without urgency is still unresolved
+  URGENT_MISSES: 2;
 
   -- cycles allowed for the pipeline to empty
   DRAIN_CYCLES: 32;
 
-  -- starvation watch of the stuck VC configuration
+  -- starvation watch of port 0 from the stuck VC configuration on
   URGENT_WAIT: 6;
   HINT_WAIT: 3;
 
-  -- cycles that the front flit of port 0 VC 1 may wait there, one hold of
-  -- the watch by VC 0 and one watch of VC 1 up to the end of its urgency
-  STARVE_BOUND: 4 * URGENT_WAIT + 1;
+  -- longest gap between credit returns of output 0 in the slow credit
+  -- configurations, one above HINT_WAIT and one above URGENT_WAIT
+  SLOW_SHORT: 5;
+  SLOW_LONG: 8;
+
+  -- wait of the front flit of port 0 VC 1 beside the stuck VC: VC 0's watch,
+  -- its own watch, its urgent pick (round-robin, then holder) and the read
+  STARVE_BOUND: 3 * URGENT_WAIT + 3;
+
+  -- wait of that flit at the slow output: two gaps until its hint has come
+  -- back, two watches, and two returns that go to port 1's head and tail
+  SLOW_BOUND_SHORT: 2 * URGENT_WAIT + 4 * SLOW_SHORT;
+  SLOW_BOUND_LONG: 2 * URGENT_WAIT + 4 * SLOW_LONG;
+
+  -- the same beside the stuck packet, with one hold of the urgent pick by
+  -- VC 0 (round-robin, then holder) added
+  STUCK_SLOW_BOUND: SLOW_BOUND_SHORT + URGENT_WAIT + 1;
 
   -- 0 pipeline: port 0 VC 1 goes to output 1 and no VC becomes urgent
   -- 1 starvation: port 0 VC 1 goes to output 0 and a VC may become urgent
   -- 2 stuck VC: port 0 has its watch and its VC 0 may never be served
+  -- 3 one stuck packet: as 2, port 1 VC 1 sends one packet only
+  -- 4 slow credits: output 0 returns a credit within SLOW_SHORT cycles
+  -- 5 slow credits: output 0 returns a credit within SLOW_LONG cycles
+  -- 6 slow credits beside a stuck packet: 4 with the stuck packet of 3
   CONFIG: 0;
 
   -- 0 correct
@@ -46,8 +66,8 @@ const
   -- 8 no second candidate at the urgent first candidate's output
   -- 9 no priority for urgent bids at the outputs
   -- 10 a VC whose front flit is read in this cycle may become urgent
-  -- 11 watch held until the flit is read, counting only cycles with a hint
-  -- 12 no urgency time-out
+  -- 11 watch given up without a hint even after the hint came back
+  -- 12 no holder time-out
   -- 13 watch count frozen in cycles without a credit hint
   VARIANT: 0;
 
@@ -62,9 +82,10 @@ type
   wait_t: 0..FAIR_BOUND;
   loss_t: 0..URGENT_LOSSES;
   miss_t: 0..URGENT_MISSES;
-  watch_count_t: 0..2 * URGENT_WAIT - 1;
+  watch_count_t: 0..URGENT_WAIT - 1;
   hint_count_t: 0..HINT_WAIT - 1;
-  starve_t: 0..STARVE_BOUND;
+  slow_t: 0..SLOW_LONG - 1;
+  starve_t: 0..SLOW_BOUND_LONG;
 
   kind_t: enum { BODY, HEAD, TAIL, SINGLE };
 
@@ -120,6 +141,14 @@ type
     idle: hint_count_t;
   end;
 
+  holder_t: record
+    valid: boolean;
+    vc: vc_t;
+    count: watch_count_t;
+  end;
+
+  vc_flags_t: array [vc_t] of boolean;
+
 var
   -- sources and ports
   source_in_packet: array [port_t] of array [vc_t] of boolean;
@@ -130,7 +159,11 @@ var
   gnt: array [port_t] of grant_t;
   out_q: array [port_t] of out_t;
   vc_pointer: array [port_t] of vc_t;
-  urgent: array [port_t] of urgent_t;
+  urgent_vc: array [port_t] of vc_flags_t;
+  returned: array [port_t] of vc_flags_t;
+  last_credit: array [port_t] of vc_flags_t;
+  holder: array [port_t] of holder_t;
+  urgent_pointer: array [port_t] of vc_t;
   watch: array [port_t] of watch_t;
   hint: array [output_t] of boolean;
 
@@ -146,6 +179,7 @@ var
 
   -- downstream receiver and checkers
   down_held: array [output_t] of down_count_t;
+  slow_wait: slow_t;
   receiver: array [output_t] of owner_t;
   lost_count: wait_t;
   urgent_lost: array [port_t] of loss_t;
@@ -166,10 +200,18 @@ var
 -- its credits and where port 1 may hold back the tail of its packet for
 -- ever. Port 0 VC 1 and port 1 VC 0 go to output 0, whose receiver returns
 -- every credit in the cycle after its flit arrives, and port 1 writes the
--- tail of a packet there as soon as its FIFO has room.
+-- tail of a packet there as soon as its FIFO has room. In the one stuck
+-- packet configuration port 1 VC 1 sends a single packet, whose head is in
+-- its FIFO from the start.
+--
+-- The slow credit configurations swap the receivers. Output 0 has
+-- DOWN_DEPTH entries and returns a credit at any time, but within
+-- slow_gap() cycles of the last one while it holds a flit, and output 1
+-- returns every credit in the cycle after its flit arrives. Port 1 VC 1 is
+-- idle there, except for the stuck packet in the last configuration.
 function flit_output(p: port_t; v: vc_t): output_t;
 begin
-  if CONFIG = 2 then
+  if CONFIG >= 2 then
     return (p = 0) = (v = 0) ? 1 : 0;
   end;
   return p = 0 & v = 1 & CONFIG = 0 ? 1 : 0;
@@ -177,7 +219,7 @@ end;
 
 function single_only(p: port_t; v: vc_t): boolean;
 begin
-  if CONFIG = 2 then
+  if CONFIG >= 2 then
     return p = 0;
   end;
   return v = 1;
@@ -188,23 +230,32 @@ begin
   return p = 1 | CONFIG = 1;
 end;
 
--- Only port 1 VC 0 fills its FIFO in the stuck VC configuration, which
--- keeps the state space within reach.
+-- Only port 1 VC 0 fills its FIFO in the stuck VC and slow credit
+-- configurations, which keeps the state space within reach. From the one
+-- stuck packet configuration on, port 1 VC 1 starts with the head of its
+-- only packet and may send its tail.
 function stuck_inputs(flit0: 0..3; flit1: 0..3): boolean;
 var
   tail_due: boolean;
 begin
   if flit0 = 2 & fifo[0][0].count > 0 | flit0 = 3 & fifo[0][1].count > 0
-     | flit1 = 3 & fifo[1][1].count > 0 then
+     | flit1 = 3 & (fifo[1][1].count > 0 | CONFIG >= 3 & !source_in_packet[1][1]) then
     return false;
   end;
   tail_due := source_in_packet[1][0] & fifo[1][0].count < FIFO_DEPTH;
   return flit0 != 1 & (flit1 = 1 | !tail_due);
 end;
 
+-- output whose receiver returns a credit in every cycle in which it holds a
+-- flit, so that its credit hint never drops
+function prompt_output(o: output_t): boolean;
+begin
+  return (CONFIG = 2 | CONFIG = 3) & o = 0 | CONFIG >= 4 & o = 1;
+end;
+
 function down_depth(o: output_t): down_count_t;
 begin
-  return CONFIG = 2 & o = 0 ? RATE_DEPTH : DOWN_DEPTH;
+  return prompt_output(o) ? RATE_DEPTH : DOWN_DEPTH;
 end;
 
 function opens_packet(kind: kind_t): boolean;
@@ -235,9 +286,34 @@ begin
   return bid_prev[p][gnt[p].sel].vc = v;
 end;
 
-function is_urgent(p: port_t; v: vc_t): boolean;
+-- ports that run the starvation watch
+function watched(p: port_t): boolean;
 begin
-  return urgent[p].valid & urgent[p].vc = v;
+  return CONFIG >= 2 & p = 0;
+end;
+
+-- longest gap between credit returns of output 0 in the slow credit
+-- configurations
+function slow_gap(): 0..SLOW_LONG;
+begin
+  return CONFIG = 5 ? SLOW_LONG : SLOW_SHORT;
+end;
+
+function starve_limit(): starve_t;
+begin
+  if CONFIG = 4 then
+    return SLOW_BOUND_SHORT;
+  elsif CONFIG = 5 then
+    return SLOW_BOUND_LONG;
+  elsif CONFIG = 6 then
+    return STUCK_SLOW_BOUND;
+  end;
+  return STARVE_BOUND;
+end;
+
+function any_urgent_vc(p: port_t): boolean;
+begin
+  return exists u: vc_t do urgent_vc[p][u] end;
 end;
 
 startstate
@@ -259,8 +335,15 @@ begin
     undefine out_q[p].vc;
     undefine out_q[p].flit;
     vc_pointer[p] := 0;
-    urgent[p].valid := false;
-    undefine urgent[p].vc;
+    for v: vc_t do
+      urgent_vc[p][v] := false;
+      returned[p][v] := false;
+      last_credit[p][v] := true;
+    end;
+    holder[p].valid := false;
+    undefine holder[p].vc;
+    holder[p].count := 0;
+    urgent_pointer[p] := 0;
     watch[p].vc := 0;
     watch[p].count := 0;
     watch[p].idle := 0;
@@ -269,6 +352,15 @@ begin
   end;
   lost_count := 0;
   starve_wait := 0;
+  slow_wait := 0;
+
+  -- head of the only packet of port 1 VC 1
+  if CONFIG = 3 | CONFIG = 6 then
+    source_in_packet[1][1] := true;
+    fifo[1][1].count := 1;
+    fifo[1][1].entry[0].kind := HEAD;
+    fifo[1][1].entry[0].out := 1;
+  end;
 
   for j: output_t do
     credit[j] := down_depth(j);
@@ -297,7 +389,11 @@ var
   new_bid: array [port_t] of bids_t;
   new_bid_urgent: array [port_t] of boolean;
   new_pointer: array [port_t] of vc_t;
-  new_urgent: array [port_t] of urgent_t;
+  new_urgent_vc: array [port_t] of vc_flags_t;
+  new_returned: array [port_t] of vc_flags_t;
+  new_last_credit: array [port_t] of vc_flags_t;
+  new_holder: array [port_t] of holder_t;
+  new_urgent_pointer: array [port_t] of vc_t;
   new_watch: array [port_t] of watch_t;
   new_lost: array [port_t] of loss_t;
   new_missed: array [port_t] of miss_t;
@@ -311,7 +407,7 @@ var
   grant_seen: array [output_t] of boolean;
   grant_port: array [output_t] of port_t;
   grant_kind: array [output_t] of kind_t;
-  returned: array [output_t] of boolean;
+  credit_return: array [output_t] of boolean;
   credit_ok: array [output_t] of boolean;
   owner_now: array [output_t] of owner_t;
   unmasked: array [port_t] of array [cand_t] of boolean;
@@ -335,8 +431,17 @@ var
   granted: boolean;
   urgent_bid: boolean;
   available: boolean;
-  ready: boolean;
-  credited: boolean;
+  ready: vc_flags_t;
+  credited: vc_flags_t;
+  candidate: vc_flags_t;
+  fresh: vc_flags_t;
+  any_fresh: boolean;
+  holder_pick: boolean;
+  hold_expired: boolean;
+  expired: boolean;
+  pick: urgent_t;
+  behind_urgent: boolean;
+  full: boolean;
   moved: boolean;
   last_port: port_t;
   j: output_t;
@@ -345,8 +450,8 @@ var
   last: boolean;
   flit: flit_t;
 begin
-  returned[0] := return0;
-  returned[1] := return1;
+  credit_return[0] := return0;
+  credit_return[1] := return1;
 
   -- grant register, seen by the ports and the top
   for o: output_t do
@@ -369,6 +474,37 @@ begin
 
   -- cycle 3: VC arbitration into bid_q
   for p: port_t do
+    -- front flits and their credit hints
+    for u: vc_t do
+      ready[u] := fifo[p][u].count > 0;
+      credited[u] := false;
+      if ready[u] then
+        credited[u] := hint[fifo[p][u].entry[0].out];
+      end;
+      candidate[u] := urgent_vc[p][u] & credited[u];
+      fresh[u] := candidate[u] & !last_credit[p][u];
+    end;
+
+    -- The urgent pick is a VC whose hint has just come back, else the
+    -- holder while it has a hint, else the next urgent VC with a hint.
+    any_fresh := exists u: vc_t do fresh[u] end;
+    holder_pick := false;
+    if holder[p].valid then
+      holder_pick := candidate[holder[p].vc];
+    end;
+    pick.valid := true;
+    if any_fresh then
+      pick.vc := fresh[urgent_pointer[p]] ? urgent_pointer[p] : (urgent_pointer[p] + 1) % VCS;
+    elsif holder_pick then
+      pick.vc := holder[p].vc;
+    elsif exists u: vc_t do candidate[u] end then
+      pick.vc := candidate[urgent_pointer[p]] ? urgent_pointer[p] : (urgent_pointer[p] + 1) % VCS;
+    else
+      pick.valid := false;
+      undefine pick.vc;
+    end;
+    hold_expired := !any_fresh & holder_pick & holder[p].count = URGENT_WAIT - 1 & VARIANT != 12;
+
     for u: vc_t do
       position := popped[p][u] ? 1 : 0;
       count := fifo[p][u].count;
@@ -388,10 +524,11 @@ begin
         stand := bid_q[p][queued].spec = popped[p][u];
       end;
 
+      -- An urgent first bid for a head is made again, and the second bid
+      -- stands only if the first lost.
       eligible[u] := false;
       if stand & !popped[p][u] & VARIANT != 7 then
-        -- urgent head bid again, which stands only if its last bid lost
-        if is_urgent(p, u) then
+        if bid_urgent[p] & queued = 0 then
           if opens_packet(fifo[p][u].entry[0].kind) then
             eligible[u] := true;
             wanted[u].spec := false;
@@ -412,8 +549,8 @@ begin
         end;
       end;
 
-      -- In the stuck VC configuration a VC bids only with a credit hint.
-      if eligible[u] & CONFIG = 2 then
+      -- From the stuck VC configuration on a VC bids only with a credit hint.
+      if eligible[u] & CONFIG >= 2 then
         eligible[u] := hint[fifo[p][u].entry[position].out];
       end;
 
@@ -427,14 +564,14 @@ begin
       end;
     end;
 
-    -- the urgent VC first, else the VC pointer
+    -- the urgent pick first, else the VC pointer
     clear_bid(new_bid[p][0]);
     clear_bid(new_bid[p][1]);
     new_bid_urgent[p] := false;
     found := false;
-    if urgent[p].valid & VARIANT != 6 then
-      if eligible[urgent[p].vc] & !popped[p][urgent[p].vc] then
-        first := urgent[p].vc;
+    if pick.valid & VARIANT != 6 then
+      if eligible[pick.vc] & !popped[p][pick.vc] then
+        first := pick.vc;
         found := true;
         new_bid_urgent[p] := true;
       end;
@@ -445,19 +582,23 @@ begin
         first := (first + 1) % VCS;
       end;
       found := eligible[first];
-      if found & VARIANT = 6 then
-        new_bid_urgent[p] := is_urgent(p, first) & !popped[p][first];
+      if found & VARIANT = 6 & pick.valid then
+        new_bid_urgent[p] := pick.vc = first & !popped[p][first];
       end;
     end;
 
-    -- Behind the urgent VC a body or tail may aim at the same output, so
+    -- Behind the urgent pick a body or tail may aim at the same output, so
     -- that the packet holding it there keeps moving.
     if found then
       new_bid[p][0] := wanted[first];
       second := (first + 1) % VCS;
+      behind_urgent := false;
+      if pick.valid then
+        behind_urgent := pick.vc = first;
+      end;
       if eligible[second] then
         if wanted[second].out != wanted[first].out
-           | is_urgent(p, first) & !opens_packet(wanted[second].kind) & VARIANT != 8 then
+           | behind_urgent & !opens_packet(wanted[second].kind) & VARIANT != 8 then
           new_bid[p][1] := wanted[second];
         end;
       end;
@@ -480,24 +621,19 @@ begin
       end;
     end;
 
-    -- starvation watch of port 0, in VC order
     new_watch[p] := watch[p];
-    new_urgent[p] := urgent[p];
-    if CONFIG = 2 & p = 0 then
+    new_urgent_vc[p] := urgent_vc[p];
+    new_returned[p] := returned[p];
+    new_last_credit[p] := last_credit[p];
+    new_holder[p] := holder[p];
+    new_urgent_pointer[p] := urgent_pointer[p];
+    if watched(p) then
+      -- starvation watch of port 0, in VC order
       v := watch[p].vc;
-      ready := fifo[p][v].count > 0;
-      credited := false;
-      if ready then
-        credited := hint[fifo[p][v].entry[0].out];
-      end;
-      moved := popped[p][v] | !ready;
-      if VARIANT != 11 then
-        if watch[p].count = 2 * URGENT_WAIT - 1 & VARIANT != 12 then
-          moved := true;
-        end;
-        if !credited & watch[p].idle = HINT_WAIT - 1 then
-          moved := true;
-        end;
+      full := watch[p].count = URGENT_WAIT - 1;
+      moved := popped[p][v] | !ready[v] | urgent_vc[p][v] | full;
+      if !credited[v] & watch[p].idle = HINT_WAIT - 1 & (!returned[p][v] | VARIANT = 11) then
+        moved := true;
       end;
 
       if moved then
@@ -505,41 +641,62 @@ begin
         new_watch[p].count := 0;
         new_watch[p].idle := 0;
       else
-        if VARIANT = 11 then
-          if credited & watch[p].count < URGENT_WAIT then
-            new_watch[p].count := watch[p].count + 1;
-          end;
-        elsif VARIANT = 13 then
-          if credited then
-            new_watch[p].count := watch[p].count + 1;
-          end;
-        elsif VARIANT != 12 | watch[p].count < URGENT_WAIT then
+        if credited[v] | VARIANT != 13 then
           new_watch[p].count := watch[p].count + 1;
         end;
-        if VARIANT != 11 then
-          new_watch[p].idle := credited ? 0 : watch[p].idle + 1;
+        -- The hint count is only read until the hint has come back.
+        if credited[v] | returned[p][v] & VARIANT != 11 then
+          new_watch[p].idle := 0;
+        else
+          new_watch[p].idle := watch[p].idle + 1;
         end;
       end;
 
-      new_urgent[p].valid := new_watch[p].count >= URGENT_WAIT;
-      if new_urgent[p].valid then
-        new_urgent[p].vc := new_watch[p].vc;
-      else
-        undefine new_urgent[p].vc;
+      -- urgency and credit returns of each VC
+      for u: vc_t do
+        expired := false;
+        if hold_expired then
+          expired := holder[p].vc = u;
+        end;
+        new_urgent_vc[p][u] := (urgent_vc[p][u] | v = u & full) & ready[u] & !popped[p][u] & !expired;
+        new_returned[p][u] := (returned[p][u] | credited[u] & !last_credit[p][u])
+                              & ready[u] & !popped[p][u];
+        new_last_credit[p][u] := credited[u] | !ready[u];
       end;
 
-    -- one urgent VC, held until its front flit is read
-    elsif urgent[p].valid then
-      if popped[p][urgent[p].vc] then
-        new_urgent[p].valid := false;
-        undefine new_urgent[p].vc;
+      -- holder of the urgent pick, left alone in a cycle with a fresh pick
+      if !any_fresh then
+        if pick.valid & !hold_expired then
+          new_holder[p].valid := true;
+          new_holder[p].vc := pick.vc;
+          if holder_pick & VARIANT != 12 then
+            new_holder[p].count := holder[p].count + 1;
+          else
+            new_holder[p].count := 0;
+          end;
+        else
+          new_holder[p].valid := false;
+          undefine new_holder[p].vc;
+          new_holder[p].count := 0;
+        end;
       end;
-    elsif p = 0 & starve0 < VCS then
-      new_urgent[p].valid := true;
-      new_urgent[p].vc := starve0;
-    elsif p = 1 & starve1 then
-      new_urgent[p].valid := true;
-      new_urgent[p].vc := 0;
+      if any_fresh | !holder_pick & pick.valid then
+        new_urgent_pointer[p] := (pick.vc + 1) % VCS;
+      end;
+
+    else
+      -- Urgency is chosen freely: a VC without an urgent VC beside it may
+      -- become urgent, and an urgent VC may time out.
+      for u: vc_t do
+        if popped[p][u] then
+          new_urgent_vc[p][u] := false;
+        end;
+      end;
+      if p = 0 & starve0 < VCS then
+        new_urgent_vc[p][starve0] := !urgent_vc[p][starve0];
+      elsif p = 1 & starve1 then
+        new_urgent_vc[p][0] := !urgent_vc[p][0];
+      end;
     end;
   end;
 
@@ -662,7 +819,8 @@ begin
   end;
 
   -- Both orders move on an accepted grant only, the urgent order on an
-  -- urgent one.
+  -- urgent one. Only port 0 has urgent bids from the stuck VC configuration
+  -- on, so there the urgent order stays put to keep the state space small.
   for o: output_t do
     accepted[o] := false;
     if chosen[o].valid then
@@ -672,7 +830,7 @@ begin
     end;
     if accepted[o] then
       first_port[o] := (chosen[o].port + 1) % PORTS;
-      if chosen_urgent[o] then
+      if chosen_urgent[o] & CONFIG < 2 then
         urgent_first[o] := (chosen[o].port + 1) % PORTS;
       end;
     end;
@@ -694,19 +852,18 @@ begin
   for p: port_t do
     new_lost[p] := urgent_lost[p];
     new_missed[p] := urgent_missed[p];
-    if urgent[p].valid then
-      v := urgent[p].vc;
-      if !popped[p][v] & fifo[p][v].count > 0 then
-        flit := fifo[p][v].entry[0];
+    for u: vc_t do
+      if urgent_vc[p][u] & !popped[p][u] & fifo[p][u].count > 0 then
+        flit := fifo[p][u].entry[0];
         j := flit.out;
 
         granted := false;
         if new_gnt[p].valid then
-          granted := bid_q[p][new_gnt[p].sel].vc = v;
+          granted := bid_q[p][new_gnt[p].sel].vc = u;
         end;
         urgent_bid := false;
         if bid_urgent[p] then
-          urgent_bid := bid_q[p][0].vc = v & !bid_q[p][0].spec & unmasked[p][0];
+          urgent_bid := bid_q[p][0].vc = u & !bid_q[p][0].spec & unmasked[p][0];
         end;
         available := credit_ok[j];
         if opens_packet(flit.kind) then
@@ -732,16 +889,16 @@ begin
         end;
       end;
     end;
-    if !new_urgent[p].valid then
+    if !(exists u: vc_t do new_urgent_vc[p][u] end) then
       new_lost[p] := 0;
       new_missed[p] := 0;
     end;
   end;
 
   -- bound of the waiting VC beside the stuck one
-  if CONFIG = 2 then
+  if CONFIG >= 2 then
     if fifo[0][1].count > 0 & !popped[0][1] then
-      assert starve_wait < STARVE_BOUND "waiting VC not read within STARVE_BOUND";
+      assert starve_wait < starve_limit() "waiting VC not read within its bound";
       starve_wait := starve_wait + 1;
     else
       starve_wait := 0;
@@ -750,13 +907,22 @@ begin
 
   -- availability registered a cycle ahead, without this cycle's grants
   for o: output_t do
-    if returned[o] then
+    if credit_return[o] then
       assert credit[o] < down_depth(o) "credit for a counter at DOWN_DEPTH";
       new_credit[o] := new_credit[o] + 1;
     end;
-    avail_one_q[o] := credit[o] + (returned[o] ? 1 : 0) >= 1;
-    avail_two_q[o] := credit[o] + (returned[o] ? 1 : 0) >= 2;
+    avail_one_q[o] := credit[o] + (credit_return[o] ? 1 : 0) >= 1;
+    avail_two_q[o] := credit[o] + (credit_return[o] ? 1 : 0) >= 2;
     avail_owner_q[o] := owner[o];
+  end;
+
+  -- cycles in a row without a credit return at the slow output
+  if CONFIG >= 4 then
+    if down_held[0] > 0 & !credit_return[0] then
+      slow_wait := slow_wait + 1;
+    else
+      slow_wait := 0;
+    end;
   end;
 
   -- cycle 6: crossbar and downstream checker
@@ -783,7 +949,7 @@ begin
         undefine receiver[o].port;
       end;
     end;
-    if returned[o] then
+    if credit_return[o] then
       down_held[o] := down_held[o] - 1;
     end;
 
@@ -840,15 +1006,30 @@ begin
 
   -- credit hint, registered at the top and again in the port
   for o: output_t do
-    hint[o] := CONFIG != 2 | credit[o] > 0;
+    hint[o] := CONFIG < 2 | credit[o] > 0;
   end;
 
   -- registers
+  -- Only the granted bid of bid_prev is read again, so the other is cleared
+  -- to keep the state space small.
   bid_prev := bid_q;
+  for p: port_t do
+    for c: cand_t do
+      if !new_gnt[p].valid then
+        clear_bid(bid_prev[p][c]);
+      elsif new_gnt[p].sel != c then
+        clear_bid(bid_prev[p][c]);
+      end;
+    end;
+  end;
   bid_q := new_bid;
   bid_urgent := new_bid_urgent;
   vc_pointer := new_pointer;
-  urgent := new_urgent;
+  urgent_vc := new_urgent_vc;
+  returned := new_returned;
+  last_credit := new_last_credit;
+  holder := new_holder;
+  urgent_pointer := new_urgent_pointer;
   watch := new_watch;
   urgent_lost := new_lost;
   urgent_missed := new_missed;
@@ -862,7 +1043,7 @@ end;
 function drained(): boolean;
 begin
   return (forall p: port_t do
-            !gnt[p].valid & !out_q[p].valid & !urgent[p].valid
+            !gnt[p].valid & !out_q[p].valid & !any_urgent_vc(p)
             & (forall c: cand_t do !bid_q[p][c].valid end)
             & (forall v: vc_t do fifo[p][v].count = 0 & !source_in_packet[p][v] end)
           end)
@@ -896,24 +1077,28 @@ end;
 -- open (1), close (2) or the next flit of the packet on VC 1 (3). In the
 -- starvation configuration a VC may become urgent whenever the port has no
 -- urgent VC and the VC's front flit is ready and not read in that cycle,
--- which covers every value of URGENT_WAIT. In the stuck VC configuration
--- port 0 has no flit 1, and output 0 returns a credit in every cycle in
--- which it holds a flit.
+-- which covers every value of URGENT_WAIT, and the same input ends the
+-- urgency of an urgent VC, which covers the holder time-out. From the stuck
+-- VC configuration on, port 0 has no flit 1.
 ruleset starve0: 0..VCS; starve1: boolean; flit0: 0..3; flit1: 0..3;
         return0: boolean; return1: boolean do
   rule "clock"
-    (starve0 = VCS | CONFIG = 1 & !urgent[0].valid & fifo[0][starve0].count > 0
-                     & (!granted_last(0, starve0) | VARIANT = 10))
-    & (!starve1 | CONFIG = 1 & !urgent[1].valid & fifo[1][0].count > 0
-                  & (!granted_last(1, 0) | VARIANT = 10))
+    (starve0 = VCS | CONFIG = 1 & (urgent_vc[0][starve0]
+                                   | !any_urgent_vc(0) & fifo[0][starve0].count > 0
+                                     & (!granted_last(0, starve0) | VARIANT = 10)))
+    & (!starve1 | CONFIG = 1 & (urgent_vc[1][0]
+                                | !any_urgent_vc(1) & fifo[1][0].count > 0
+                                  & (!granted_last(1, 0) | VARIANT = 10)))
     & (flit0 = 0 | fifo[0][flit0 = 3 ? 1 : 0].count < FIFO_DEPTH)
     & (flit1 = 0 | fifo[1][flit1 = 3 ? 1 : 0].count < FIFO_DEPTH)
     & (flit0 != 2 | !short_packets(0) | !source_in_packet[0][0])
     & (flit1 != 2 | !source_in_packet[1][0])
-    & (CONFIG = 2 ? stuck_inputs(flit0, flit1) : flit1 != 3)
+    & (CONFIG >= 2 ? stuck_inputs(flit0, flit1) : flit1 != 3)
     & (!return0 | down_held[0] > 0)
     & (!return1 | down_held[1] > 0)
-    & (CONFIG != 2 | return0 = (down_held[0] > 0))
+    & (!prompt_output(0) | return0 = (down_held[0] > 0))
+    & (!prompt_output(1) | return1 = (down_held[1] > 0))
+    & (CONFIG < 4 | return0 | down_held[0] = 0 | slow_wait < slow_gap() - 1)
   ==>
   begin
     clock(flit0 = 0 ? VCS : (flit0 = 3 ? 1 : 0), flit0 >= 2,
@@ -934,7 +1119,9 @@ invariant "credits conserved"
 
 invariant "urgent VC holds a flit"
   forall p: port_t do
-    urgent[p].valid -> fifo[p][urgent[p].vc].count > 0
+    forall v: vc_t do
+      urgent_vc[p][v] -> fifo[p][v].count > 0
+    end
   end;
 
 -- Deadlock freedom: from every reachable state a cooperative environment
@@ -952,7 +1139,11 @@ var
   saved_gnt: array [port_t] of grant_t;
   saved_out: array [port_t] of out_t;
   saved_pointer: array [port_t] of vc_t;
-  saved_urgent: array [port_t] of urgent_t;
+  saved_urgent_vc: array [port_t] of vc_flags_t;
+  saved_returned: array [port_t] of vc_flags_t;
+  saved_last_credit: array [port_t] of vc_flags_t;
+  saved_holder: array [port_t] of holder_t;
+  saved_urgent_pointer: array [port_t] of vc_t;
   saved_watch: array [port_t] of watch_t;
   saved_hint: array [output_t] of boolean;
   saved_credit: array [output_t] of down_count_t;
@@ -964,6 +1155,7 @@ var
   saved_urgent_first: array [output_t] of port_t;
   saved_delayed: array [output_t] of delayed_t;
   saved_held: array [output_t] of down_count_t;
+  saved_slow_wait: slow_t;
   saved_receiver: array [output_t] of owner_t;
   saved_lost: wait_t;
   saved_urgent_lost: array [port_t] of loss_t;
@@ -979,7 +1171,11 @@ begin
   saved_gnt := gnt;
   saved_out := out_q;
   saved_pointer := vc_pointer;
-  saved_urgent := urgent;
+  saved_urgent_vc := urgent_vc;
+  saved_returned := returned;
+  saved_last_credit := last_credit;
+  saved_holder := holder;
+  saved_urgent_pointer := urgent_pointer;
   saved_watch := watch;
   saved_hint := hint;
   saved_credit := credit;
@@ -991,6 +1187,7 @@ begin
   saved_urgent_first := urgent_first;
   saved_delayed := grant_delayed;
   saved_held := down_held;
+  saved_slow_wait := slow_wait;
   saved_receiver := receiver;
   saved_lost := lost_count;
   saved_urgent_lost := urgent_lost;
@@ -1012,7 +1209,11 @@ begin
   gnt := saved_gnt;
   out_q := saved_out;
   vc_pointer := saved_pointer;
-  urgent := saved_urgent;
+  urgent_vc := saved_urgent_vc;
+  returned := saved_returned;
+  last_credit := saved_last_credit;
+  holder := saved_holder;
+  urgent_pointer := saved_urgent_pointer;
   watch := saved_watch;
   hint := saved_hint;
   credit := saved_credit;
@@ -1024,6 +1225,7 @@ begin
   urgent_first := saved_urgent_first;
   grant_delayed := saved_delayed;
   down_held := saved_held;
+  slow_wait := saved_slow_wait;
   receiver := saved_receiver;
   lost_count := saved_lost;
   urgent_lost := saved_urgent_lost;

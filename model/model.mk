@@ -8,5 +8,4 @@ MODEL_CFLAGS := -O2 -mcx16
 
 # the models must pass and every broken variant must fail
 model:
-	model/run_model.sh $(MODEL_BUILD) $(MODEL_THREADS) "$(MODEL_CFLAGS)" check
-	model/run_model.sh $(MODEL_BUILD) $(MODEL_THREADS) "$(MODEL_CFLAGS)" variants
+	model/run_model.sh $(MODEL_BUILD) $(MODEL_THREADS) "$(MODEL_CFLAGS)" check variants

@@ -1,19 +1,22 @@
 #!/bin/sh
 # Build and run the Murphi models, or their broken variants
-# usage: run_model.sh BUILD_DIR THREADS CFLAGS check|variants
+# usage: run_model.sh BUILD_DIR THREADS CFLAGS check|variants...
 set -eu
 
 build=$1
 threads=$2
 cflags=$3
-mode=$4
+shift 3
 here=$(cd "$(dirname "$0")" && pwd)
+failed=0
 
 command -v rumur >/dev/null || { echo "rumur not found" >&2; exit 1; }
 command -v cc >/dev/null || { echo "cc not found" >&2; exit 1; }
 mkdir -p "$build"
 
-# run one model with VARIANT (and CONFIG, if given) set; expect pass or fail
+# Run one model with VARIANT (and CONFIG, if given) set and expect pass or
+# fail. A result other than the one expected is reported and the runs go on,
+# so that every line is seen, and the script fails at the end.
 run() {
     model=$1
     variant=$2
@@ -41,14 +44,18 @@ run() {
 
     if [ "$expect" = pass ]; then
         if [ $status -ne 0 ] || ! grep -q 'No error found' "$build/$name.log"; then
-            echo "FAIL $name: error found, see $build/$name.log"
-            exit 1
+            error=$(grep -A 2 'error trace for' "$build/$name.log" | sed -n '3s/^[[:space:]]*//p' \
+                | sed 's/^Assertion failed: [^ ]* //')
+            echo "FAIL $name (error found, $states, ${seconds} s: $error), see $build/$name.log"
+            failed=1
+            return
         fi
         echo "ok   $name (pass, $states, ${seconds} s)"
     else
         if [ $status -eq 0 ] || ! grep -q 'error trace for' "$build/$name.log"; then
-            echo "FAIL $name: broken variant passed, see $build/$name.log"
-            exit 1
+            echo "FAIL $name (broken variant passed, $states, ${seconds} s), see $build/$name.log"
+            failed=1
+            return
         fi
         error=$(grep -A 2 'error trace for' "$build/$name.log" | sed -n '3s/^[[:space:]]*//p' \
             | sed 's/^Assertion failed: [^ ]* //')
@@ -56,29 +63,34 @@ run() {
     fi
 }
 
-case $mode in
-    check)
-        run credit_link 0 pass
-        run alloc_pipeline 0 pass 0
-        run alloc_pipeline 0 pass 1
-        run alloc_pipeline 0 pass 2
-        ;;
-    variants)
-        run credit_link 1 fail
-        run credit_link 2 fail
-        run credit_link 3 fail
-        for variant in 1 2 3 4; do
-            run alloc_pipeline $variant fail 0
-        done
-        for variant in 5 6 7 8 9 10; do
-            run alloc_pipeline $variant fail 1
-        done
-        for variant in 11 12 13; do
-            run alloc_pipeline $variant fail 2
-        done
-        ;;
-    *)
-        echo "unknown mode $mode" >&2
-        exit 1
-        ;;
-esac
+for mode in "$@"; do
+    case $mode in
+        check)
+            run credit_link 0 pass
+            for config in 0 1 2 3 4 5 6; do
+                run alloc_pipeline 0 pass $config
+            done
+            ;;
+        variants)
+            run credit_link 1 fail
+            run credit_link 2 fail
+            run credit_link 3 fail
+            for variant in 1 2 3 4; do
+                run alloc_pipeline $variant fail 0
+            done
+            for variant in 5 6 7 8 9 10; do
+                run alloc_pipeline $variant fail 1
+            done
+            run alloc_pipeline 11 fail 4
+            run alloc_pipeline 11 fail 5
+            run alloc_pipeline 12 fail 3
+            run alloc_pipeline 13 fail 4
+            ;;
+        *)
+            echo "unknown mode $mode" >&2
+            exit 1
+            ;;
+    esac
+done
+
+exit $failed
