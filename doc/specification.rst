@@ -315,8 +315,10 @@ keeps the place for ``URGENT_WAIT`` cycles without its flit being read loses
 its urgency, because another port's unfinished packet may own its output VC,
 and is marked urgent again by a later round of the watch. An urgent head is
 bid again in the cycle after its urgent bid (that second bid stands only if
-the first lost), so while it holds the place it cannot fall out of step with
-the free cycles of its output VC. A body or tail needs no second bid,
+the first lost), so while it holds the place it stays in step with the free
+cycles of its output VC. A head whose last bid was not the port's urgent bid
+is not bid again, so a head that loses the place to another urgent VC can
+miss a free cycle. A body or tail needs no second bid,
 because its output VC is its own and a credit, once back, waits for it.
 Behind an urgent first candidate the second candidate may be a body or tail
 for the same output, so that the packets which hold output VCs there keep
@@ -351,20 +353,22 @@ owns the output VC for at most L further returns. Without another urgent VC
 of its port at the same time, the flit is therefore granted within
 C + 8 x ``URGENT_WAIT`` + 8 x (L + 1) x C cycles, at any value of C. The
 allocation model checks this bound at a smaller scale (see Protocol models).
-No bound is derived here for a port whose other urgent VCs see their hints
-come back in the same cycles, where the round robin among them decides. A
-flit whose output VC stays owned by another port's unfinished packet cannot
+No bound holds for a port with another urgent VC: the allocation model finds
+a flit that waits for ever beside a stuck VC of its own port, and beside one
+whose hint stays up while its own credits come back slowly (see Protocol
+models, section Open failures). A flit whose output VC stays owned by another port's unfinished packet cannot
 be granted. It loses its urgency and is held to the bound again once the
 packet ends.
 
 The testbench's run ``contention`` holds every flit of its starvation cases to
 400 cycles from its arrival to its crossbar output. Where another VC of the
-same port cannot be served, the bound grows by that VC's longest hold of the
+same port cannot be served, its limit grows by that VC's longest hold of the
 watch: 432 cycles beside a VC whose downstream keeps its credits, and 912
-cycles beside a VC whose output VC another port's unfinished packet owns. A
-VC whose hint came back once before its downstream kept its credits holds the
-watch for up to ``URGENT_WAIT`` cycles, so beside it the bound is 656 cycles,
-which no run of the testbench tries. Where the flit's own output VC gets a credit back only every C cycles, which
+cycles beside a VC whose output VC another port's unfinished packet owns.
+These are limits of the testbench's cases, not bounds (see above). A VC
+whose hint came back once before its downstream kept its credits holds the
+watch for up to ``URGENT_WAIT`` cycles, which no run of the testbench
+tries. Where the flit's own output VC gets a credit back only every C cycles, which
 the same run tries at 44, 56, 64 and 300 cycles, it holds every flit to
 400 + 8 x C cycles.
 
