@@ -2341,6 +2341,7 @@ module turret_tb;
     if (model.diverted_heads == start_count) model.fail("no head diverted while output 1 was congested by traffic");
     check_counters();
     drop_stream_case();
+    drop_idle_case();
   endtask
 
   // config: register file, enables, credits, full FIFO, downstream depth
@@ -3141,6 +3142,37 @@ module turret_tb;
     if (back < 0 || back > 10)
       model.fail($sformatf("both credits of a dropped packet on VC 1 back %s after its tail, expected within 10 cycles",
                            back < 0 ? "not within 100 cycles" : $sformatf("%0d cycles", back)));
+    drain();
+    check_counters();
+  endtask
+
+  // drop_idle: a dropped two-flit packet on each port while the block is otherwise idle. No other
+  // flit holds the port's clock gate open, so the tail is read only if the dropped packet keeps it
+  // open by itself.
+  localparam int DROP_IDLE_BOUND_CYCLES = 10;
+
+  task automatic drop_idle_case();
+    turret_packet dropped;
+    int pv;
+    int credits;
+    int back;
+    link_setup(6'd7, 4'd1);
+    for (int p = 0; p < PORTS; p++) begin
+      pv = p * VCS + (p + 1) % VCS;
+      wait_cycles(20);
+      credits = credits_seen[pv];
+      dropped = send_tracked(p, (p + 1) % VCS, dest(6'd3, 4'd0, 6'd0), 2);
+      while (dropped.sent < 2) @(stepped);
+      back = -1;
+      for (int k = 0; k <= 100 && back < 0; k++) begin
+        if (credits_seen[pv] - credits >= 2) back = cycle - dropped.link_cycle[1];
+        else @(stepped);
+      end
+      if (back < 0 || back > DROP_IDLE_BOUND_CYCLES)
+        model.fail($sformatf("port %0d VC %0d: credits of a dropped packet on an idle port back %s after its tail, expected within %0d cycles",
+                             p, (p + 1) % VCS, back < 0 ? "not within 100 cycles" : $sformatf("%0d cycles", back),
+                             DROP_IDLE_BOUND_CYCLES));
+    end
     drain();
     check_counters();
   endtask
