@@ -13,74 +13,62 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 ![turret_rip routed, run 15 with its third repair round](runs/rip_routed.png)
 
-The partition's picture is its signed-off build of this RTL on the grown
-grid (sign-off run of 28 December on commit 6ec8439's flow). The top's
-picture is still run 15 with its third repair round, of the RTL before the
-allocation repair (see Status).
+The partition's picture is its signed-off build of the RTL of commit
+e21b576 on the grown grid (sign-off run of 28 December on commit 6ec8439's
+flow), the RTL before this commit's starvation mend. The top's picture is
+still run 15 with its third repair round, of the RTL before the allocation
+repair (see Status).
 
 ## Status
 
-The RTL changed at commit e21b576. The starvation watch no longer lets a VC
-that cannot be served hold its port's only watch: it counts every waiting
-cycle and moves on after 256 cycles of urgency or 32 cycles in a row
-without a credit hint (specification, "Bids and allocation", section
-"Starvation"). This follows the allocation repair of commit 11fe818 (urgent
-VC, head follow-on, drops beside sends). The testbench's starvation cases
-beside a stuck VC fail on the RTL before e21b576 and pass on it, and the
-allocation model's new stuck VC configuration checks the bound.
+The RTL changed at commit a3a115c. A flit whose output VC got a credit
+back only every 44 to 64 cycles, each taken by another port, was never
+granted: the starvation watch gave its VC up after 32 cycles without a
+hint, and a port whose only waiting VC had no hint closed its main gate,
+so its watch stood still and it saw returned credits a cycle late. Now the
+watch keeps a VC whose hint has come back since its flit began to wait,
+marks it urgent and moves on; urgency is kept per VC until the flit is
+read; each cycle one urgent VC with a hint is bid first, a VC whose hint
+has just come back ahead of the holder; and a waiting front flit keeps the
+main gate open (specification, "Bids and allocation", section
+"Starvation"). The testbench's slow output VC cases (commit 2c93cf2) fail
+on the RTL before the mend in all 16 default combinations and pass after
+it in all 336 of `+sweep`. The allocation model still finds a flit that
+waits for ever beside another urgent VC of its own port, so `make model`
+fails (see What is open).
 
-Both power grids grew, because on the full-load power of the repaired RTL
-both missed their IR shares on VDD. The top has M8 pairs and M7 straps
-every 5.4 um a rail over the columns and the strips around them (commit
-495ba0a), and the partition 0.408 um M5 pairs every 1.62 um with its
-0.288 um M6 straps (commit c215720). Trials of both grids on earlier
-databases meet every share (record "Top level power grid", sections "Top
-grid trials against the early power" and "Both grids together"); no map of
-a final database on them exists yet.
-
-The partition of this RTL and grid is signed off: SIGNOFF PASS with 27
-checks on 28 December (record "Port partition clock tree and routing",
-section "Build on 0.288 um M6 with two repair rounds and clock
-repeaters"). Its flow gained a stage of clock repeaters on the routed
-database and a final stage that reads the SDC after the extracted wires
-(commit 6ec8439), after a first sign-off run of the same build failed on
-setup (-12.7 ps at SS) and on clock slew (14 pins up to 126.6 ps at TT).
-
-The top is not signed off. Its global placement on the new grid diverged
-(GPL-0305) in the routability mode, also once the partitions were taken as
-cells for its congestion estimate (commit e736c1e), so it now places
-timing-driven only (commit 6ec8439; record "Top level clock tree and
-routing", section "Global placement on the new grids"). The top's build on
-the signed-off partition's views (28 December) routed globally with
-overflow 0 but read -147.1 ps setup at SS after its repair (TNS -8.26 ns),
-on the congestion buses from `u_cong` into the south and east partitions,
-where the routability-driven trial had read -62.0 ps and the old grid's
-run -1.5 ps. It was stopped in its detailed route. At a density target
-of 50% in place of 60% (commit a1e0dea) a scratch run on the same
-database routed globally with overflow 0 and read -48.1 ps after the
-repair (TNS -0.12 ns), and the top's build from placement on started again
-on that flow (record "Top level clock tree and routing", section "Build on
-the signed-off partition, timing-driven placement"). Release 1.1 waits for
-the top.
+No layout of this RTL has finished. Its partition was built on a new
+machine from synthesis to the global route (28 December, commit a3a115c's
+flow, record "Repaired allocation: size and placement", section "Slow
+output VC: urgency per VC"): 24,310 cells and 3,138.9 um2 synthesized,
+199 rows (110.70 x 55.35 um, 6,127 um2) at the floorplan's new 61%,
++0.05 ps after placement, +2.6 ps after the clock tree's repair and -9.5 ps
+(TNS -59.3 ps) after hold repair, all at SS on estimates. The last layout
+signed off at both levels is still run 15 (commit 77bc7fe), of the RTL
+before commit 11fe818. The partition of commit e21b576 was signed off
+(SIGNOFF PASS, 27 checks, 28 December); its top never finished. The
+power ratios, gated-flop and SLVT shares, IR maps, scan shift, four-state
+reset, flat timing and hand-off views with the `s_axi_*` arcs are all still
+to be taken on the final databases of this RTL. Release 1.1 waits for them.
 
 Figures marked "previous RTL" come from the signed-off builds of the RTL
-before commit 11fe818. Figures marked "early" come from the top's
-global-route database of 27 December on the old grids, with the partition
-before its repair stage. The rest are of this commit's RTL.
+before commit 11fe818, "e21b576" from the partition of that commit's RTL,
+and "early" from the top's global-route database of 27 December on the old
+grids. The rest are of this commit's RTL.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
 | conflict-free throughput | 100% of every output | 100% (`test=perm`), and one port with four busy VCs 1,000 flits in 1,000 cycles | testbench, RTL |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench, RTL |
-| starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | longest wait 293 cycles in the starvation cases against the testbench's 400, and 309 beside a stuck VC against 432 and 912 (316, 567 and 305 in `+sweep`) | `test=contention`, RTL |
-| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commit 28efc94; on the partition's final netlist 24 of 24 (`gatesim`, partition sign-off run of 28 December) | `signoff`, in CI |
-| coverage | 90% of lines and branches | partition 100% of lines and branches, top 100%, in CI on commit 28efc94 | `signoff`, in CI |
-| mutants | 26 of 30, 14 of 20 in control | top's draw 29 of 30 (96.7%), 19 of 20 in control (95%), survivors 26 and 102 as before, in CI on commit 28efc94; partition's draw 30 of 30 (100%), 19 of 20 in control (95%), survivor 101 (partition sign-off run of 28 December) | `signoff`, in CI (top), partition sign-off run |
-| cells per partition | about 23,700 synthesized (specification, sizes) | 23,694 synthesized, 27,367 in the final database before fill | `make port-views` |
+| starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | starvation cases 293 cycles against the testbench's 400; beside a stuck VC 333 and 287 against 432 and 912; slow output VC, credit every 44, 56, 64 and 300 cycles: 616, 784, 769 and 2,673 against 400 + 8 x the period (`+sweep`: 423 to 2,682, all 336 in the limit). No bound holds beside another urgent VC of the same port: the allocation model loops in its configurations 2 and 6 | `test=contention`, RTL; `make model` |
+| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commit a3a115c; the partition's final netlist not built for this RTL | `signoff`, in CI |
+| coverage | 90% of lines and branches | both levels pass the limit in CI on commit a3a115c | `signoff`, in CI |
+| mutants | 26 of 30, 14 of 20 in control | top's draw in CI on commit a3a115c in the limits with survivors 21, 23 and 29 and, in control, 100 and 103; 100 is caught by a check of commit 5649f3c (seen on a scratch copy), 29 is proven equivalent (scratch Yosys induction, not committed), 21, 23 and 103 stay; partition's draw not run for this RTL | `signoff`, in CI |
+| cells per partition | about 23,700 synthesized (specification, sizes) | 24,310 synthesized, 3,138.9 um2 (partition build of a3a115c, 28 December) | `make port-floorplan` |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
-| die areas | partition at most 6,300 um2, top at most 82,000 um2 | 6,187.2 um2 (partition sign-off run of 28 December) and 81,600 um2 (the top's floorplan of 27 December) | partition sign-off run, `make rip-place` |
-| partition setup and hold, routed | at least 0 | setup +4.1 ps at SS, hold +10.45 ps at FF, clock slew 46.9 ps at TT (partition sign-off run of 28 December) | `make port-views`, partition sign-off run |
-| partition insertion delay | at most 250 ps at SS | 238.8 to 250.8 ps at SS for a clock slew of 10 to 110 ps at `clk`, about 246 ps at the 67 ps that the top's tree delivered (views of the final database) | `make port-views` |
+| die areas | partition at most 6,300 um2, top at most 82,000 um2 | partition 6,127 um2 (199 rows at 61%, build of a3a115c); top not built for this RTL (81,600 um2 with 200-row partitions on 27 December) | `make port-floorplan`, `make rip-place` |
+| partition setup and hold, routed | at least 0 | not routed for this RTL; after hold repair on estimates -9.5 ps at SS (TNS -59.3 ps), hold +9.9 ps; e21b576: setup +4.1 ps at SS, hold +10.45 ps at FF (signed off) | `make port-views`, partition sign-off run |
+| partition insertion delay | at most 250 ps at SS | not built for this RTL; median register latency 260.4 ps on estimates after its clock tree; e21b576: 238.8 to 250.8 ps at SS for 10 to 110 ps of clock slew | `make port-views` |
 | top setup and hold | at least 0 | not signed off; global route of 27 December, after repair, on estimates: -23.2 ps at SS, hold +5.1 ps at FF; previous RTL func setup +1.5 ps at SS, hold +11.2 ps at FF | top sign-off run |
 | static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | trials of the new grids with the early power: partition 0.239% VDD and 0.354% VSS, top 1.514% and 1.771%, sums 1.753% and 2.125%; early maps on the old grids missed on VDD at both levels (`signoff/pending`) | `make ir-grid-trial ir-rip-grid-trial`, later `make power ir-port ir-rip` |
 | power ratios | idle at most 15%, two ports at most 40% of full load | early: full load 86.754 mW at 8.000 flits a cycle, idle 4.27%, two ports 28.91% at 2.000 flits a cycle | `make power` |
@@ -89,17 +77,16 @@ before its repair stage. The rest are of this commit's RTL.
 | scan shift through every chain | passes | not built; passed on the previous RTL | `make scan-sim` |
 | four-state reset | no control output unknown | not built; passed on the previous RTL | `make reset-sim` |
 | flat timing | met | not built; previous RTL met in both modes (func SS setup +1.5 ps) | `make flat-timing` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks (28 December, flow of commit 6ec8439); top: not signed off | sign-off runs (`--record`), `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | neither level of this RTL; e21b576 partition SIGNOFF PASS, 27 checks (28 December); last both levels: run 15, commit 77bc7fe | sign-off runs (`--record`), `runs/signoff.csv` |
 
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
-  table (`doc/`), and the Murphi models (`make model`, outside CI).
-- The RTL of commit e21b576 at the function level: every testbench run,
+  table (`doc/`).
+- The RTL of commit a3a115c at the function level: every testbench run,
   coverage and the top's mutants in CI.
-- The partition of that RTL on the grown grid: SIGNOFF PASS, 27 checks,
-  in its sign-off run of 28 December (`runs/signoff.csv`). Its IR map at
-  full load belongs to `make ir-port`, which reads the top's final grid,
-  and is still open.
+- The partition of commit e21b576's RTL on the grown grid: SIGNOFF PASS, 27
+  checks, in its sign-off run of 28 December (`runs/signoff.csv`), now
+  superseded by the starvation mend.
 - The project's own scripts, each seen to fail on a bad input: scan shift
   and four-state reset simulations (`make scan-sim reset-sim`), IR maps
   (`make ir-rip ir-port`), flat timing (`make flat-timing`), power ratios,
@@ -112,6 +99,29 @@ What is closed:
   functional nets (`flow/rip/eco.tcl`).
 
 What is open (`signoff/pending` lists the IR misses):
+- Neither level of the RTL of commit a3a115c is laid out. Its partition
+  reached the global route on 28 December; after hold repair it read
+  -9.5 ps at SS on estimates at 67.3% utilization, against +8.6 ps and a
+  lower density for commit e21b576's RTL, with the worst endpoints on the
+  bid outputs (`bid_port`, `bid_vc`, `bid_tail`). The clock tree stage's
+  setup repair took 79 minutes, against 8 before. The 61% floorplan
+  target keeps the partition within 200 rows; its comment still gives 202
+  rows at 60% for an earlier variant (201 for the committed RTL), and is
+  left until the partition's flow next changes, because the stage is
+  hashed.
+- `make model` fails: configurations 2 and 6 of the allocation model find a
+  flit that waits for ever beside another urgent VC of its own port
+  (protocol models, section "Open failures", scenarios A14 and A15),
+  because an urgent head is bid again only when its bid was the port's
+  urgent first bid. Wider re-bids pass the model but take the testbench's
+  two-output throughput case to 93% against 94%. The model also keeps the
+  holder unchanged in a cycle with a fresh pick, where the RTL does not;
+  that difference was not checked. A holder whose hint drops in a cycle
+  restarts its count, so an urgent VC whose hint comes and goes may keep
+  its urgency for ever (found by reasoning, not run).
+- The top draw's survivors 21 (second pick allowed at the urgent pick's
+  output) and 23 (a holder chosen in the cycle its flit is read) have no
+  killing check yet; 103 is equivalent by a hand argument only.
 - The top of the RTL of commit e21b576 is not signed off. Its build on
   the signed-off partition and the new grid missed setup by 147.1 ps at
   SS after the global route's repair with the placement at 60% density;
@@ -192,11 +202,8 @@ What is open (`signoff/pending` lists the IR misses):
   changed. A port that wakes this way can also bid a cycle after a busy
   port whose flit arrived later, which reverses their least-recently-granted
   outcome; the new checks of commit 4338d7c send their second flit late to
-  stay clear of it.
-- The allocation model's stuck VC configuration fails its bound with
-  `URGENT_WAIT` 4 or 5, where an owner's tail frees the output VC only
-  after the urgency has ended; the specification's bound states that
-  condition, and the RTL's 256 cycles meet it in every testbench case.
+  stay clear of it. Since commit a3a115c a waiting front flit keeps the
+  main gate open, so a port with a waiting flit no longer wakes this way.
 - On the RTL before the repair, a port whose input VCs share an output VC
   on one output fell to 0.58 to 0.97 flits a cycle there, because the
   blocked VC kept the port's only bid at that output. The repaired RTL was
