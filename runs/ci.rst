@@ -76,3 +76,12 @@ rip_coverage 325, mutants 1,069, port_flow 968, port_gated 1,
 flow_bad_inputs 91, port_early 50, rip_synth 133, rip_early 60. The
 testbench's runs each build one C++ file of 15.7 MB, which takes most of
 these times on this machine (25 minutes for `make tb-build` alone).
+
+On a clean clone of commit 5649f3c with an empty HOME (28 December,
+beside the partition's global route at 4 threads): 14 passed, 0 failed.
+The top's mutant survivors are 21, 23 and 29 of the whole draw and 103 of
+the control set; 100 is now killed by the dropped packet check on an idle
+port. Step times in seconds: lock 1, lint 13, signoff_steps 11,
+port_function 260, rip_function 355, port_coverage 369, rip_coverage 355,
+mutants 727, port_flow 599, port_gated 1, flow_bad_inputs 81, port_early
+50, rip_synth 130, rip_early 50.

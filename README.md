@@ -61,9 +61,9 @@ grids. The rest are of this commit's RTL.
 | conflict-free throughput | 100% of every output | 100% (`test=perm`), and one port with four busy VCs 1,000 flits in 1,000 cycles | testbench, RTL |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench, RTL |
 | starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | starvation cases 293 cycles against the testbench's 400; beside a stuck VC 333 and 287 against 432 and 912; slow output VC, credit every 44, 56, 64 and 300 cycles: 616, 784, 769 and 2,673 against 400 + 8 x the period (`+sweep`: 423 to 2,682, all 336 in the limit). No bound holds beside another urgent VC of the same port: the allocation model loops in its configurations 2 and 6 | `test=contention`, RTL; `make model` |
-| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commit a3a115c; the partition's final netlist not built for this RTL | `signoff`, in CI |
+| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commits a3a115c and 5649f3c; the partition's final netlist not built for this RTL | `signoff`, in CI |
 | coverage | 90% of lines and branches | both levels pass the limit in CI on commit a3a115c | `signoff`, in CI |
-| mutants | 26 of 30, 14 of 20 in control | top's draw in CI on commit a3a115c in the limits with survivors 21, 23 and 29 and, in control, 100 and 103; 100 is caught by a check of commit 5649f3c (seen on a scratch copy), 29 is proven equivalent (scratch Yosys induction, not committed), 21, 23 and 103 stay; partition's draw not run for this RTL | `signoff`, in CI |
+| mutants | 26 of 30, 14 of 20 in control | top's draw in CI on commit 5649f3c in the limits with survivors 21, 23 and 29 and, in control, 103; 100 (left by the draw on commit a3a115c) is killed by the check of commit 5649f3c, 29 is proven equivalent (scratch Yosys induction, not committed), 21, 23 and 103 stay; partition's draw not run for this RTL | `signoff`, in CI |
 | cells per partition | about 23,700 synthesized (specification, sizes) | 24,310 synthesized, 3,138.9 um2 (partition build of a3a115c, 28 December) | `make port-floorplan` |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
 | die areas | partition at most 6,300 um2, top at most 82,000 um2 | partition 6,127 um2 (199 rows at 61%, build of a3a115c); top not built for this RTL (81,600 um2 with 200-row partitions on 27 December) | `make port-floorplan`, `make rip-place` |
