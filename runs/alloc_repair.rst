@@ -225,3 +225,36 @@ other cases of the run after the mend: ``alloc_wait`` 293 cycles,
 ``alloc_stuck`` 333 cycles with held credits and 287 with a held output VC.
 The sweep after the mend ran in a scratch copy of the bench that skips the
 run's other cases, built with its C++ at -O0, which changes run time only.
+
+The partition of commit a3a115c was then built by ``make port-views`` on a
+new machine (28 December), four threads for every stage before routing,
+beside CI and the allocation model's runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (SS, estimates)
+     - time
+   * - synthesis, floorplan
+     - 24,310 cells, 3,138.9 um2; 199 rows, 110.70 x 55.35 um
+     - 2 min
+   * - placement
+     - 26,279 cells, 3,663.6 um2 (62.9%); +0.05 ps after repair
+     - 5 min
+   * - clock tree
+     - median register latency 260.4 ps; -41.6 ps before repair, +2.6 ps after
+     - 79 min
+   * - hold repair
+     - setup -9.5 ps (TNS -59.3 ps), hold +9.9 ps; 3,991.3 um2 (68.5%)
+     - 1 min
+   * - global route
+     - overflow 0, 28,396 nets; -83.6 ps before repair (``bid_vc[5]``)
+     - repair not finished
+
+The clock tree's repair ran 1,800 iterations where the build of commit
+e21b576's RTL ran 920 in 8 minutes, and the global route's repair printed
+no iteration in its first 25 minutes. The worst endpoints are the bid
+registers and outputs (``bid_port``, ``bid_vc``, ``bid_tail``), on the
+first candidate's longer choice. Not run: detailed routing and everything
+after it, and the partition's sign-off.

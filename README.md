@@ -104,7 +104,11 @@ What is open (`signoff/pending` lists the IR misses):
   -9.5 ps at SS on estimates at 67.3% utilization, against +8.6 ps and a
   lower density for commit e21b576's RTL, with the worst endpoints on the
   bid outputs (`bid_port`, `bid_vc`, `bid_tail`). The clock tree stage's
-  setup repair took 79 minutes, against 8 before. The 61% floorplan
+  setup repair took 79 minutes, against 8 before. Its global route (28,396
+  nets, overflow 0) read -83.6 ps at SS before repair (commit e21b576's
+  RTL: -110.3 ps), and the repair had printed no progress after 25 minutes
+  when the session ended; why repair_timing runs so slowly on this
+  netlist was not found. The 61% floorplan
   target keeps the partition within 200 rows; its comment still gives 202
   rows at 60% for an earlier variant (201 for the committed RTL), and is
   left until the partition's flow next changes, because the stage is
