@@ -6,6 +6,7 @@ function_lane() {
   step lock signoff lock
   step lint make_test lint
   step signoff_steps tests/signoff_steps.sh
+  step slew_report openroad -no_init -no_splash -exit -threads 1 tests/slew_report.tcl
 
   # testbench at both levels, then coverage
   step port_function signoff run signoff/turret_port.toml --only lock,design,bench --out build/ci/port_function

@@ -167,6 +167,19 @@ expect_failure drc_unparsed "unparsed line" "
 source flow/common/drc_markers.tcl
 check_no_new_markers tests/cases/drc_before_fill.rpt $work/drc_unparsed.rpt fill"
 
+# repair stages' slew report: a violation line whose figures do not parse,
+# and a name that is neither a pin nor a port
+expect_failure slew_unparsed "unparsed line" '
+source flow/common/stage.tcl
+source flow/common/slew_report.tcl
+source tests/cases/slew_ports.tcl
+slew_parse "u_regs/x    320.00  n/a  -12.00 (VIOLATED)" "in the test"'
+expect_failure slew_unknown_name "is neither a pin nor a port" '
+source flow/common/stage.tcl
+source flow/common/slew_report.tcl
+source tests/cases/slew_ports.tcl
+slew_parse "no_such_port\[3\]    320.00  332.00  -12.00 (VIOLATED)" "in the test"'
+
 # top threshold swap stage: a swap between masters of different outline
 expect_failure vt_other_footprint "differ in outline or pin shapes" '
 source flow/common/stage.tcl

@@ -131,27 +131,25 @@ if {$step eq "repair"} {
   # repair_design times the nets that it changes on the placement's
   # estimate, which follows the pins' bounding box, and does not see a net
   # that the router took the long way. Here the loads of a data net that
-  # see more than 280 ps at SS or FF on the extracted wires get a repeater
-  # halfway between the net's driver and their centre. The limit is lowered
-  # for the query alone and lifted after it.
+  # see more than 280 ps at SS or FF on the extracted wires, cell inputs
+  # and output ports alike, get a repeater halfway between the net's driver
+  # and their centre. The limit is lowered for the query alone and lifted
+  # after it.
+  source flow/common/slew_report.tcl
   set slow_loads [dict create]
   set db_nets [dict create]
+  set load_terms [dict create]
   set_max_transition 280 [current_design]
   foreach corner {SS FF} {
-    with_output_to_variable slew_text [list report_check_types -max_slew -corner $corner -violators]
-    foreach line [split $slew_text \n] {
-      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
-      set pin [get_pins $name]
-      if {[get_property $pin direction] ne "input"} continue
-      set net [get_nets -of_objects $pin]
+    foreach entry [slew_violations $corner] {
+      lassign $entry name pin slew
+      if {![slew_pin_is_load $pin]} continue
+      set net [slew_pin_net $pin]
       set db_net [sta::sta_to_db_net $net]
       if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} {
-        error "slew repeater: pin $name is not an instance pin in the database"
-      }
       set net_name [get_full_name $net]
       dict set db_nets $net_name $db_net
+      dict set load_terms $name [slew_pin_term $pin]
       if {![dict exists $slow_loads $net_name $name] || [dict get $slow_loads $net_name $name] < $slew} {
         dict set slow_loads $net_name $name $slew
       }
@@ -170,17 +168,15 @@ if {$step eq "repair"} {
       if {[llength $bterms] == 0} {
         error "slew repeater: net $net_name has no driver"
       }
-      set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
-      set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-      set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      lassign [slew_term_xy [lindex $bterms 0]] driver_x driver_y
     } else {
-      lassign [$driver getAvgXY] ok driver_x driver_y
+      lassign [slew_term_xy $driver] driver_x driver_y
     }
     set sum_x 0.0
     set sum_y 0.0
     set worst 0.0
     dict for {name slew} $loads {
-      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] ok x y
+      lassign [slew_term_xy [dict get $load_terms $name]] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       set worst [expr {max($worst, $slew)}]

@@ -3,7 +3,7 @@
 # repository root.
 
 PORT_BUILD := build/port
-PORT_THREADS := 4
+PORT_THREADS := 8
 PORT_TIME := /usr/bin/time -f '%e s, %M kB peak'
 PORT_OPENROAD := openroad -no_init -no_splash -exit -threads $(PORT_THREADS)
 PORT_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/turret_port.json"))["files"]))')
@@ -22,8 +22,8 @@ PORT_INPUTS_timing := $(PORT_BUILD)/placed.odb flow/port/timing.tcl flow/common/
 PORT_INPUTS_hold := $(PORT_BUILD)/cts.odb flow/port/hold.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_groute := $(PORT_BUILD)/hold.odb flow/port/groute.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_droute := $(PORT_BUILD)/groute.odb flow/port/droute.tcl flow/common/stage.tcl flow/port/func.sdc
-PORT_INPUTS_eco := $(PORT_BUILD)/droute.odb flow/port/eco.tcl flow/common/stage.tcl flow/port/func.sdc
-PORT_INPUTS_eco2 := $(PORT_BUILD)/eco.odb flow/port/eco.tcl flow/common/stage.tcl flow/port/func.sdc
+PORT_INPUTS_eco := $(PORT_BUILD)/droute.odb flow/port/eco.tcl flow/common/slew_report.tcl flow/common/stage.tcl flow/port/func.sdc
+PORT_INPUTS_eco2 := $(PORT_BUILD)/eco.odb flow/port/eco.tcl flow/common/slew_report.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_clock := $(PORT_BUILD)/eco2.odb flow/port/clock_slew.tcl flow/common/stage.tcl flow/port/func.sdc
 PORT_INPUTS_final := $(PORT_BUILD)/clock.odb flow/port/final.tcl flow/port/swaps.tcl flow/common/stage.tcl flow/common/vt_swap.tcl flow/port/func.sdc
 PORT_INPUTS_gds := $(PORT_BUILD)/final.def flow/common/stream.sh flow/common/gds_prefix.py

@@ -324,30 +324,28 @@ if {$step eq "repair"} {
   # lowered for the query and lifted again after it, so the library's own
   # limit holds for the rest of the session.
   set slew_repeater_cell BUFx4f_ASAP7_75t_L
+  source flow/common/slew_report.tcl
   set_max_transition 280 [current_design]
-  with_output_to_variable slew_text { report_check_types -max_slew -corner SS -violators }
+  set violations [slew_violations SS]
   set_max_transition 100000 [current_design]
   # The database's objects are taken from the timer's, since the names of
-  # the hierarchy's nets are escaped differently in the two.
+  # the hierarchy's nets are escaped differently in the two. Cell inputs
+  # and output ports are the loads.
   set slow_loads [dict create]
   set db_nets [dict create]
-  foreach line [split $slew_text \n] {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
-    set pin [get_pins $name]
-    if {[get_property $pin direction] ne "input"} continue
-    set net [get_nets -of_objects $pin]
+  foreach entry $violations {
+    lassign $entry name pin slew
+    if {![slew_pin_is_load $pin]} continue
+    set net [slew_pin_net $pin]
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      error "slew repeater: pin $name is not an instance pin in the database"
-    }
+    set term [slew_pin_term $pin]
     # A partition's pins keep the limit of its own view, which the
     # design's lowered limit would override here.
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {![string match *dbBTerm $term] && [[[$term getInst] getMaster] isBlock]} continue
     set net_name [get_full_name $net]
     dict set db_nets $net_name $db_net
-    dict lappend slow_loads $net_name [list $name $iterm $slew]
+    dict lappend slow_loads $net_name [list $name $term $slew]
   }
   dict for {net_name loads} $slow_loads {
     set net [dict get $db_nets $net_name]
@@ -360,19 +358,17 @@ if {$step eq "repair"} {
       if {[llength $bterms] == 0} {
         error "slew repeater: net $net_name has no driver"
       }
-      set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
-      set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-      set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      lassign [slew_term_xy [lindex $bterms 0]] driver_x driver_y
     } else {
-      lassign [$driver getAvgXY] ok driver_x driver_y
+      lassign [slew_term_xy $driver] driver_x driver_y
     }
     set sum_x 0.0
     set sum_y 0.0
     set load_pins {}
     set worst 0.0
     foreach load $loads {
-      lassign $load name iterm slew
-      lassign [$iterm getAvgXY] ok x y
+      lassign $load name term slew
+      lassign [slew_term_xy $term] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       lappend load_pins $name

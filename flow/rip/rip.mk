@@ -136,13 +136,13 @@ define rip_eco_round
 	done; [ $$status -eq 0 ]
 endef
 
-$(RIP_BUILD)/5_4_eco_route.odb: $(RIP_BUILD)/5_2_route.odb flow/rip/eco.tcl flow/rip/gate_delay.tcl $(RIP_TREE_COMMON)
+$(RIP_BUILD)/5_4_eco_route.odb: $(RIP_BUILD)/5_2_route.odb flow/rip/eco.tcl flow/common/slew_report.tcl flow/rip/gate_delay.tcl $(RIP_TREE_COMMON)
 	$(call rip_eco_round,5_3_eco,1,5_4_eco_route)
 
-$(RIP_BUILD)/5_6_eco2_route.odb: $(RIP_BUILD)/5_4_eco_route.odb flow/rip/eco.tcl flow/rip/gate_delay.tcl $(RIP_TREE_COMMON)
+$(RIP_BUILD)/5_6_eco2_route.odb: $(RIP_BUILD)/5_4_eco_route.odb flow/rip/eco.tcl flow/common/slew_report.tcl flow/rip/gate_delay.tcl $(RIP_TREE_COMMON)
 	$(call rip_eco_round,5_5_eco2,2,5_6_eco2_route)
 
-$(RIP_BUILD)/5_8_eco3_route.odb: $(RIP_BUILD)/5_6_eco2_route.odb flow/rip/eco.tcl flow/rip/shift.sdc $(RIP_TREE_COMMON)
+$(RIP_BUILD)/5_8_eco3_route.odb: $(RIP_BUILD)/5_6_eco2_route.odb flow/rip/eco.tcl flow/common/slew_report.tcl flow/rip/shift.sdc $(RIP_TREE_COMMON)
 	$(call rip_eco_round,5_7_eco3,3,5_8_eco3_route)
 
 # fill, the router's check and extraction; then threshold swaps on the
@@ -150,7 +150,7 @@ $(RIP_BUILD)/5_8_eco3_route.odb: $(RIP_BUILD)/5_6_eco2_route.odb flow/rip/eco.tc
 $(RIP_BUILD)/6_1_fill.odb: $(RIP_BUILD)/5_8_eco3_route.odb flow/rip/final.tcl $(RIP_TREE_COMMON)
 	$(call rip_stage,6_1_fill,final,$(RIP_VIEWS))
 
-$(RIP_BUILD)/6_final.odb: $(RIP_BUILD)/6_1_fill.odb flow/rip/vt_eco.tcl flow/common/vt_swap.tcl $(RIP_TREE_COMMON)
+$(RIP_BUILD)/6_final.odb: $(RIP_BUILD)/6_1_fill.odb flow/rip/vt_eco.tcl flow/common/slew_report.tcl flow/common/vt_swap.tcl $(RIP_TREE_COMMON)
 	$(call rip_stage,6_2_vt_eco,vt_eco,$(RIP_VIEWS))
 
 # The partitions' layout comes from their own GDS, written with their final views.

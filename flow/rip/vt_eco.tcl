@@ -69,13 +69,12 @@ set frozen $::vt_frozen
 # stays, since its delay moves the tree. Misses of more than a few tens
 # of picoseconds need a larger cell or a repeater, which this stage
 # cannot place.
+# Each entry is a cell pin or an output port's top-level pin.
+source flow/common/slew_report.tcl
 proc slew_violators {} {
-  with_output_to_variable text { report_check_types -max_slew -corner SS -violators }
   set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins [get_pins $name]
-    }
+  foreach entry [slew_violations SS] {
+    lappend pins [lindex $entry 1]
   }
   return $pins
 }
@@ -83,7 +82,7 @@ proc slew_violators {} {
 set slew_pins [slew_violators]
 set slew_swaps [dict create]
 foreach pin $slew_pins {
-  set net [get_nets -of_objects $pin]
+  set net [slew_pin_net $pin]
   if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
     set cell [get_cells -of_objects $driver]

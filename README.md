@@ -241,7 +241,9 @@ The test command, which `.ci/run` calls:
     bash .ci/run
 
 It runs the lock check, lint, the order of `make signoff`'s steps with
-stand-ins for the tools (`tests/signoff_steps.sh`), the testbench at both
+stand-ins for the tools (`tests/signoff_steps.sh`), the repair stages'
+reading of the slew report on a small case with ports among the violators
+(`tests/slew_report.tcl`), the testbench at both
 levels, the mutants and coverage through `signoff`, the partition's flow through placement with its own
 checks and their bad inputs (`tests/flow_bad_inputs.sh`), and `signoff run
 --early` on each level, and ends with a line `N passed, N failed`.
@@ -254,7 +256,7 @@ Other targets, from the repository root:
 | `make tb-run` | every testbench run, built with Verilator |
 | `make model` | both Murphi models and their broken variants (outside CI) |
 | `make port-place`, `make port-early-views` | partition through placement, and views of the placed partition |
-| `make port-views` | partition to GDS, with the repair stage on its routed database in two rounds (`make port-eco port-eco2`: extraction, slew repeaters, electrical, setup and hold repair, route of the changed nets) and clock repeaters for register clock pins over the clock slew limit (`make port-clock`), and its Liberty, LEF, netlist, SPEF and SDC in `build/port/views` |
+| `make port-views` | partition to GDS, with the repair stage on its routed database in two rounds (`make port-eco port-eco2`: extraction, slew repeaters, electrical, setup and hold repair, route of the changed nets) and clock repeaters for register clock pins over the clock slew limit (`make port-clock`), and its Liberty, LEF, netlist, SPEF and SDC in `build/port/views`; its OpenROAD stages run at 8 threads (`PORT_THREADS`) and its routes at 14 (`PORT_ROUTE_THREADS`) |
 | `make rip-place`, `make rip-timing` | top through placement |
 | `make rip-groute`, `make rip-droute`, `make rip-eco`, `make rip-eco2`, `make rip-eco3`, `make rip-fill`, `make rip-final`, `make rip-gds` | top's global route, detailed route, repair on the routed database in three rounds, each on the previous one's extracted wires (the first two in func: extraction, clock reroute, buffer moves and splits, slew repeaters, clock-gate swap and delay, electrical, setup and hold repair, route of the changed nets; the third slew repeaters and hold in shift, with the nets of functional paths within 100 ps of setup left out of the hold repair), fill with the final netlist and parasitics, threshold swaps on the filled database, GDS; runs 9 to 14 routed and repaired at 14 threads, the default of `RIP_THREADS` (results repeat at a fixed thread count) |
 | `make flat-timing` | flat timing of both levels' final netlists in OpenSTA, both modes, SS and FF |
