@@ -25,10 +25,10 @@ foreach inst [$block getInsts] {
 
 # core size
 # The core is sized for 61% utilization once placement has added its repair
-# buffers, taken as 4% of the scan netlist's area (placement added 3.6% on
-# the partition of the wider grid and 3.7% with the urgent VC). At 60% the
-# partition with urgent VCs of their own needs 202 rows, and with more than
-# 200 rows the top's die grows past its 82,000 um2 limit. The die is twice
+# buffers, taken as 4% of the scan netlist's area (placement has added 3.6%
+# to 3.7% on the partition's builds). At 60% the partition needs 201 rows,
+# and with more than 200 rows the top's die grows past its 82,000 um2
+# limit. The die is twice
 # as wide as it is high, with a 0.81 um margin (3 rows, 15 sites) round the
 # core.
 set utilization 0.61

@@ -109,10 +109,7 @@ What is open (`signoff/pending` lists the IR misses):
   RTL: -110.3 ps), and the repair had printed no progress after 25 minutes
   when the session ended; why repair_timing runs so slowly on this
   netlist was not found. The 61% floorplan
-  target keeps the partition within 200 rows; its comment still gives 202
-  rows at 60% for an earlier variant (201 for the committed RTL), and is
-  left until the partition's flow next changes, because the stage is
-  hashed.
+  target keeps the partition within 200 rows (201 at 60%).
 - `make model` fails: configurations 2 and 6 of the allocation model find a
   flit that waits for ever beside another urgent VC of its own port
   (protocol models, section "Open failures", scenarios A14 and A15),
