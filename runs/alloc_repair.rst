@@ -258,3 +258,46 @@ no iteration in its first 25 minutes. The worst endpoints are the bid
 registers and outputs (``bid_port``, ``bid_vc``, ``bid_tail``), on the
 first candidate's longer choice. Not run: detailed routing and everything
 after it, and the partition's sign-off.
+
+Partition routed, 29 December
+=============================
+
+The partition of commit a3a115c's RTL was built again by ``make
+port-views`` on a new machine with commit d884f2c's flow, the partition's
+OpenROAD stages at eight threads and its routes at 14, with CI beside it
+for its first 20 minutes. The figures up to the global route's repair are
+those of the build of 28 December above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (SS, estimates)
+     - time
+   * - synthesis, floorplan
+     - 24,310 cells, 3,138.9 um2; 199 rows, 110.70 x 55.35 um
+     - 2 min
+   * - placement
+     - 26,279 cells, 3,663.6 um2 (62.9%); +0.05 ps after repair
+     - 6 min
+   * - clock tree
+     - register latency 247.8 to 279.7 ps; -41.6 ps before repair (458
+       endpoints), +2.6 ps after
+     - 79 min
+   * - hold repair
+     - setup -9.5 ps (TNS -59.3 ps), hold +9.9 ps; 28,061 cells,
+       3,991.3 um2 (68.5%)
+     - 2.5 min
+   * - global route
+     - overflow 0, 28,396 nets, 256,511 um; -164.7 ps before repair;
+       setup repair of 400 endpoints from -83.6 ps to -9.5 ps (1,171 cells
+       resized, 721 of them to a lower threshold, 114 buffers); after hold
+       repair and the incremental route -21.6 ps (TNS -791.0 ps), hold
+       -12.2 ps; 28,989 cells, 4,081.6 um2 (70.0%)
+     - 128 min
+
+The worst endpoints after the global route's repair are the bid registers
+(``bid_head``, ``bid_spec``, ``bid_port``, ``bid_tail``, ``bid_vc``) and the
+urgent order (``upper``) of ``u_vc_arb``, -14 to -22 ps, and one crossbar
+output (``xd_flit[31]``, -14.9 ps); the hold misses are scan inputs of one
+FIFO entry (-12.2 ps), left to the repair rounds on the routed database.

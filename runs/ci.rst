@@ -85,3 +85,13 @@ port. Step times in seconds: lock 1, lint 13, signoff_steps 11,
 port_function 260, rip_function 355, port_coverage 369, rip_coverage 355,
 mutants 727, port_flow 599, port_gated 1, flow_bad_inputs 81, port_early
 50, rip_synth 130, rip_early 50.
+
+On a clean clone of commit 2041539 with an empty HOME (29 December, on a
+new machine, beside the partition's placement and clock tree stages at 8 threads): 15
+passed, 0 failed, with the new step slew_report. The top's mutant
+survivors are 21, 23 and 29 of the whole draw and 103 of the control set,
+as on commit 5649f3c. Step times in seconds: lock 1, lint 13,
+signoff_steps 10, slew_report 8, port_function 225, rip_function 274,
+port_coverage 261, rip_coverage 233, mutants 647, port_flow 619,
+port_gated 2, flow_bad_inputs 92, port_early 62, rip_synth 152, rip_early
+59.

@@ -15,7 +15,7 @@ AXI4-Lite register file. The specification is in `doc/`.
 
 The partition's picture is its signed-off build of the RTL of commit
 e21b576 on the grown grid (sign-off run of 28 December on commit 6ec8439's
-flow), the RTL before this commit's starvation mend. The top's picture is
+flow), the RTL before commit a3a115c's starvation mend. The top's picture is
 still run 15 with its third repair round, of the RTL before the allocation
 repair (see Status).
 
@@ -37,19 +37,29 @@ it in all 336 of `+sweep`. The allocation model still finds a flit that
 waits for ever beside another urgent VC of its own port, so `make model`
 fails (see What is open).
 
-No layout of this RTL has finished. Its partition was built on a new
-machine from synthesis to the global route (28 December, commit a3a115c's
-flow, record "Repaired allocation: size and placement", section "Slow
-output VC: urgency per VC"): 24,310 cells and 3,138.9 um2 synthesized,
-199 rows (110.70 x 55.35 um, 6,127 um2) at the floorplan's new 61%,
-+0.05 ps after placement, +2.6 ps after the clock tree's repair and -9.5 ps
-(TNS -59.3 ps) after hold repair, all at SS on estimates. The last layout
-signed off at both levels is still run 15 (commit 77bc7fe), of the RTL
-before commit 11fe818. The partition of commit e21b576 was signed off
-(SIGNOFF PASS, 27 checks, 28 December); its top never finished. The
-power ratios, gated-flop and SLVT shares, IR maps, scan shift, four-state
-reset, flat timing and hand-off views with the `s_axi_*` arcs are all still
-to be taken on the final databases of this RTL. Release 1.1 waits for them.
+`make signoff` does not yet run to its end on this RTL, and neither level
+of it is signed off. Its partition was built by `make port-views` on
+29 December with commit d884f2c's flow (record "Repaired allocation: size
+and placement", section "Partition routed, 29 December"): 24,310 cells and
+3,138.9 um2 synthesized, 199 rows (110.70 x 55.35 um, 6,127 um2) at 61%,
++0.05 ps after placement, +2.6 ps after the clock tree's repair, -9.5 ps
+(TNS -59.3 ps) after hold repair and -21.6 ps (TNS -791.0 ps, hold
+-12.2 ps) after the global route's repair, all at SS on estimates, overflow
+0. Its detailed route was running when these figures were written; the
+repair rounds on the routed database, the partition's sign-off and the whole
+top are not yet run for this RTL. The repair stages' reading of the slew
+report, on which the partition's first repair round stopped (commit
+2041539), passes its test on a small case with ports among the violators in
+CI; it has not yet run on this partition's routes.
+
+`runs/signoff.csv` does not hold figures of this RTL: its `turret_port`
+rows are from the sign-off run of the partition of commit e21b576's RTL
+(28 December, recorded at commit 669d7d8) and its `turret_rip` rows from
+run 15 (commit 77bc7fe), the last layout signed off at both levels, of the
+RTL before commit 11fe818. The power ratios, gated-flop and SLVT shares, IR
+maps, scan shift, four-state reset, flat timing and hand-off views with the
+`s_axi_*` arcs are all still to be taken on the final databases of this
+RTL. Release 1.1 waits for them.
 
 Figures marked "previous RTL" come from the signed-off builds of the RTL
 before commit 11fe818, "e21b576" from the partition of that commit's RTL,
@@ -61,13 +71,13 @@ grids. The rest are of this commit's RTL.
 | conflict-free throughput | 100% of every output | 100% (`test=perm`), and one port with four busy VCs 1,000 flits in 1,000 cycles | testbench, RTL |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench, RTL |
 | starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | starvation cases 293 cycles against the testbench's 400; beside a stuck VC 333 and 287 against 432 and 912; slow output VC, credit every 44, 56, 64 and 300 cycles: 616, 784, 769 and 2,673 against 400 + 8 x the period (`+sweep`: 423 to 2,682, all 336 in the limit). No bound holds beside another urgent VC of the same port: the allocation model loops in its configurations 2 and 6 | `test=contention`, RTL; `make model` |
-| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commits a3a115c and 5649f3c; the partition's final netlist not built for this RTL | `signoff`, in CI |
-| coverage | 90% of lines and branches | both levels pass the limit in CI on commit a3a115c | `signoff`, in CI |
-| mutants | 26 of 30, 14 of 20 in control | top's draw in CI on commit 5649f3c in the limits with survivors 21, 23 and 29 and, in control, 103; 100 (left by the draw on commit a3a115c) is killed by the check of commit 5649f3c, 29 is proven equivalent (scratch Yosys induction, not committed), 21, 23 and 103 stay; partition's draw not run for this RTL | `signoff`, in CI |
+| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commits 5649f3c and 2041539; the partition's final netlist not built for this RTL | `signoff`, in CI |
+| coverage | 90% of lines and branches | both levels pass the limit in CI on commits a3a115c and 2041539 | `signoff`, in CI |
+| mutants | 26 of 30, 14 of 20 in control | top's draw in CI on commits 5649f3c and 2041539 in the limits with survivors 21, 23 and 29 and, in control, 103; 100 (left by the draw on commit a3a115c) is killed by the check of commit 5649f3c, 29 is proven equivalent (scratch Yosys induction, not committed), 21, 23 and 103 stay; partition's draw not run for this RTL | `signoff`, in CI |
 | cells per partition | about 23,700 synthesized (specification, sizes) | 24,310 synthesized, 3,138.9 um2 (partition build of a3a115c, 28 December) | `make port-floorplan` |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
 | die areas | partition at most 6,300 um2, top at most 82,000 um2 | partition 6,127 um2 (199 rows at 61%, build of a3a115c); top not built for this RTL (81,600 um2 with 200-row partitions on 27 December) | `make port-floorplan`, `make rip-place` |
-| partition setup and hold, routed | at least 0 | not routed for this RTL; after hold repair on estimates -9.5 ps at SS (TNS -59.3 ps), hold +9.9 ps; e21b576: setup +4.1 ps at SS, hold +10.45 ps at FF (signed off) | `make port-views`, partition sign-off run |
+| partition setup and hold, routed | at least 0 | not yet routed for this RTL; after the global route's repair on estimates -21.6 ps at SS (TNS -791.0 ps), hold -12.2 ps (build of 29 December); e21b576: setup +4.1 ps at SS, hold +10.45 ps at FF (signed off) | `make port-views`, partition sign-off run |
 | partition insertion delay | at most 250 ps at SS | not built for this RTL; median register latency 260.4 ps on estimates after its clock tree; e21b576: 238.8 to 250.8 ps at SS for 10 to 110 ps of clock slew | `make port-views` |
 | top setup and hold | at least 0 | not signed off; global route of 27 December, after repair, on estimates: -23.2 ps at SS, hold +5.1 ps at FF; previous RTL func setup +1.5 ps at SS, hold +11.2 ps at FF | top sign-off run |
 | static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | trials of the new grids with the early power: partition 0.239% VDD and 0.354% VSS, top 1.514% and 1.771%, sums 1.753% and 2.125%; early maps on the old grids missed on VDD at both levels (`signoff/pending`) | `make ir-grid-trial ir-rip-grid-trial`, later `make power ir-port ir-rip` |
@@ -96,20 +106,25 @@ What is closed:
   swap list (`flow/port/swaps.tcl`), GDS cell prefix
   (`flow/common/gds_prefix.py`), the clock-gate Liberty copies
   (`flow/common/liberty.tcl`) and the shift repair round's guard on
-  functional nets (`flow/rip/eco.tcl`).
+  functional nets (`flow/rip/eco.tcl`), and the repair stages' reading of
+  the slew report (`flow/common/slew_report.tcl`, an unparsed line and a
+  name that is neither pin nor port).
 
 What is open (`signoff/pending` lists the IR misses):
-- Neither level of the RTL of commit a3a115c is laid out. Its partition
-  reached the global route on 28 December; after hold repair it read
-  -9.5 ps at SS on estimates at 67.3% utilization, against +8.6 ps and a
-  lower density for commit e21b576's RTL, with the worst endpoints on the
-  bid outputs (`bid_port`, `bid_vc`, `bid_tail`). The clock tree stage's
-  setup repair took 79 minutes, against 8 before. Its global route (28,396
-  nets, overflow 0) read -83.6 ps at SS before repair (commit e21b576's
-  RTL: -110.3 ps), and the repair had printed no progress after 25 minutes
-  when the session ended; why repair_timing runs so slowly on this
-  netlist was not found. The 61% floorplan
-  target keeps the partition within 200 rows (201 at 60%).
+- Neither level of the RTL of commit a3a115c is signed off, and
+  `make signoff` has not yet run to its end on it. Its partition's build of
+  29 December reached the detailed route. The worst endpoints are the bid
+  registers and outputs (`bid_head`, `bid_port`, `bid_vc`, `bid_tail`,
+  `upper`): -9.5 ps after hold repair at 68.5% utilization, against +8.6 ps
+  and a lower density for commit e21b576's RTL, and -21.6 ps after the
+  global route's repair at 70.0%, which the repair rounds on the routed
+  database still have to close. The clock tree stage's setup repair took
+  79 minutes (1,800 iterations, 458 endpoints), against 8 before, and the
+  global route stage 128 minutes, nearly all of it in setup repair (400
+  endpoints from -83.6 ps to -9.5 ps, and -21.6 ps after the hold repair
+  and the incremental route that follow it); why
+  repair_timing runs so slowly on this netlist was not found. The 61%
+  floorplan target keeps the partition within 200 rows (201 at 60%).
 - `make model` fails: configurations 2 and 6 of the allocation model find a
   flit that waits for ever beside another urgent VC of its own port
   (protocol models, section "Open failures", scenarios A14 and A15),
