@@ -147,9 +147,11 @@ Watch and urgent pick
 From configuration 2 on, port 0 holds the watch as the RTL builds it: the
 watched VC, the count of cycles in which its front flit waits and the count
 of cycles in a row without a credit hint. Each VC also has its urgent flag,
-its ``returned`` flag and its hint of the cycle before (``last_credit``), and
-the port has the holder of the urgent pick, its count and the round-robin
-pointer over urgent VCs (``urgent_pointer``). The model uses ``URGENT_WAIT``
+its ``returned`` flag, its hint of the cycle before (``last_credit``) and its
+hold count. Every port has the registered masks that steer the urgent pick
+(``hungry`` and the holder), the VCs with a bid in ``bid_prev``
+(``prev_select``, granted or not) and the round-robin pointer over urgent
+VCs (``urgent_pointer``). The model uses ``URGENT_WAIT``
 6 and ``HINT_WAIT`` 3. The hint of an output is its credit counter above
 zero, registered once more, because ``cg_credit`` is registered beside the
 counter and again in the port. Every VC bids only when the output of its
@@ -166,15 +168,20 @@ is held at zero once the flag is set, because it is not read again before
 the watch moves on. This keeps the state space smaller and changes no
 result.
 
-In each cycle the urgent pick is an urgent VC with a hint whose hint was
-absent in the cycle before (round-robin among several), else the holder if
-it has a hint, else the next urgent VC with a hint. A cycle with such a
-fresh pick leaves the holder and its count alone. In any other cycle the
-pick becomes the holder, and its count goes up when it was already the
-holder. A holder that is picked with the count at ``URGENT_WAIT`` - 1 loses
-its urgency. The pick is bid first and marked ``bid_urgent``, and an urgent
-head is bid again in the next cycle only if its bid in ``bid_q`` is that
-urgent first bid.
+The urgent pick follows the RTL. It is a VC that was urgent without a hint
+in the cycle before (``hungry``), may bid now and has no bid in
+``bid_prev`` (round robin among several), else the holder if it may bid. The
+holder is a register. While it has a hint it stays, and otherwise the next
+urgent VC with a hint that is not read, round robin, becomes the holder for
+the next cycle. The pointer moves past every fresh pick and every new
+holder. A VC's hold count goes up in each cycle in which it is the holder
+with a hint and is cleared when the VC is no longer urgent, so it runs on
+while the VC's hint is absent or another VC holds the place. A holder with a
+hint at the count of ``URGENT_WAIT`` - 1 loses its urgency. The pick is bid
+first and marked ``bid_urgent``, and the head of every urgent VC whose bid
+in ``bid_q`` stands is bid again. Behind a first candidate that is hungry or
+the holder, the second candidate may be a body or tail for the same
+output.
 
 Stuck VC and one stuck packet
 -----------------------------
@@ -197,14 +204,15 @@ at any time or never.
 ``STARVE_BOUND`` follows from the watch. When a flit reaches the front of VC
 1, the watch may have just moved to VC 0, which keeps it for at most
 ``URGENT_WAIT`` cycles. VC 1 is then urgent after its own ``URGENT_WAIT``
-cycles. It holds the urgent pick for at most ``URGENT_WAIT`` + 1 cycles (one
-round-robin pick and ``URGENT_WAIT`` cycles as holder), its last urgent bid
-is allocated a cycle later and the flit is read in the cycle after that. The
+cycles. It holds the place for at most ``URGENT_WAIT`` cycles with a hint
+after the cycle in which it becomes the holder, its last urgent bid is
+allocated a cycle later and the flit is read in the cycle after that. The
 flit therefore waits for at most 3 x ``URGENT_WAIT`` + 3 = 21 cycles. This
 rests on port 1 releasing output 0 VC 0 in a cycle in which the urgent bid is
-at the top, within those ``URGENT_WAIT`` + 1 cycles. Configuration 3 passes
-with 21 and fails with 20, so the bound is exact there. Configuration 2
-fails at every bound (see Open failures).
+at the top, within those cycles. In the runs of 30 December configuration 3
+passes with 18 and fails with 17, and configuration 2, where VC 0 is urgent
+beside VC 1, passes with 19 and fails with 18, so the bound is 3 and 2
+cycles above the longest wait the model finds.
 
 Slow credits
 ------------
@@ -229,10 +237,11 @@ watch keeps it. It waits for at most one watch of VC 0 and its own watch, 2
 x ``URGENT_WAIT``, and becomes urgent. Port 1's tail may then own the output
 VC and take the next credit, and port 1's next head may take the one after
 that, before the urgent head takes a third, which adds two more gaps. The
-model passes with 32 and 44 cycles for ``SLOW`` 5 and 8 and fails with 31
-and 43, so the bound is exact at both gaps. Beside the stuck packet the
-bound adds one hold of the urgent pick by VC 0, ``URGENT_WAIT`` + 1
-(``STUCK_SLOW_BOUND``, 39).
+model passes with 31 and 43 cycles for ``SLOW`` 5 and 8 and fails with 30
+and 42, so the bound is one cycle above the longest wait at both gaps.
+Beside the stuck packet the bound adds one hold of the place by VC 0,
+``URGENT_WAIT`` + 1 (``STUCK_SLOW_BOUND``, 39). Configuration 6 passes with
+37 as well; lower bounds were not run.
 
 .. list-table:: Properties of the allocation pipeline model
    :header-rows: 1
@@ -278,13 +287,12 @@ bound adds one hold of the urgent pick by VC 0, ``URGENT_WAIT`` + 1
 
 Together the two urgent checks give the specification's bound for two
 ports. The two cycles allowed without an urgent bid come at the start of an
-urgency. One passes before the VC's first urgent bid reaches the top. The
-other follows when the VC's last bid without urgency is still in
-``bid_q`` in its first urgent cycle: that bid stands, and since it was not
-the urgent first bid, the head is not bid again, so the VC has no bid in
-that cycle at all. With ``URGENT_MISSES`` 1 the starvation configuration
-fails there (after 5,411 states), and with ``URGENT_LOSSES`` 0 it fails on a
-loss to the other port's urgent bid (after 3,658 states). The in-step check
+urgency. The holder is a register, so a VC that becomes urgent with a hint
+holds the place only from the next cycle, and its first urgent bid reaches
+the top two cycles after it became urgent. With ``URGENT_MISSES`` 1 the
+starvation configuration fails (after 475,248 states, run of 30 December),
+and with ``URGENT_LOSSES`` 0 it fails on a
+loss to the other port's urgent bid (after 13,932 states). The in-step check
 assumes that an urgent VC always holds a credit hint and is the port's only
 urgent VC, so the later configurations, where neither holds, do not make it.
 
@@ -292,56 +300,16 @@ The deadlock check is a rule that runs this drain on a copy of the state and
 then restores it. Rumur's own ``liveness`` check was tried first and did not
 finish within ten minutes on this model.
 
-Open failures
--------------
-
-Configurations 2 and 6 fail with the urgent pick as it stands, at every
-bound. In both the model reaches a state in which port 0 VC 1 waits, and the
-same state (apart from the wait count) again some cycles later, so the flit
-can wait for ever. Both loops come from two parts of the rule working
-together. Only one urgent VC per port is bid with urgency, and an urgent head
-is bid again only when its bid in ``bid_q`` was the port's urgent first
-bid. Each change of the pick therefore costs the VC that lost it one or two
-cycles without an urgent bid at the top, while its holder count or the
-other VC's hold runs on. The counterexamples are scenarios A14 and A15 below.
-
-In configuration 2 (stuck VC) the state repeats after 22 cycles. VC 0's
-hint comes back two cycles before output 0 VC 0 becomes free, so VC 0 takes
-the pick, and VC 1 is bid once without urgency and then not at all. Port 1's
-next head takes the output VC, its tail loses port 1's accept to its own VC
-1, and VC 1 loses its urgency as holder two cycles before that tail is
-granted. A run with a bound of 60 showed the loop.
-
-In configuration 6 (slow credits beside a stuck packet) the state repeats
-after 17 cycles. VC 0 holds the pick with a hint that never drops, times out
-and is urgent again ``URGENT_WAIT`` cycles later. VC 1 is bid with urgency
-only in the cycle in which its hint comes back, and that bid is masked,
-because port 1's packet owns the output VC and its tail takes the returned
-credit. VC 0 is the pick again in the next cycle, so VC 1's head is bid
-again without urgency and then not at all, and port 1's next head takes the
-next credit on the hint that is still up.
-
-An ``again`` term that bids every urgent head again whose bid stands,
-whether or not it was the urgent first bid, was tried as a fix. With it
-configurations 2 and 6 pass with 21 and 39, all other configurations pass,
-the starvation configuration passes with ``URGENT_MISSES`` 1, and variants
-11 and 13 still fail. Variant 12 then passes configuration 3, because the
-urgent VC that is not the pick keeps a bid at the top in every cycle without
-the time-out. In the RTL the same ``again`` term, keyed on the per-VC urgent
-flag, and a narrower one keyed on the two registered steering masks (hungry
-VCs and the holder), both took the testbench's throughput case of one port
-on two outputs, one shared, to 93% of cycles against its 94% (run
-``contention``), so neither was kept and the failures stay open.
-
 Results
 =======
 
-``make model`` ran on the shared build machine with 4 threads for each
-verifier, while other jobs kept it busy, and took 22 min 13 s with the
-builds. The check runs took 879 s of that and the variants 202 s. No run
-took more than 249 s. Configurations 2 and 6 fail, as described in Open
-failures, so the target fails. The state counts of failing runs are those
-explored before the first error.
+``make model`` ran on 30 December with 4 threads for each verifier, while
+a partition build and other jobs kept the machine busy. Every configuration
+passes and every broken variant fails. The check runs took 3,517 s, 2,387 s
+of it in configuration 1, whose state space grew more than sevenfold when
+the model took over the RTL's registered urgent pick. The state counts of
+failing runs are those explored before the first error. With the
+variants and the builds the target took 80 minutes.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -358,57 +326,57 @@ explored before the first error.
      - 2
      - 1,003,717
      - 6,329,754
-     - 16 s
+     - 17 s
      - no error
    * - allocation pipeline, ``CONFIG`` 0
      - 2
      - 2
-     - 330,321
-     - 3,837,330
-     - 65 s
+     - 611,306
+     - 6,772,439
+     - 164 s
      - no error
    * - allocation pipeline, ``CONFIG`` 1
      - 2
      - 2
-     - 662,050
-     - 16,789,356
-     - 249 s
+     - 4,770,503
+     - 124,970,134
+     - 2,387 s
      - no error
    * - allocation pipeline, ``CONFIG`` 2
      - 2
      - 2, output 0 4
-     - 1,483,832
-     - 8,538,819
-     - 200 s
-     - waiting VC not read within its bound
+     - 1,951,709
+     - 11,993,999
+     - 350 s
+     - no error
    * - allocation pipeline, ``CONFIG`` 3
      - 2
      - 2, output 0 4
-     - 410,945
-     - 2,238,224
-     - 51 s
+     - 473,635
+     - 2,534,013
+     - 70 s
      - no error
    * - allocation pipeline, ``CONFIG`` 4
      - 2
      - 2, output 1 4
-     - 198,896
-     - 987,372
-     - 28 s
+     - 313,126
+     - 1,525,903
+     - 49 s
      - no error
    * - allocation pipeline, ``CONFIG`` 5
      - 2
      - 2, output 1 4
-     - 336,826
-     - 1,735,543
-     - 45 s
+     - 570,397
+     - 2,894,241
+     - 95 s
      - no error
    * - allocation pipeline, ``CONFIG`` 6
      - 2
      - 2, output 1 4
-     - 1,750,883
-     - 8,275,357
-     - 225 s
-     - waiting VC not read within its bound
+     - 2,267,538
+     - 10,865,005
+     - 385 s
+     - no error
 
 What the models leave out
 =========================
@@ -455,16 +423,10 @@ few minutes. It leaves out:
   tail;
 * reset and register writes.
 
-The model's urgent pick differs from the RTL of commit a3a115c in one
-respect that was found after the runs and not checked: the model keeps the
-holder, and its count, unchanged in a cycle with a fresh pick, where the RTL
-chooses a new holder in any cycle in which the holder has no hint and
-counts every cycle in which it has one.
-
-Only the granted bid of ``bid_prev`` is kept, and the urgent order of each
-output stands still from configuration 2 on, where only port 0 has urgent
-bids. Neither changes a result. The first takes the pipeline
-configuration from 617,306 to 330,321 states.
+Only the granted bid of ``bid_prev`` is kept, with ``prev_select`` for the
+VCs of both bids, and the urgent order of each output stands still from
+configuration 2 on, where only port 0 has urgent bids. Neither changes a
+result.
 
 Decisions the specification does not state
 ==========================================
@@ -491,22 +453,21 @@ added to the TURRET-RIP specification (Bids and allocation).
    candidate one cycle late, taken from ``bid_q``, in a cycle in which the
    new first candidate is not a fresh bid without urgency (which moves the
    pointer past itself).
-6. The holder's count goes up only in cycles in which the holder is picked,
-   stands still in a cycle with a fresh pick, and starts again when the
-   holder has no hint in a cycle without a fresh pick, because another VC
-   then becomes the holder. A holder therefore loses its urgency only after
-   ``URGENT_WAIT`` cycles in a row with a hint, not counting fresh picks,
-   and is the urgent pick for at most ``URGENT_WAIT`` + 1 cycles in a row.
+6. Each VC has its own hold count. It goes up in every cycle in which the
+   VC is the holder with a hint, also when a fresh pick of another VC takes
+   the place in that cycle, and is cleared only
+   when the VC is no longer urgent. A VC therefore loses its urgency after
+   ``URGENT_WAIT`` cycles as holder with a hint in all, however its hint
+   comes and goes and however often the place passes to another VC.
 7. One round-robin pointer serves both the choice among fresh VCs and the
-   choice among urgent VCs with a hint. It moves past every pick except the
-   holder's.
+   choice of a new holder, which is made in a cycle in which the holder has
+   no hint and takes effect in the next cycle. It moves past every fresh
+   pick and every new holder.
 8. A flit that becomes ready while its hint is present has not seen a
    return, and neither has one whose hint comes back in the cycle in which
    it becomes ready.
-9. An urgent head is bid again only when its bid in ``bid_q`` was the
-   port's urgent first bid, so an urgent VC can go one cycle without any
-   bid when it becomes the pick (``URGENT_MISSES`` 2, and the open failures
-   above).
+9. The head of every urgent VC is bid again while its bid in ``bid_q``
+   stands, whether or not that bid was the port's urgent first bid.
 
 Ownership kept per port alone, in place of {port, input VC}, was also tried
 in the credit link model and found no error there, because a head always
@@ -519,22 +480,19 @@ Each model has a constant ``VARIANT``. ``make model`` runs each nonzero value
 and expects an error. Variants 1 to 4 of the allocation model run in its
 pipeline configuration, variants 5 to 10 in its starvation configuration,
 variant 11 in both slow credit configurations without the stuck packet,
-variant 12 in the one stuck packet configuration and variant 13 in the
-slow credit configuration with ``SLOW_SHORT``.
+variant 13 in the slow credit configuration with ``SLOW_SHORT`` and
+variant 14 in the stuck VC configuration and the slow credit configuration
+beside the stuck packet. Variant 12 is no longer a fault (see A12). A hold
+count that starts again whenever the holder has no hint, as in the RTL up
+to commit 2977768, also passes configurations 2, 3 and 6, so the model at
+two VCs per port does not show the per-VC count to be needed, and it has no
+variant either. The specification's bound beside another urgent VC rests on
+it.
 The state counts of the variants are those explored
 before the first error and change a little from run to run, because the
 threads race to it. The counterexamples are written below as testbench
 scenarios. Cycle numbers follow the specification's pipeline (bid registered
 in cycle 3 of a flit, allocation in cycle 4, FIFO read in cycle 5).
-
-An urgent pick without the preference for a VC whose hint has just come
-back, so that the holder keeps the place, was also tried. It passes
-configurations 3, 4 and 5, because there at most one urgent VC has a hint
-that comes and goes. It fails configuration 2, and configuration 6 at 32
-cycles, as the rule itself does. With the ``again`` term of Open failures it
-passes configuration 6 at 50 cycles.
-No configuration of this size shows that preference to be needed, so it
-has no variant.
 
 .. list-table:: Broken variants
    :header-rows: 1
@@ -548,7 +506,7 @@ has no variant.
      - 1
      - a single-flit packet takes ownership like a head
      - owner does not match the receiver
-     - 73
+     - 59
    * - credit link
      - 2
      - the enable bit loads the counts on every write of 1
@@ -558,81 +516,87 @@ has no variant.
      - 3
      - FIFO reads of a dropped packet raise no pending credit
      - link credits not conserved
-     - 60
+     - 59
    * - allocation pipeline
      - 1
      - a follow-on bid is granted without the grant of the cycle before
      - flit sent differs from the flit granted
-     - 194
+     - 590
    * - allocation pipeline
      - 2
      - availability is not corrected by the grant register
      - head granted on an owned output VC
-     - 92
+     - 108
    * - allocation pipeline
      - 3
      - the VC pointer moves past the first choice of every bid
      - available bid lost too often
-     - 307,608
+     - 546,602
    * - allocation pipeline
      - 4
      - the next packet's head is bid behind an unresolved tail without
        ``bid_spec``
      - flit sent differs from the flit granted
-     - 160
+     - 166
    * - allocation pipeline
      - 5
      - a bid without ``bid_spec`` is not masked after a grant of the same
        port and input VC
      - grant for an empty FIFO
-     - 2,732
+     - 842
    * - allocation pipeline
      - 6
      - the urgent VC is not put first but taken and passed by the VC
        pointer like any other
      - urgent flit missed its output VC
-     - 86,508
+     - 489,593
    * - allocation pipeline
      - 7
      - an urgent head with an unresolved bid is not bid again
      - urgent flit missed its output VC
-     - 5,943
+     - 8,402
    * - allocation pipeline
      - 8
      - no second candidate for the output of an urgent first candidate
      - traffic does not drain
-     - 4,885
+     - 14,695
    * - allocation pipeline
      - 9
      - the outputs give urgent bids no priority
      - unmasked urgent bid lost to a bid without urgency
-     - 8,723
+     - 9,115
    * - allocation pipeline
      - 10
      - a watched VC whose front flit is read in the cycle can become urgent
      - urgent VC without a flit
-     - 136
+     - 982
    * - allocation pipeline, ``CONFIG`` 4
      - 11
      - the watch gives a VC up after ``HINT_WAIT`` cycles without a hint
        even when its hint has come back while the flit waited
      - waiting VC not read within its bound
-     - 242,056
+     - 339,864
    * - allocation pipeline, ``CONFIG`` 5
      - 11
      - as above
      - waiting VC not read within its bound
-     - 391,428
-   * - allocation pipeline
-     - 12
-     - no holder time-out
-     - waiting VC not read within its bound
-     - 207,334
+     - 745,319
    * - allocation pipeline
      - 13
      - the watch count stands still in cycles without a credit hint
      - waiting VC not read within its bound
-     - 228,556
+     - 305,393
+   * - allocation pipeline, ``CONFIG`` 2
+     - 14
+     - a head is bid again only when its bid in ``bid_q`` was the port's
+       urgent first bid
+     - waiting VC not read within its bound
+     - 1,206,498
+   * - allocation pipeline, ``CONFIG`` 6
+     - 14
+     - as above
+     - waiting VC not read within its bound
+     - 2,306,845
 
 L1, single-flit packet and ownership
 ------------------------------------
@@ -829,9 +793,12 @@ output 0 meets port 1's packets of a head and a tail on VC 0 there, as in
 A11 but with credits returned at once. Expected: VC 0 becomes urgent, holds
 the urgent pick for ``URGENT_WAIT`` + 1 cycles and loses its urgency, and S1
 is urgent by then and waits for at most 3 x ``URGENT_WAIT`` + 3 cycles.
-With variant 12 VC 0 keeps the pick for as long as its hint stays, S1 is bid
-as candidate 1 without urgency, and port 1 owns output 0 VC 0 in the cycles
-in which S1's bids reach the top.
+Without the holder time-out VC 0 keeps the place for as long as its hint
+stays, but S1's head is bid again without urgency in every cycle and
+reaches the top when port 1 releases output 0 VC 0. The model then passes
+configurations 2, 3 and 6 (runs of 30 December), so the time-out has no
+variant. It stays in the RTL because the specification's bound beside
+another urgent VC rests on it.
 
 A13, watch count without a hint
 -------------------------------
@@ -843,8 +810,12 @@ stands still while S1 has no hint, so VC 1 becomes urgent only after
 A14, urgent flit that loses the pick at its output VC's release
 ---------------------------------------------------------------
 
-This scenario and the next are the open failures. They are written as
-tests, and with the present rule both fail.
+This scenario and the next are the counterexamples of variant 14, in which
+a head is bid again only when its bid in ``bid_q`` was the port's urgent
+first bid, as in the RTL up to commit 2977768. The loops below were read
+from the model's traces before it followed the RTL's registered pick. The
+traces of variant 14 in the present model end in the same error and were
+not written out again.
 
 Port 1 sends packets of a head and a tail on VC 1 to output 1, and output
 1's downstream holds its credits for a few cycles at a time, so port 0 VC
@@ -883,7 +854,8 @@ cycle n the one in which VC 0's hint comes back:
        ``URGENT_WAIT`` cycles each, and the pattern starts again
 
 Expected by the specification: S1 waits for at most 3 x ``URGENT_WAIT`` + 3
-cycles. With the present rule the model's state repeats every 22 cycles.
+cycles. With variant 14 the state repeats (every 22 cycles in the earlier
+model), so S1 can wait for ever.
 
 A15, slow urgent flit beside an urgent VC that keeps its hint
 -------------------------------------------------------------
@@ -915,4 +887,5 @@ urgency after ``URGENT_WAIT`` + 1 cycles and is urgent again
        credit and the output VC
 
 Expected by the specification: S1 waits for at most ``STUCK_SLOW_BOUND``
-cycles. With the present rule the model's state repeats every 17 cycles.
+cycles. With variant 14 the state repeats (every 17 cycles in the earlier
+model), so S1 can wait for ever.

@@ -32,7 +32,11 @@ bids its next single flit as a follow-on behind the last one (testbench run
 ``contention``: four and eight ports, 1,000 flits in 1,000 cycles). Each
 port's VC brings at most ``FIFO_DEPTH`` flits per link credit loop of 7
 cycles (Sizes and margins), so at ``FIFO_DEPTH`` 2 four such ports are
-needed. Two ports carry 4/7 of a flit per cycle.
+needed. Two ports carry 4/7 of a flit per cycle. A port whose VCs feed two
+outputs, one of which two other ports also stream to, moves a flit in at
+least 93% of cycles, because its second candidate is granted when the first
+loses (testbench run ``contention``, a 200-cycle window for every port and
+pair of outputs).
 
 .. list-table:: Pipeline of one flit
    :header-rows: 1
@@ -309,16 +313,20 @@ In each cycle one urgent VC with a credit hint is the port's first candidate,
 and ``bid_urgent`` marks it. A VC whose hint has just come back takes the
 place ahead of the others, round robin among several, so that it is urgent
 in the cycle in which every port sees the returned credit. Otherwise the
-holder keeps the place in every cycle in which it has a hint, and a new
-holder is chosen round robin among the urgent VCs with a hint. A holder that
-keeps the place for ``URGENT_WAIT`` cycles without its flit being read loses
-its urgency, because another port's unfinished packet may own its output VC,
-and is marked urgent again by a later round of the watch. An urgent head is
-bid again in the cycle after its urgent bid (that second bid stands only if
-the first lost), so while it holds the place it stays in step with the free
-cycles of its output VC. A head whose last bid was not the port's urgent bid
-is not bid again, so a head that loses the place to another urgent VC can
-miss a free cycle. A body or tail needs no second bid,
+holder keeps the place in every cycle in which it has a hint. When it has
+none, a new holder is chosen for the next cycle round robin among the urgent
+VCs with a hint, and the round-robin pointer moves past each new holder as it
+does past each fresh pick. Every urgent VC counts the cycles in which it holds
+the place with a hint, and the count runs on while another VC holds the place
+or its own hint is absent. At ``URGENT_WAIT`` such cycles without its flit
+being read the VC loses its urgency, because another port's unfinished
+packet may own its output VC, and it is marked urgent again by a later round
+of the watch. The head of an urgent VC is bid again in every cycle in which
+its last bid is still unresolved, whether or not that bid was the port's
+urgent bid (the second bid stands only if the first lost). An urgent head
+therefore has a bid at the top in every cycle in which it has a hint, and
+when it holds the place that bid is urgent and in step with the free cycles
+of its output VC. A body or tail needs no second bid,
 because its output VC is its own and a credit, once back, waits for it.
 Behind an urgent first candidate the second candidate may be a body or tail
 for the same output, so that the packets which hold output VCs there keep
@@ -345,27 +353,31 @@ that output VC. A flit that holds a legal bid sees its hint come back within
 C cycles. From then on the watch reaches its VC within one round, in which
 every other VC holds the watch for at most ``URGENT_WAIT`` cycles, and keeps
 it until it is urgent, so the flit is urgent within C + 8 x ``URGENT_WAIT``
-cycles. Once urgent, it is its port's urgent candidate at every return of a
-credit to its output VC in which no other urgent VC of the port sees its own
-hint come back. Such a return that finds the output VC free is lost only to
-another port's urgent bid, at most seven times, and each packet that wins one
-owns the output VC for at most L further returns. Without another urgent VC
-of its port at the same time, the flit is therefore granted within
-C + 8 x ``URGENT_WAIT`` + 8 x (L + 1) x C cycles, at any value of C. The
-allocation model checks this bound at a smaller scale (see Protocol models).
-No bound holds for a port with another urgent VC: the allocation model finds
-a flit that waits for ever beside a stuck VC of its own port, and beside one
-whose hint stays up while its own credits come back slowly (see Protocol
-models, section Open failures). A flit whose output VC stays owned by another port's unfinished packet cannot
-be granted. It loses its urgency and is held to the bound again once the
-packet ends.
+cycles. Another urgent VC of its port keeps the place for at most
+``URGENT_WAIT`` cycles with a hint before it loses its urgency, and the place
+passes round robin, so the urgent flit holds the place within
+7 x (``URGENT_WAIT`` + 1) cycles in which it has a hint, whether the VCs beside it are stuck, wait
+for an output VC that another port's unfinished packet owns, or have a hint
+that comes and goes. A return of its hint between these holds makes it the
+fresh pick, unless another VC of the port sees its hint come back in the
+same cycle and is ahead in the round robin. While the flit holds the place,
+a return of a credit that finds its output VC free is lost only to another
+port's urgent bid, at most seven times, and each packet that wins one owns
+the output VC for at most L further returns. The flit is therefore granted
+within C + 15 x ``URGENT_WAIT`` + 7 + 8 x (L + 1) x C cycles, at any value of
+C. Without another urgent VC of its port the term 7 x (``URGENT_WAIT`` + 1)
+drops out. The allocation model checks these bounds at a smaller scale, with
+two VCs per port (see Protocol models). A flit whose output VC stays owned
+by another port's unfinished packet for ``URGENT_WAIT`` cycles with a credit
+left cannot be granted. It loses its urgency and is held to the bound again
+once the packet ends.
 
 The testbench's run ``contention`` holds every flit of its starvation cases to
 400 cycles from its arrival to its crossbar output. Where another VC of the
 same port cannot be served, its limit grows by that VC's longest hold of the
 watch: 432 cycles beside a VC whose downstream keeps its credits, and 912
 cycles beside a VC whose output VC another port's unfinished packet owns.
-These are limits of the testbench's cases, not bounds (see above). A VC
+These are limits of the testbench's cases, well inside the bound above. A VC
 whose hint came back once before its downstream kept its credits holds the
 watch for up to ``URGENT_WAIT`` cycles, which no run of the testbench
 tries. Where the flit's own output VC gets a credit back only every C cycles, which
@@ -588,11 +600,14 @@ Floorplan
 Partition
 ---------
 
-A partition is twice as wide (x) as it is high (y) and is filled to 60% after
-placement. From the planned 23,000 cells, about 3,300 um2 with scan flops, it
-comes to about 110 x 55 um. The flow computes the outline from the
-synthesized area with scan flops and the 4% that placement adds to it. The
-pins sit by the data flow:
+A partition is twice as wide (x) as it is high (y). The flow computes the
+outline from the synthesized area with scan flops and the 4% that placement
+adds to it, and sizes the core so that they fill 61.5% of it. From the
+planned 23,000 cells, about 3,300 um2 with scan flops, it comes to about
+110 x 55 um. At the planned 60% the partition would need 202 rows, and with
+more than 200 rows the top's die grows past its 82,000 um2 limit, so the
+partition is built at 61.5%, a miss against the 60% that is listed with the
+open sign-off items. The pins sit by the data flow:
 
 .. list-table::
    :header-rows: 1

@@ -67,8 +67,8 @@ const
   -- 9 no priority for urgent bids at the outputs
   -- 10 a VC whose front flit is read in this cycle may become urgent
   -- 11 watch given up without a hint even after the hint came back
-  -- 12 no holder time-out
   -- 13 watch count frozen in cycles without a credit hint
+  -- 14 urgent head bid again only when its bid was the port's urgent first bid
   VARIANT: 0;
 
 type
@@ -144,10 +144,10 @@ type
   holder_t: record
     valid: boolean;
     vc: vc_t;
-    count: watch_count_t;
   end;
 
   vc_flags_t: array [vc_t] of boolean;
+  hold_counts_t: array [vc_t] of watch_count_t;
 
 var
   -- sources and ports
@@ -162,7 +162,10 @@ var
   urgent_vc: array [port_t] of vc_flags_t;
   returned: array [port_t] of vc_flags_t;
   last_credit: array [port_t] of vc_flags_t;
+  hungry: array [port_t] of vc_flags_t;
+  prev_select: array [port_t] of vc_flags_t;
   holder: array [port_t] of holder_t;
+  hold_count: array [port_t] of hold_counts_t;
   urgent_pointer: array [port_t] of vc_t;
   watch: array [port_t] of watch_t;
   hint: array [output_t] of boolean;
@@ -339,10 +342,12 @@ begin
       urgent_vc[p][v] := false;
       returned[p][v] := false;
       last_credit[p][v] := true;
+      hungry[p][v] := false;
+      prev_select[p][v] := false;
+      hold_count[p][v] := 0;
     end;
     holder[p].valid := false;
     undefine holder[p].vc;
-    holder[p].count := 0;
     urgent_pointer[p] := 0;
     watch[p].vc := 0;
     watch[p].count := 0;
@@ -392,7 +397,10 @@ var
   new_urgent_vc: array [port_t] of vc_flags_t;
   new_returned: array [port_t] of vc_flags_t;
   new_last_credit: array [port_t] of vc_flags_t;
+  new_hungry: array [port_t] of vc_flags_t;
+  new_prev_select: array [port_t] of vc_flags_t;
   new_holder: array [port_t] of holder_t;
+  new_hold_count: array [port_t] of hold_counts_t;
   new_urgent_pointer: array [port_t] of vc_t;
   new_watch: array [port_t] of watch_t;
   new_lost: array [port_t] of loss_t;
@@ -436,7 +444,7 @@ var
   candidate: vc_flags_t;
   fresh: vc_flags_t;
   any_fresh: boolean;
-  holder_pick: boolean;
+  holder_hint: boolean;
   hold_expired: boolean;
   expired: boolean;
   pick: urgent_t;
@@ -446,6 +454,7 @@ var
   last_port: port_t;
   j: output_t;
   v: vc_t;
+  next_vc: vc_t;
   arrive: 0..VCS;
   last: boolean;
   flit: flit_t;
@@ -482,28 +491,18 @@ begin
         credited[u] := hint[fifo[p][u].entry[0].out];
       end;
       candidate[u] := urgent_vc[p][u] & credited[u];
-      fresh[u] := candidate[u] & !last_credit[p][u];
     end;
 
-    -- The urgent pick is a VC whose hint has just come back, else the
-    -- holder while it has a hint, else the next urgent VC with a hint.
-    any_fresh := exists u: vc_t do fresh[u] end;
-    holder_pick := false;
+    -- The holder keeps its place while it has a hint and has held it for
+    -- fewer than URGENT_WAIT cycles in all since it became urgent.
+    holder_hint := false;
     if holder[p].valid then
-      holder_pick := candidate[holder[p].vc];
+      holder_hint := candidate[holder[p].vc];
     end;
-    pick.valid := true;
-    if any_fresh then
-      pick.vc := fresh[urgent_pointer[p]] ? urgent_pointer[p] : (urgent_pointer[p] + 1) % VCS;
-    elsif holder_pick then
-      pick.vc := holder[p].vc;
-    elsif exists u: vc_t do candidate[u] end then
-      pick.vc := candidate[urgent_pointer[p]] ? urgent_pointer[p] : (urgent_pointer[p] + 1) % VCS;
-    else
-      pick.valid := false;
-      undefine pick.vc;
+    hold_expired := false;
+    if holder_hint & watched(p) then
+      hold_expired := hold_count[p][holder[p].vc] = URGENT_WAIT - 1;
     end;
-    hold_expired := !any_fresh & holder_pick & holder[p].count = URGENT_WAIT - 1 & VARIANT != 12;
 
     for u: vc_t do
       position := popped[p][u] ? 1 : 0;
@@ -524,15 +523,14 @@ begin
         stand := bid_q[p][queued].spec = popped[p][u];
       end;
 
-      -- An urgent first bid for a head is made again, and the second bid
-      -- stands only if the first lost.
+      -- The head of an urgent VC is bid again, and the second bid stands
+      -- only if the first lost.
       eligible[u] := false;
-      if stand & !popped[p][u] & VARIANT != 7 then
-        if bid_urgent[p] & queued = 0 then
-          if opens_packet(fifo[p][u].entry[0].kind) then
-            eligible[u] := true;
-            wanted[u].spec := false;
-          end;
+      if stand & !popped[p][u] & urgent_vc[p][u] & VARIANT != 7
+         & (VARIANT != 14 | bid_urgent[p] & queued = 0) then
+        if opens_packet(fifo[p][u].entry[0].kind) then
+          eligible[u] := true;
+          wanted[u].spec := false;
         end;
       end;
       if !eligible[u] then
@@ -564,17 +562,35 @@ begin
       end;
     end;
 
+    -- The urgent pick is an urgent VC whose hint has just come back (hungry
+    -- in the last cycle), else the holder. Both masks are registers, and a VC
+    -- with a bid in bid_prev is left out of the fresh pick.
+    for u: vc_t do
+      fresh[u] := eligible[u] & hungry[p][u] & !prev_select[p][u];
+    end;
+    any_fresh := exists u: vc_t do fresh[u] end;
+    pick.valid := true;
+    if any_fresh then
+      pick.vc := fresh[urgent_pointer[p]] ? urgent_pointer[p] : (urgent_pointer[p] + 1) % VCS;
+    elsif holder[p].valid then
+      pick.vc := holder[p].vc;
+      pick.valid := eligible[pick.vc] & !popped[p][pick.vc];
+    else
+      pick.valid := false;
+    end;
+    if !pick.valid then
+      undefine pick.vc;
+    end;
+
     -- the urgent pick first, else the VC pointer
     clear_bid(new_bid[p][0]);
     clear_bid(new_bid[p][1]);
     new_bid_urgent[p] := false;
     found := false;
     if pick.valid & VARIANT != 6 then
-      if eligible[pick.vc] & !popped[p][pick.vc] then
-        first := pick.vc;
-        found := true;
-        new_bid_urgent[p] := true;
-      end;
+      first := pick.vc;
+      found := true;
+      new_bid_urgent[p] := true;
     end;
     if !found then
       first := vc_pointer[p];
@@ -592,9 +608,9 @@ begin
     if found then
       new_bid[p][0] := wanted[first];
       second := (first + 1) % VCS;
-      behind_urgent := false;
-      if pick.valid then
-        behind_urgent := pick.vc = first;
+      behind_urgent := hungry[p][first];
+      if holder[p].valid then
+        behind_urgent := behind_urgent | holder[p].vc = first;
       end;
       if eligible[second] then
         if wanted[second].out != wanted[first].out
@@ -664,26 +680,6 @@ begin
         new_last_credit[p][u] := credited[u] | !ready[u];
       end;
 
-      -- holder of the urgent pick, left alone in a cycle with a fresh pick
-      if !any_fresh then
-        if pick.valid & !hold_expired then
-          new_holder[p].valid := true;
-          new_holder[p].vc := pick.vc;
-          if holder_pick & VARIANT != 12 then
-            new_holder[p].count := holder[p].count + 1;
-          else
-            new_holder[p].count := 0;
-          end;
-        else
-          new_holder[p].valid := false;
-          undefine new_holder[p].vc;
-          new_holder[p].count := 0;
-        end;
-      end;
-      if any_fresh | !holder_pick & pick.valid then
-        new_urgent_pointer[p] := (pick.vc + 1) % VCS;
-      end;
-
     else
       -- Urgency is chosen freely: a VC without an urgent VC beside it may
       -- become urgent, and an urgent VC may time out.
@@ -697,6 +693,50 @@ begin
       elsif p = 1 & starve1 then
         new_urgent_vc[p][0] := !urgent_vc[p][0];
       end;
+    end;
+
+    -- Each VC counts the cycles in which it holds the place with a hint,
+    -- until it is no longer urgent.
+    for u: vc_t do
+      new_hold_count[p][u] := 0;
+      if new_urgent_vc[p][u] & watched(p) then
+        new_hold_count[p][u] := hold_count[p][u];
+        if holder_hint & holder[p].vc = u & !hold_expired then
+          new_hold_count[p][u] := hold_count[p][u] + 1;
+        end;
+      end;
+      new_hungry[p][u] := urgent_vc[p][u] & ready[u] & !credited[u] & !popped[p][u];
+      new_prev_select[p][u] := false;
+      for c: cand_t do
+        if bid_q[p][c].valid then
+          if bid_q[p][c].vc = u then
+            new_prev_select[p][u] := true;
+          end;
+        end;
+      end;
+    end;
+
+    -- The holder keeps the place while it has a hint. Otherwise the next
+    -- urgent VC with a hint, round robin, takes it for the next cycle.
+    if !holder_hint | hold_expired then
+      new_holder[p].valid := false;
+      undefine new_holder[p].vc;
+      if !hold_expired then
+        for k: 0..VCS - 1 do
+          next_vc := (urgent_pointer[p] + k) % VCS;
+          if !new_holder[p].valid & candidate[next_vc] & !popped[p][next_vc] then
+            new_holder[p].valid := true;
+            new_holder[p].vc := next_vc;
+          end;
+        end;
+      end;
+    end;
+
+    -- The urgent pointer moves past a fresh pick, else past a new holder.
+    if any_fresh then
+      new_urgent_pointer[p] := (pick.vc + 1) % VCS;
+    elsif !holder_hint & new_holder[p].valid then
+      new_urgent_pointer[p] := (new_holder[p].vc + 1) % VCS;
     end;
   end;
 
@@ -1028,7 +1068,10 @@ begin
   urgent_vc := new_urgent_vc;
   returned := new_returned;
   last_credit := new_last_credit;
+  hungry := new_hungry;
+  prev_select := new_prev_select;
   holder := new_holder;
+  hold_count := new_hold_count;
   urgent_pointer := new_urgent_pointer;
   watch := new_watch;
   urgent_lost := new_lost;
@@ -1142,7 +1185,10 @@ var
   saved_urgent_vc: array [port_t] of vc_flags_t;
   saved_returned: array [port_t] of vc_flags_t;
   saved_last_credit: array [port_t] of vc_flags_t;
+  saved_hungry: array [port_t] of vc_flags_t;
+  saved_prev_select: array [port_t] of vc_flags_t;
   saved_holder: array [port_t] of holder_t;
+  saved_hold_count: array [port_t] of hold_counts_t;
   saved_urgent_pointer: array [port_t] of vc_t;
   saved_watch: array [port_t] of watch_t;
   saved_hint: array [output_t] of boolean;
@@ -1174,7 +1220,10 @@ begin
   saved_urgent_vc := urgent_vc;
   saved_returned := returned;
   saved_last_credit := last_credit;
+  saved_hungry := hungry;
+  saved_prev_select := prev_select;
   saved_holder := holder;
+  saved_hold_count := hold_count;
   saved_urgent_pointer := urgent_pointer;
   saved_watch := watch;
   saved_hint := hint;
@@ -1212,7 +1261,10 @@ begin
   urgent_vc := saved_urgent_vc;
   returned := saved_returned;
   last_credit := saved_last_credit;
+  hungry := saved_hungry;
+  prev_select := saved_prev_select;
   holder := saved_holder;
+  hold_count := saved_hold_count;
   urgent_pointer := saved_urgent_pointer;
   watch := saved_watch;
   hint := saved_hint;

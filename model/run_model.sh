@@ -83,8 +83,9 @@ for mode in "$@"; do
             done
             run alloc_pipeline 11 fail 4
             run alloc_pipeline 11 fail 5
-            run alloc_pipeline 12 fail 3
             run alloc_pipeline 13 fail 4
+            run alloc_pipeline 14 fail 2
+            run alloc_pipeline 14 fail 6
             ;;
         *)
             echo "unknown mode $mode" >&2

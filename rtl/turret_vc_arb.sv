@@ -3,10 +3,10 @@
 // the partition's bids. A bid registered at the end of
 // cycle t is allocated by the top in t+1 and its grant arrives in t+2, when
 // prev_select still names it. A VC already in bid_q may bid its next flit as a
-// follow-on, which stands only if the earlier bid wins, and an urgent head is
-// bid again, which stands only if the earlier bid loses. A watch visits the VCs
-// in turn and marks a VC urgent once its front flit has waited URGENT_WAIT
-// cycles. An urgent VC stays urgent until that flit is read, and each cycle one
+// follow-on, which stands only if the earlier bid wins, and the head of an
+// urgent VC is bid again, which stands only if the earlier bid loses. A watch
+// visits the VCs in turn and marks a VC urgent once its front flit has waited
+// URGENT_WAIT cycles. An urgent VC stays urgent until that flit is read, and each cycle one
 // urgent VC with a credit hint is bid first and served by the top ahead of other
 // bids. Every per-VC decision is made for both outcomes of the grant, which only
 // selects at the end.
@@ -77,10 +77,13 @@ module turret_vc_arb
   logic [NUM_VCS-1:0] candidates;
   logic [NUM_VCS-1:0] hungry;
   logic [NUM_VCS-1:0] holder;
+  logic [NUM_VCS-1:0] holder_pick;
   logic [NUM_VCS-1:0] urgent_mark;
   logic [NUM_VCS-1:0] urgent_upper;
+  logic [NUM_VCS-1:0] urgent_next;
   logic holder_hint;
-  logic [WAIT_W-1:0] hold_count;
+  logic [NUM_VCS-1:0][WAIT_W-1:0] hold_count;
+  logic [NUM_VCS-1:0] hold_full;
   logic hold_expired;
   logic [NUM_VCS-1:0] held_upper;
 
@@ -182,12 +185,11 @@ module turret_vc_arb
       // The next packet's head may follow a tail, with its own route.
       assign follow_body = stand && !tail_q && later_present;
       assign follow_head = stand && tail_q && later_present && later_type[0] && later_ready;
-      assign again = stand && bid_urgent && bid_select[0][v] && p == 0 && fresh_head;
+      assign again = stand && urgent_vc[v] && p == 0 && fresh_head;
       assign fresh_head = slot_type[v][p][0];
       assign fresh_ready = !fresh_head || (slot_routed[v][p] && !slot_drop[v][p]);
 
-      // An urgent head bid again and a body follow-on use the bid_q entry's
-      // route.
+      // A head bid again and a body follow-on use the bid_q entry's route.
       always_comb begin
         alt_spec[p][v] = !again && (follow_head || follow_body);
         alt_type[p][v] = again || !(follow_head || follow_body) ? slot_type[v][p] : later_type;
@@ -285,12 +287,17 @@ module turret_vc_arb
       urgent_vc <= '0;
     end else begin
       last_credit <= front_credit | ~front_ready;
+      urgent_vc <= urgent_next;
       for (int v = 0; v < NUM_VCS; v++) begin
         returned[v] <= (returned[v] || front_credit[v] && !last_credit[v]) && front_ready[v] && !popping[v];
-        urgent_vc[v] <= (urgent_vc[v] || watch == 3'(v) && watch_full) && front_ready[v] && !popping[v]
-                        && !(hold_expired && holder[v]);
       end
     end
+  end
+
+  for (genvar v = 0; v < NUM_VCS; v++) begin : g_urgent
+    assign urgent_next[v] = (urgent_vc[v] || watch == 3'(v) && watch_full) && front_ready[v] && !popping[v]
+                            && !(hold_expired && holder[v]);
+    assign hold_full[v] = hold_count[v] == WAIT_W'(URGENT_WAIT - 1);
   end
 
   // Each cycle one urgent VC with a credit hint is bid first, as urgent. A VC
@@ -298,12 +305,16 @@ module turret_vc_arb
   // the last cycle), so that it is urgent in the cycle in which every port sees
   // the returned credit. Otherwise the holder keeps the place while it has a
   // hint, so an urgent head stays in step with the free cycles of its output
-  // VC. A holder gives up its urgency after URGENT_WAIT cycles with a hint and
-  // without being read, because another port's packet may keep its output VC.
-  // Both masks are registered to keep the hint's mux out of the bid path.
+  // VC. Each VC counts the cycles in which it holds the place with a hint for
+  // as long as it stays urgent, and gives up its urgency after URGENT_WAIT of
+  // them, because another port's packet may keep its output VC. The count
+  // runs on across gaps in the hint, so a VC whose hint comes and goes cannot
+  // keep its urgency for ever. Both masks are registered to keep the hint's
+  // mux out of the bid path.
   assign candidates = urgent_vc & front_ready & front_credit;
   assign holder_hint = (holder & candidates) != '0;
-  assign hold_expired = holder_hint && hold_count == WAIT_W'(URGENT_WAIT - 1);
+  assign hold_expired = holder_hint && (holder & hold_full) != '0;
+  assign holder_pick = round_robin(candidates & ~popping, urgent_upper);
   assign urgent_mark = hungry | holder;
 
   // A VC that the grant may pop in this cycle bid two cycles ago with a hint
@@ -317,11 +328,15 @@ module turret_vc_arb
       hold_count <= '0;
     end else begin
       hungry <= urgent_vc & front_ready & ~front_credit & ~popping;
-      if (holder_hint && !hold_expired) begin
-        hold_count <= hold_count + 1'b1;
-      end else begin
-        holder <= hold_expired ? '0 : round_robin(candidates & ~popping, urgent_upper);
-        hold_count <= '0;
+      if (!holder_hint || hold_expired) begin
+        holder <= hold_expired ? '0 : holder_pick;
+      end
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (!urgent_next[v]) begin
+          hold_count[v] <= '0;
+        end else if (holder[v] && candidates[v]) begin
+          hold_count[v] <= hold_count[v] + 1'b1;
+        end
       end
     end
   end
@@ -468,7 +483,12 @@ module turret_vc_arb
       bid_select <= next_select[outcome];
       prev_select <= bid_select;
       upper <= next_upper[outcome];
-      urgent_upper <= fresh_pick != '0 ? ~((fresh_pick << 1) - 1'b1) : urgent_upper;
+      // urgent pointer past a fresh pick, else past a new holder
+      if (fresh_pick != '0) begin
+        urgent_upper <= ~((fresh_pick << 1) - 1'b1);
+      end else if (!holder_hint && holder_pick != '0) begin
+        urgent_upper <= ~((holder_pick << 1) - 1'b1);
+      end
     end
   end
 

@@ -24,14 +24,14 @@ foreach inst [$block getInsts] {
 }
 
 # core size
-# The core is sized for 61% utilization once placement has added its repair
-# buffers, taken as 4% of the scan netlist's area (placement has added 3.6%
-# to 3.7% on the partition's builds). At 60% the partition needs 201 rows,
-# and with more than 200 rows the top's die grows past its 82,000 um2
-# limit. The die is twice
-# as wide as it is high, with a 0.81 um margin (3 rows, 15 sites) round the
-# core.
-set utilization 0.61
+# The core is sized for 61.5% utilization once placement has added its
+# repair buffers, taken as 4% of the scan netlist's area (placement has
+# added 3.6% to 3.7% on the partition's builds). That keeps the current RTL
+# at 200 rows, where 61% takes 201 and 60% 202. With more than 200 rows the
+# top's die grows past its 82,000 um2 limit, and at 202 the partition's own
+# die passes its 6,300 um2. The die is twice as wide as it is high, with a
+# 0.81 um margin (3 rows, 15 sites) round the core.
+set utilization 0.615
 set growth 1.04
 set target [expr {double($cell_area + $scan_area) * $growth / $utilization}]
 foreach lib [$db getLibs] {

@@ -21,64 +21,66 @@ repair (see Status).
 
 ## Status
 
-The RTL changed at commit a3a115c. A flit whose output VC got a credit
-back only every 44 to 64 cycles, each taken by another port, was never
-granted: the starvation watch gave its VC up after 32 cycles without a
-hint, and a port whose only waiting VC had no hint closed its main gate,
-so its watch stood still and it saw returned credits a cycle late. Now the
-watch keeps a VC whose hint has come back since its flit began to wait,
-marks it urgent and moves on; urgency is kept per VC until the flit is
-read; each cycle one urgent VC with a hint is bid first, a VC whose hint
-has just come back ahead of the holder; and a waiting front flit keeps the
-main gate open (specification, "Bids and allocation", section
-"Starvation"). The testbench's slow output VC cases (commit 2c93cf2) fail
-on the RTL before the mend in all 16 default combinations and pass after
-it in all 336 of `+sweep`. The allocation model still finds a flit that
-waits for ever beside another urgent VC of its own port, so `make model`
-fails (see What is open).
+The urgent pick changed after commit 2977768 (specification, "Bids and
+allocation", section "Starvation"). The allocation model found a flit that
+waits for ever beside another urgent VC of its own port: a head was bid
+again only when its last bid was the port's urgent first bid, so each
+change of the pick left the VC that lost it a cycle or two without a bid at
+the top. Now the head of every urgent VC is bid again while its bid stands,
+every VC keeps its own hold count, which runs on while its hint is absent or
+another VC holds the place, and the round-robin pointer over urgent VCs
+moves past each new holder as well as each fresh pick. The allocation
+model now follows the RTL's registered urgent pick (the `hungry` and holder
+masks and `prev_select`). With the old re-bid rule (variant 14) it fails
+configurations 2 and 6, the loops of scenarios A14 and A15, and with the
+mend every configuration passes. The specification states the bound that
+now holds beside other urgent VCs. The testbench's case of one port on two
+outputs, one of them shared, reads 93% at port 4 (outputs 6 and 2) against
+at least 94% before, and the specification and the testbench now hold it
+to 93% (run record "Urgent pick beside another urgent VC").
 
-`make signoff` does not yet run to its end on this RTL, and neither level
-of it is signed off. Its partition was built by `make port-views` on
-29 December with commit d884f2c's flow (record "Repaired allocation: size
-and placement", section "Partition routed, 29 December"): 24,310 cells and
-3,138.9 um2 synthesized, 199 rows (110.70 x 55.35 um, 6,127 um2) at 61%,
-+0.05 ps after placement, +2.6 ps after the clock tree's repair, -9.5 ps
-(TNS -59.3 ps) after hold repair and -21.6 ps (TNS -791.0 ps, hold
--12.2 ps) after the global route's repair, all at SS on estimates, overflow
-0. Its detailed route was running when these figures were written; the
-repair rounds on the routed database, the partition's sign-off and the whole
-top are not yet run for this RTL. The repair stages' reading of the slew
-report, on which the partition's first repair round stopped (commit
-2041539), passes its test on a small case with ports among the violators in
-CI; it has not yet run on this partition's routes.
+No layout of this RTL exists yet, and `make signoff` has not yet run to its
+end on it, so neither level of it is signed off. The last finished layouts
+are the partition of commit e21b576's RTL (signed off on 28 December,
+recorded at commit 669d7d8) and both levels of run 15 (commit 77bc7fe), of
+the RTL before commit 11fe818. The partition of commit a3a115c's RTL was
+built up to its detailed route on 29 December (record "Repaired
+allocation: size and placement", section "Partition routed, 29 December")
+and is superseded. This RTL still needs every layout step at both levels:
+synthesis to the partition's and the top's sign-off in both modes, flat
+timing, the power ratios, gated-flop and SLVT shares, both IR maps at 1.25
+times full load, scan shift, the four-state reset simulation and the
+hand-off views with the `s_axi_*` arcs. The repair stages' reading of the
+slew report, on which the partition's first repair round stopped on commit
+b78f053 (mended at commit 2041539), passes its test on a small case with
+ports among the violators in CI and has not yet run on routes.
 
 `runs/signoff.csv` does not hold figures of this RTL: its `turret_port`
 rows are from the sign-off run of the partition of commit e21b576's RTL
 (28 December, recorded at commit 669d7d8) and its `turret_rip` rows from
 run 15 (commit 77bc7fe), the last layout signed off at both levels, of the
-RTL before commit 11fe818. The power ratios, gated-flop and SLVT shares, IR
-maps, scan shift, four-state reset, flat timing and hand-off views with the
-`s_axi_*` arcs are all still to be taken on the final databases of this
-RTL. Release 1.1 waits for them.
+RTL before commit 11fe818. Release 1.1 waits for the sign-off of this RTL.
 
 Figures marked "previous RTL" come from the signed-off builds of the RTL
 before commit 11fe818, "e21b576" from the partition of that commit's RTL,
-and "early" from the top's global-route database of 27 December on the old
+"a3a115c" from the partition build of 29 December of that commit's RTL, and
+"early" from the top's global-route database of 27 December on the old
 grids. The rest are of this commit's RTL.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
 | conflict-free throughput | 100% of every output | 100% (`test=perm`), and one port with four busy VCs 1,000 flits in 1,000 cycles | testbench, RTL |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench, RTL |
-| starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | starvation cases 293 cycles against the testbench's 400; beside a stuck VC 333 and 287 against 432 and 912; slow output VC, credit every 44, 56, 64 and 300 cycles: 616, 784, 769 and 2,673 against 400 + 8 x the period (`+sweep`: 423 to 2,682, all 336 in the limit). No bound holds beside another urgent VC of the same port: the allocation model loops in its configurations 2 and 6 | `test=contention`, RTL; `make model` |
+| starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | starvation cases 293 cycles against the testbench's 400; beside a stuck VC 333 and 529 against 432 and 912; slow output VC, credit every 44, 56, 64 and 300 cycles: 616, 784, 769 and 2,673 against 400 + 8 x the period (`+sweep` not run on this RTL; 423 to 2,682, all 336 in the limit, on commit a3a115c's RTL). The allocation model holds its waiting flit to its bounds in every configuration, beside a stuck VC and beside one whose hint stays up | `test=contention`, RTL; `make model` |
 | testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commits 5649f3c and 2041539; the partition's final netlist not built for this RTL | `signoff`, in CI |
 | coverage | 90% of lines and branches | both levels pass the limit in CI on commits a3a115c and 2041539 | `signoff`, in CI |
 | mutants | 26 of 30, 14 of 20 in control | top's draw in CI on commits 5649f3c and 2041539 in the limits with survivors 21, 23 and 29 and, in control, 103; 100 (left by the draw on commit a3a115c) is killed by the check of commit 5649f3c, 29 is proven equivalent (scratch Yosys induction, not committed), 21, 23 and 103 stay; partition's draw not run for this RTL | `signoff`, in CI |
-| cells per partition | about 23,700 synthesized (specification, sizes) | 24,310 synthesized, 3,138.9 um2 (partition build of a3a115c, 28 December) | `make port-floorplan` |
+| cells per partition | about 23,700 synthesized (specification, sizes) | 24,398 synthesized, 3,174.5 um2 | `make port-floorplan` |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
-| die areas | partition at most 6,300 um2, top at most 82,000 um2 | partition 6,127 um2 (199 rows at 61%, build of a3a115c); top not built for this RTL (81,600 um2 with 200-row partitions on 27 December) | `make port-floorplan`, `make rip-place` |
-| partition setup and hold, routed | at least 0 | not yet routed for this RTL; after the global route's repair on estimates -21.6 ps at SS (TNS -791.0 ps), hold -12.2 ps (build of 29 December); e21b576: setup +4.1 ps at SS, hold +10.45 ps at FF (signed off) | `make port-views`, partition sign-off run |
-| partition insertion delay | at most 250 ps at SS | not built for this RTL; median register latency 260.4 ps on estimates after its clock tree; e21b576: 238.8 to 250.8 ps at SS for 10 to 110 ps of clock slew | `make port-views` |
+| die areas | partition at most 6,300 um2, top at most 82,000 um2 | partition 6,187.2 um2 (111.24 x 55.62 um, 200 rows at 61.5%); top not built for this RTL (81,600 um2 with 200-row partitions on 27 December) | `make port-floorplan`, `make rip-place` |
+| partition utilization | 60% (specification, "Floorplan") | miss: 61.5% target, 200 rows (this RTL); 60% needs 202 rows, which takes the partition's die past 6,300 um2 and the top's past 82,000 um2 (`signoff/pending`) | `make port-place` |
+| partition setup and hold, routed | at least 0 | not built for this RTL; a3a115c after the global route's repair on estimates -21.6 ps at SS (TNS -791.0 ps), hold -12.2 ps; e21b576: setup +4.1 ps at SS, hold +10.45 ps at FF (signed off) | `make port-views`, partition sign-off run |
+| partition insertion delay | at most 250 ps at SS | not built for this RTL; a3a115c median register latency 260.4 ps on estimates after its clock tree; e21b576: 238.8 to 250.8 ps at SS for 10 to 110 ps of clock slew | `make port-views` |
 | top setup and hold | at least 0 | not signed off; global route of 27 December, after repair, on estimates: -23.2 ps at SS, hold +5.1 ps at FF; previous RTL func setup +1.5 ps at SS, hold +11.2 ps at FF | top sign-off run |
 | static IR drop at 1.25 times full load | 0.375% partition, 2.625% top, 3% summed | trials of the new grids with the early power: partition 0.239% VDD and 0.354% VSS, top 1.514% and 1.771%, sums 1.753% and 2.125%; early maps on the old grids missed on VDD at both levels (`signoff/pending`) | `make ir-grid-trial ir-rip-grid-trial`, later `make power ir-port ir-rip` |
 | power ratios | idle at most 15%, two ports at most 40% of full load | early: full load 86.754 mW at 8.000 flits a cycle, idle 4.27%, two ports 28.91% at 2.000 flits a cycle | `make power` |
@@ -92,8 +94,11 @@ grids. The rest are of this commit's RTL.
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
   table (`doc/`).
-- The RTL of commit a3a115c at the function level: every testbench run,
-  coverage and the top's mutants in CI.
+- The RTL at the function level: every testbench run at the top level's
+  pins (run on this commit's RTL outside CI; coverage and the top's mutants
+  last in CI on commit 2041539, before the urgent pick changed).
+- The allocation and credit link models: `make model` (protocol models,
+  section "Results").
 - The partition of commit e21b576's RTL on the grown grid: SIGNOFF PASS, 27
   checks, in its sign-off run of 28 December (`runs/signoff.csv`), now
   superseded by the starvation mend.
@@ -110,31 +115,28 @@ What is closed:
   the slew report (`flow/common/slew_report.tcl`, an unparsed line and a
   name that is neither pin nor port).
 
-What is open (`signoff/pending` lists the IR misses):
-- Neither level of the RTL of commit a3a115c is signed off, and
-  `make signoff` has not yet run to its end on it. Its partition's build of
-  29 December reached the detailed route. The worst endpoints are the bid
-  registers and outputs (`bid_head`, `bid_port`, `bid_vc`, `bid_tail`,
-  `upper`): -9.5 ps after hold repair at 68.5% utilization, against +8.6 ps
-  and a lower density for commit e21b576's RTL, and -21.6 ps after the
-  global route's repair at 70.0%, which the repair rounds on the routed
-  database still have to close. The clock tree stage's setup repair took
-  79 minutes (1,800 iterations, 458 endpoints), against 8 before, and the
-  global route stage 128 minutes, nearly all of it in setup repair (400
-  endpoints from -83.6 ps to -9.5 ps, and -21.6 ps after the hold repair
-  and the incremental route that follow it); why
-  repair_timing runs so slowly on this netlist was not found. The 61%
-  floorplan target keeps the partition within 200 rows (201 at 60%).
-- `make model` fails: configurations 2 and 6 of the allocation model find a
-  flit that waits for ever beside another urgent VC of its own port
-  (protocol models, section "Open failures", scenarios A14 and A15),
-  because an urgent head is bid again only when its bid was the port's
-  urgent first bid. Wider re-bids pass the model but take the testbench's
-  two-output throughput case to 93% against 94%. The model also keeps the
-  holder unchanged in a cycle with a fresh pick, where the RTL does not;
-  that difference was not checked. A holder whose hint drops in a cycle
-  restarts its count, so an urgent VC whose hint comes and goes may keep
-  its urgency for ever (found by reasoning, not run).
+What is open (`signoff/pending` lists the IR misses and the partition's
+utilization):
+- Neither level of this RTL is laid out or signed off, and `make signoff`
+  has not yet run to its end on it (see Status). On the partition of commit
+  a3a115c's RTL the worst endpoints were the bid registers and outputs
+  (`bid_head`, `bid_port`, `bid_vc`, `bid_tail`, `upper`): -9.5 ps after
+  hold repair at 68.5% utilization and -21.6 ps after the global route's
+  repair at 70.0%. Its clock tree stage's setup repair took 79 minutes and
+  its global route stage 128 minutes, nearly all of it in setup repair; why
+  repair_timing runs so slowly on this netlist was not found.
+- The partition is built at 61.5% utilization against the planned 60%, a
+  miss with its figure in `signoff/pending`.
+- No test at the top level's pins shows the allocation model's loop beside
+  another urgent VC; the cases tried are listed in the protocol models
+  (scenarios A14 and A15 are the model's). The model has two VCs per port,
+  so the bound beside several other urgent VCs rests on the specification's
+  argument, not on a run. At two VCs the model does not need the per-VC
+  hold count or the holder time-out: either rule left out passes every
+  configuration.
+- The two-output contention case reads 93% at port 4 against at least 94%
+  before the urgent pick changed; why the urgent pick costs that port a
+  flit in its window was not traced.
 - The top draw's survivors 21 (second pick allowed at the urgent pick's
   output) and 23 (a holder chosen in the cycle its flit is read) have no
   killing check yet; 103 is equivalent by a hand argument only.
