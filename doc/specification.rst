@@ -382,7 +382,10 @@ whose hint came back once before its downstream kept its credits holds the
 watch for up to ``URGENT_WAIT`` cycles, which no run of the testbench
 tries. Where the flit's own output VC gets a credit back only every C cycles, which
 the same run tries at 44, 56, 64 and 300 cycles, it holds every flit to
-400 + 8 x C cycles.
+400 + 8 x C cycles. Beside another urgent VC of its port whose output VC
+another port's packet owns, and whose hint comes back just before each
+release of the flit's own output VC, with two credits back every 12 cycles
+(case ``alloc_pick``), it holds the flit to 912 + 8 x 12 = 1,008 cycles.
 
 The bid carries the input VC (``bid_vc``) and the output VC (``bid_ovc``). The
 top uses the input VC for ownership and for the follow-on check, and the

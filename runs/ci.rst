@@ -95,3 +95,12 @@ signoff_steps 10, slew_report 8, port_function 225, rip_function 274,
 port_coverage 261, rip_coverage 233, mutants 647, port_flow 619,
 port_gated 2, flow_bad_inputs 92, port_early 62, rip_synth 152, rip_early
 59.
+
+On a clean clone of commit b39d0e0 with an empty HOME (30 December, beside
+the partition's clock tree and global route stages at 8 threads): 15
+passed, 0 failed. The top's mutant survivors are 21 and 28 of the whole
+draw and 105 and 106 of the control set. Step times in seconds: lock 1,
+lint 15, signoff_steps 10, slew_report 8, port_function 242, rip_function
+277, port_coverage 274, rip_coverage 237, mutants 648, port_flow 693,
+port_gated 1, flow_bad_inputs 94, port_early 50, rip_synth 139, rip_early
+56.

@@ -136,6 +136,73 @@ testbench's limits):
 
 The ``+sweep`` combinations were not run on the mended RTL.
 
+The loop at the pins
+====================
+
+Case ``alloc_pick`` in run ``contention`` rebuilds the model's loop at the
+top level's pins with a 12-cycle period. Port 2 owns output 1 VC 0 with a
+long packet that takes the one credit output 1 returns each period, so
+port 0 VC 0 behind it is urgent and its hint comes back once a period.
+Port 1 owns output 0 VC 1 with packets of a head and a tail, each tail
+losing its first bid to a single flit of port 3, and port 0 VC 1 sends
+single flits there. After a warm-up, output 0 returns the period's two
+credits only once its downstream holds them all, so the hint of VC 1 drops
+every period. The flit of VC 1 is held to 912 + 8 x 12 = 1,008 cycles, the
+limit beside an owned output VC plus the slow cases' allowance at this
+period.
+
+On commit 2977768's RTL the case fails:
+
+.. code-block:: text
+
+   ERROR cycle 98309: packet 66473 from port 0 VC 1: flit 0 of 1 still waiting 1009 cycles after its lk_valid, bound 1008
+   alloc_pick with a credit every 12 cycles: longest wait 1420 cycles (port 0 VC 1) against the bound of 1008 cycles, 1 errors
+
+Probes on ``u_vc_arb`` in a scratch copy of the testbench showed every
+line from cycle 681 to 6,100 equal to the line 24 cycles later. In each
+period VC 1's hint comes back and it becomes the holder, VC 0's hint comes
+back just before port 1's tail is granted and takes the fresh pick, VC 1's
+bid in ``bid_q`` was then not the urgent first bid and is not bid again,
+port 1's follow-on head takes the free output VC, and VC 1's hint drops
+before its hold count passes 8, so the count starts again. In a 6,000-cycle
+scratch run the flit waited 5,988 cycles and left only when the drain
+released the other traffic. On the mended RTL the case passes with a
+longest wait of 526 cycles.
+
+Partition build
+===============
+
+``make port-views`` on the mended RTL, 8 threads, beside the model and CI
+runs. Timing at SS on estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - run time
+   * - synthesis
+     - 24,398 cells, 3,174.5 um2 (298.8 um2 more with scan flops)
+     - 
+   * - floorplan
+     - 200 rows, die 111.24 x 55.62 um, core 109.62 x 54.00 um
+     - 
+   * - placement
+     - 26,350 cells, 63.0%
+     - 
+   * - clock tree
+     - register latency 238.6 to 272.0 ps; setup -38.8 ps before repair,
+       +3.3 ps after; 67.3%
+     - 6,293 s
+   * - hold repair
+     - setup -2.2 ps (TNS -7.3 ps), hold +10.0 ps; 68.5%
+     - 207 s
+
+The worst setup endpoints after hold repair are the bid outputs
+(``bid_port[4]``, ``bid_port[10]``, ``bid_spec[1]``), against -9.5 ps on
+the same endpoints in the build of commit a3a115c's RTL. The global route
+was running when this record was written.
+
 Area
 ====
 

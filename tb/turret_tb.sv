@@ -2167,6 +2167,7 @@ module turret_tb;
     alloc_wait_cases();
     alloc_stuck_cases();
     alloc_slow_cases();
+    alloc_pick_case();
     single_flit_case(8'h0F);
     single_flit_case(8'hFF);
     owned_vc_case();
@@ -3104,6 +3105,101 @@ module turret_tb;
     end
     $display("FIGURE alloc_slow_max_cycles %0d", worst);
     check_counters();
+  endtask
+
+  // alloc_pick: a waiting VC beside another urgent VC of its port whose hint comes back just before
+  // each release of the waiting VC's output VC. Port 2 holds output 1 VC 0 with a long packet that
+  // takes the one credit output 1 returns in each period, so port 0 VC 0 behind it is urgent and
+  // its hint comes back once a period. Port 1 holds output 0 VC 1 with packets of a head and a
+  // tail, and port 0 VC 1 sends single flits there. Each tail loses its first bid to a single flit
+  // of port 3, is granted in the cycle after the hint of VC 0 comes back, and the next head follows
+  // it as a follow-on. After the warm-up output 0 returns its two credits of a period only once the
+  // downstream holds them all, so the hint of VC 1 drops in every period. Every flit of VC 1 is held
+  // to the bound beside an owned output VC plus the allowance of the slow cases at this period.
+  localparam int PICK_PERIOD_CYCLES = 12;
+  localparam int PICK_WARMUP_PERIODS = 10;
+
+  // An even depth, so that the pairs of flits of port 1 leave output 0 VC 1 without a credit.
+  localparam int PICK_DEPTH = 6;
+
+  task automatic alloc_pick_case();
+    turret_packet oldest;
+    dest_t d;
+    string what;
+    int errors;
+    int bound;
+    int run;
+    int phase;
+    int longest;
+    int shared;
+    link_setup(6'd21, 4'd6);
+    reg_write(ADDR_DOWN_DEPTH, PICK_DEPTH);
+    keep_made = 1;
+    errors = model.errors;
+    model.max_wait = 0;
+    bound = HELD_VC_BOUND_CYCLES + SLOW_RETURNS * PICK_PERIOD_CYCLES;
+    run = PICK_WARMUP_PERIODS * PICK_PERIOD_CYCLES + bound + ALLOC_MARGIN_CYCLES;
+    wait_bound = bound;
+
+    // output 1 VC 0 held by port 2, port 0 VC 0 behind it
+    rx_hold[1 * VCS] = 1;
+    d = dest(model.ports[2].my_group, model.ports[2].my_router, {3'd1, 3'd2});
+    void'(send_tracked(2, 0, d, run / PICK_PERIOD_CYCLES + 40));
+    expect_out[2 * VCS] = 1;
+    expect_ovc[2 * VCS] = 0;
+    wait_cycles(40);
+    d = dest(model.ports[0].my_group, model.ports[0].my_router, {3'd1, 3'd0});
+    stuck_packet = send_tracked(0, 0, d, 1);
+    expect_out[0] = 1;
+    expect_ovc[0] = 0;
+
+    // output 0 VC 1 held by port 1, port 0 VC 1 waiting for it
+    mac_pause_at[1 * VCS + 1] = 1;
+    case_traffic(1, 1, 0, 1, 2, 2);
+    case_traffic(0, 1, 0, 1, 1, 1);
+    expect_out[3 * VCS + 2] = 0;
+    expect_ovc[3 * VCS + 2] = 2;
+    gen_on = 1;
+    wait_cycles(20);
+
+    d = dest(model.ports[3].my_group, model.ports[3].my_router, {3'd0, 3'd3});
+    shared = 0 * VCS + 1;
+    for (int k = 0; k < run; k++) begin
+      phase = k % PICK_PERIOD_CYCLES;
+
+      // tail of port 1, with the flit of port 3 one cycle ahead
+      mac_pause_at[1 * VCS + 1] = phase == 0 ? -1 : 1;
+      if (phase == PICK_PERIOD_CYCLES - 1) send(3, 2, d, 1);
+
+      // credit for the long packet
+      rx_hold[1 * VCS] = phase != 2;
+
+      // output 0 VC 1 topped up to two credits
+      if (k >= PICK_WARMUP_PERIODS * PICK_PERIOD_CYCLES)
+        rx_hold[shared] = !(phase == 10 && rx_occupancy[shared] >= PICK_DEPTH
+                            || phase == 11 && rx_occupancy[shared] >= PICK_DEPTH - 1);
+      @(stepped);
+    end
+
+    longest = oldest_wait(oldest);
+    if (model.max_wait > longest) begin
+      longest = model.max_wait;
+      oldest = model.max_wait_packet;
+    end
+    what = $sformatf("alloc_pick with a credit every %0d cycles", PICK_PERIOD_CYCLES);
+    if (stuck_packet.seen != 0)
+      model.fail($sformatf("bench: %s: flit of port 0 VC 0 left while port 2 held output 1 VC 0", what));
+    wait_bound = 0;
+    stuck_packet = null;
+    $display("%s: longest wait %0d cycles (port %0d VC %0d) against the bound of %0d cycles, %0d errors", what, longest,
+             oldest == null ? -1 : oldest.port, oldest == null ? -1 : oldest.vc, bound, model.errors - errors);
+    $display("FIGURE alloc_pick_max_cycles %0d", longest);
+
+    // held tails released here, held credits and the rest of the long packet in drain
+    mac_pause_at[1 * VCS + 1] = -1;
+    drain();
+    keep_made = 0;
+    check_outputs(what);
   endtask
 
   // drop_stream: a route drop on one VC while the port is granted in every cycle on four others.

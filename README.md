@@ -37,10 +37,22 @@ mend every configuration passes. The specification states the bound that
 now holds beside other urgent VCs. The testbench's case of one port on two
 outputs, one of them shared, reads 93% at port 4 (outputs 6 and 2) against
 at least 94% before, and the specification and the testbench now hold it
-to 93% (run record "Urgent pick beside another urgent VC").
+to 93% (run record "Urgent pick beside another urgent VC"). A testbench
+case at the top level's pins (`alloc_pick` in run `contention`) shows the
+loop: on commit 2977768's RTL the waiting flit of port 0 VC 1 waits 1,420
+cycles against the case's 1,008 and the state repeats every 24 cycles; on
+this RTL it waits 526.
 
-No layout of this RTL exists yet, and `make signoff` has not yet run to its
-end on it, so neither level of it is signed off. The last finished layouts
+Neither level of this RTL is signed off, and `make signoff` has not yet run
+to its end on it. Its partition was built by `make port-views` from commit
+b39d0e0's files (which this commit does not change for the partition) up
+to its global route, which was still running when these figures were
+written: 24,398 cells and 3,174.5 um2 synthesized, 200 rows (111.24 x
+55.62 um) at 61.5%, 63.0% after placement, +3.3 ps after the clock tree's
+setup repair (register clock latency 238.6 to 272.0 ps at SS on
+estimates), and -2.2 ps (TNS -7.3 ps, hold +10.0 ps) after hold repair at
+68.5%, all at SS on estimates. The clock tree stage took 105 minutes, nearly
+all of it in setup repair. The last finished layouts
 are the partition of commit e21b576's RTL (signed off on 28 December,
 recorded at commit 669d7d8) and both levels of run 15 (commit 77bc7fe), of
 the RTL before commit 11fe818. The partition of commit a3a115c's RTL was
@@ -71,10 +83,10 @@ grids. The rest are of this commit's RTL.
 | --- | --- | --- | --- |
 | conflict-free throughput | 100% of every output | 100% (`test=perm`), and one port with four busy VCs 1,000 flits in 1,000 cycles | testbench, RTL |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench, RTL |
-| starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | starvation cases 293 cycles against the testbench's 400; beside a stuck VC 333 and 529 against 432 and 912; slow output VC, credit every 44, 56, 64 and 300 cycles: 616, 784, 769 and 2,673 against 400 + 8 x the period (`+sweep` not run on this RTL; 423 to 2,682, all 336 in the limit, on commit a3a115c's RTL). The allocation model holds its waiting flit to its bounds in every configuration, beside a stuck VC and beside one whose hint stays up | `test=contention`, RTL; `make model` |
-| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commits 5649f3c and 2041539; the partition's final netlist not built for this RTL | `signoff`, in CI |
-| coverage | 90% of lines and branches | both levels pass the limit in CI on commits a3a115c and 2041539 | `signoff`, in CI |
-| mutants | 26 of 30, 14 of 20 in control | top's draw in CI on commits 5649f3c and 2041539 in the limits with survivors 21, 23 and 29 and, in control, 103; 100 (left by the draw on commit a3a115c) is killed by the check of commit 5649f3c, 29 is proven equivalent (scratch Yosys induction, not committed), 21, 23 and 103 stay; partition's draw not run for this RTL | `signoff`, in CI |
+| starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | starvation cases 293 cycles against the testbench's 400; beside a stuck VC 333 and 529 against 432 and 912; slow output VC, credit every 44, 56, 64 and 300 cycles: 616, 784, 769 and 2,673 against 400 + 8 x the period (`+sweep` not run on this RTL; 423 to 2,682, all 336 in the limit, on commit a3a115c's RTL). The allocation model holds its waiting flit to its bounds in every configuration, beside a stuck VC and beside one whose hint stays up ; the loop case beside another urgent VC (`alloc_pick`) 526 against 1,008 (1,420 on commit 2977768's RTL) | `test=contention`, RTL; `make model` |
+| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commit b39d0e0 (before the `alloc_pick` case; `contention` with it passes outside CI); the partition's final netlist not built for this RTL | `signoff`, in CI |
+| coverage | 90% of lines and branches | both levels pass the limit in CI on commit b39d0e0 | `signoff`, in CI |
+| mutants | 26 of 30, 14 of 20 in control | top's draw in CI on commit b39d0e0 in the limits with survivors 21 and 28 and, in control, 105 and 106 (see What is open); partition's draw not run for this RTL | `signoff`, in CI |
 | cells per partition | about 23,700 synthesized (specification, sizes) | 24,398 synthesized, 3,174.5 um2 | `make port-floorplan` |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
 | die areas | partition at most 6,300 um2, top at most 82,000 um2 | partition 6,187.2 um2 (111.24 x 55.62 um, 200 rows at 61.5%); top not built for this RTL (81,600 um2 with 200-row partitions on 27 December) | `make port-floorplan`, `make rip-place` |
@@ -94,9 +106,8 @@ grids. The rest are of this commit's RTL.
 What is closed:
 - The specification, interface, integration notes, hand-off list and review
   table (`doc/`).
-- The RTL at the function level: every testbench run at the top level's
-  pins (run on this commit's RTL outside CI; coverage and the top's mutants
-  last in CI on commit 2041539, before the urgent pick changed).
+- The RTL at the function level: every testbench run, coverage and the
+  top's mutants in CI on commit b39d0e0.
 - The allocation and credit link models: `make model` (protocol models,
   section "Results").
 - The partition of commit e21b576's RTL on the grown grid: SIGNOFF PASS, 27
@@ -127,19 +138,20 @@ utilization):
   repair_timing runs so slowly on this netlist was not found.
 - The partition is built at 61.5% utilization against the planned 60%, a
   miss with its figure in `signoff/pending`.
-- No test at the top level's pins shows the allocation model's loop beside
-  another urgent VC; the cases tried are listed in the protocol models
-  (scenarios A14 and A15 are the model's). The model has two VCs per port,
-  so the bound beside several other urgent VCs rests on the specification's
-  argument, not on a run. At two VCs the model does not need the per-VC
-  hold count or the holder time-out: either rule left out passes every
-  configuration.
+- The model has two VCs per port, so the bound beside several other urgent
+  VCs rests on the specification's argument, not on a run. At two VCs the
+  model does not need the per-VC hold count or the holder time-out: either
+  rule left out passes every configuration.
+- The top's mutant draw on commit b39d0e0 (CI) passes its limits but leaves
+  survivor 105 in control, the urgent pointer's move past a new holder
+  (`rtl/turret_vc_arb.sv`) stuck at 0: no testbench case has two urgent VCs
+  of one port with hints at a change of holder. It needs a better test.
+  Survivor 21 (a second pick allowed at the urgent pick's output) has no
+  killing check yet; 28 and 106 are the mutations of 26 and 102 of the draw
+  on commit 11fe818 below.
 - The two-output contention case reads 93% at port 4 against at least 94%
   before the urgent pick changed; why the urgent pick costs that port a
   flit in its window was not traced.
-- The top draw's survivors 21 (second pick allowed at the urgent pick's
-  output) and 23 (a holder chosen in the cycle its flit is read) have no
-  killing check yet; 103 is equivalent by a hand argument only.
 - The top of the RTL of commit e21b576 is not signed off. Its build on
   the signed-off partition and the new grid missed setup by 147.1 ps at
   SS after the global route's repair with the placement at 60% density;
