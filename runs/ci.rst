@@ -104,3 +104,13 @@ lint 15, signoff_steps 10, slew_report 8, port_function 242, rip_function
 277, port_coverage 274, rip_coverage 237, mutants 648, port_flow 693,
 port_gated 1, flow_bad_inputs 94, port_early 50, rip_synth 139, rip_early
 56.
+
+On a clean clone of commit 4a0b306, with the testbench case ``alloc_pick``,
+with an empty HOME (30 December, beside the partition's global route at 8
+threads): 15 passed, 0 failed, with the same four mutant survivors as on
+commit b39d0e0, and ``alloc_pick`` 526 cycles against its 1,008 in both
+levels' ``contention`` runs. Step times in seconds: lock 1, lint 16,
+signoff_steps 10, slew_report 8, port_function 267, rip_function 308,
+port_coverage 295, rip_coverage 295, mutants 684, port_flow 722,
+port_gated 2, flow_bad_inputs 109, port_early 63, rip_synth 172, rip_early
+69.

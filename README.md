@@ -84,9 +84,9 @@ grids. The rest are of this commit's RTL.
 | conflict-free throughput | 100% of every output | 100% (`test=perm`), and one port with four busy VCs 1,000 flits in 1,000 cycles | testbench, RTL |
 | head latency without contention | at most 8 cycles | 7 cycles (`test=latency`) | testbench, RTL |
 | starvation | every flit with a legal bid granted in a stated bound (specification, "Starvation") | starvation cases 293 cycles against the testbench's 400; beside a stuck VC 333 and 529 against 432 and 912; slow output VC, credit every 44, 56, 64 and 300 cycles: 616, 784, 769 and 2,673 against 400 + 8 x the period (`+sweep` not run on this RTL; 423 to 2,682, all 336 in the limit, on commit a3a115c's RTL). The allocation model holds its waiting flit to its bounds in every configuration, beside a stuck VC and beside one whose hint stays up ; the loop case beside another urgent VC (`alloc_pick`) 526 against 1,008 (1,420 on commit 2977768's RTL) | `test=contention`, RTL; `make model` |
-| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commit b39d0e0 (before the `alloc_pick` case; `contention` with it passes outside CI); the partition's final netlist not built for this RTL | `signoff`, in CI |
-| coverage | 90% of lines and branches | both levels pass the limit in CI on commit b39d0e0 | `signoff`, in CI |
-| mutants | 26 of 30, 14 of 20 in control | top's draw in CI on commit b39d0e0 in the limits with survivors 21 and 28 and, in control, 105 and 106 (see What is open); partition's draw not run for this RTL | `signoff`, in CI |
+| testbench runs | all pass | 12 of 12 on the RTL at both levels, in CI on commits b39d0e0 and 4a0b306 (the latter with the `alloc_pick` case); the partition's final netlist not built for this RTL | `signoff`, in CI |
+| coverage | 90% of lines and branches | both levels pass the limit in CI on commits b39d0e0 and 4a0b306 | `signoff`, in CI |
+| mutants | 26 of 30, 14 of 20 in control | top's draw in CI on commits b39d0e0 and 4a0b306 in the limits with survivors 21 and 28 and, in control, 105 and 106 (see What is open); partition's draw not run for this RTL | `signoff`, in CI |
 | cells per partition | about 23,700 synthesized (specification, sizes) | 24,398 synthesized, 3,174.5 um2 | `make port-floorplan` |
 | cells at the top | about 29,600 synthesized (specification, sizes) | 29,557 synthesized, 37,006 placed (scratch build) | `make rip-synth` |
 | die areas | partition at most 6,300 um2, top at most 82,000 um2 | partition 6,187.2 um2 (111.24 x 55.62 um, 200 rows at 61.5%); top not built for this RTL (81,600 um2 with 200-row partitions on 27 December) | `make port-floorplan`, `make rip-place` |
@@ -107,7 +107,7 @@ What is closed:
 - The specification, interface, integration notes, hand-off list and review
   table (`doc/`).
 - The RTL at the function level: every testbench run, coverage and the
-  top's mutants in CI on commit b39d0e0.
+  top's mutants in CI on commits b39d0e0 and 4a0b306.
 - The allocation and credit link models: `make model` (protocol models,
   section "Results").
 - The partition of commit e21b576's RTL on the grown grid: SIGNOFF PASS, 27
